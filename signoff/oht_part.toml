@@ -1,0 +1,110 @@
+include = "signoff/oht_part.limits.toml"
+design = "designs/oht_part.json"
+
+[files]
+synth = "build/oht_part/synth/oht_part.v"
+def = "build/oht_part/final/oht_part.def"
+gds = "build/oht_part/final/oht_part.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/oht_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oht_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/oht_part_mbist.sdc"]
+
+# PORT BUDGETS
+# The top's slot budget of 0.50 ns plus its route from the north edge, about 0.12 ns.
+[[timing.port]]
+name = "slot_*"
+modes = ["func", "mbist"]
+input_ns = [0.05, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Registered at the partition edge. The rest of the period is one repeated top route
+# between the partition and the east strip.
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "mbist"]
+input_ns = [0.05, 0.65]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func", "mbist"]
+input_ns = [0.05, 0.65]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "mbist"]
+input_ns = [0.05, 0.65]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.05, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# POWER
+# Each macro adds its mean power at full load: the budget at one access per cycle
+# times the accesses per cycle of the workload, counting both ports of a register file.
+#   fakeregfile_64x64:  4 of 8 banks written and all 8 read per valid word, 11 in 12 cycles:
+#                       1.375 accesses a cycle x 0.6 mW
+#   fakeregfile_128x64: a read and a write back of every context row per channel word:
+#                       1.83 accesses a cycle x 0.8 mW
+#   fakeram_256x128:    one read-modify-write per channel and LO frame, plus at most one
+#                       ring access in 20 cycles: 0.05 accesses a cycle x 1.5 mW
+[power]
+macro_mw.fakeregfile_64x64 = 0.83
+macro_mw.fakeregfile_128x64 = 1.47
+macro_mw.fakeram_256x128 = 0.08

@@ -1,0 +1,101 @@
+include = "signoff/oht_top.limits.toml"
+design = "designs/oht_top.json"
+
+[files]
+synth = "build/oht_top/synth/oht_top.v"
+def = "build/oht_top/final/oht_top.def"
+gds = "build/oht_top/final/oht_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/oht_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oht_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/oht_top_mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "oht_part"
+lef = "build/oht_part/final/oht_part.lef"
+gds = "build/oht_part/final/oht_part.gds"
+lib = { slow = "build/oht_part/final/oht_part_slow.lib", typical = "build/oht_part/final/oht_part_typical.lib", fast = "build/oht_part/final/oht_part_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ahb_slave.u_core_reset_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "the AHB side samples the raw core reset for its ERROR responses"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the tester holds the reset high while shifting, and test mode bypasses the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "TRST* clears the TAP controller, instruction register, BIST request and TDO flops asynchronously, as IEEE 1149.1 requires; it is released with TMS high, which keeps the controller in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_ahb_cdc.busy", "u_ahb_cdc.ack"]
+reason = "request and acknowledge handshake between ahb_hclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_write", "u_ahb_slave.req_part", "u_ahb_slave.req_addr", "u_ahb_slave.req_be", "u_ahb_slave.req_wdata"]
+reason = "request payload, held from before the request rises until busy falls, taken by the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.result_error", "u_ring_master.result_rdata"]
+reason = "response, held while the acknowledge is high, taken by the AHB side only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_request"]
+reason = "BIST request from the TAP into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part*.bist_done"]
+reason = "each partition's BIST done into jtag_tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_part*.bist_fail"]
+reason = "BIST fail bits, static once done is set, captured only behind the synchronized done"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, and the top's four chains are stitched after global placement with lockup latches where a chain changes clock"
