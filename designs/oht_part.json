@@ -9,15 +9,17 @@
   "bench": {
     "top": "oht_tb",
     "files": ["rtl/top/*.v", "tb/cells/*.v", "tb/*.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=idle", "+test=partial", "+test=workload", "+test=multislot"],
+    "plusargs": ["+test=idle", "+test=partial", "+test=workload", "+test=multislot",
+                 "+test=msi", "+test=trace", "+test=defects", "+test=ecc",
+                 "+test=events", "+test=core_reset", "+test=port_resets", "+test=mbist"],
     "instance": "dut.u_part0"
   },
   "spec": "doc/spec.rst",
   "model": "tb/oht_model.sv",
-  "macros": ["tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/fakeram_256x128.v"],
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/oht_part/config.mk", "sdc": ["constraints/oht_part_func.sdc"]},
   "goal": {"figure": "bench_slot_words_per_kcycle", "claimed": null},

@@ -15,14 +15,16 @@
   "bench": {
     "top": "oht_tb",
     "files": ["tb/cells/*.v", "tb/*.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=idle", "+test=partial", "+test=workload", "+test=multislot"]
+    "plusargs": ["+test=idle", "+test=partial", "+test=workload", "+test=multislot",
+                 "+test=msi", "+test=trace", "+test=defects", "+test=ecc",
+                 "+test=events", "+test=core_reset", "+test=port_resets", "+test=mbist"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/oht_model.sv",
-  "macros": ["tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v", "tb/models/fakeram_256x128.v"],
+  "macros": ["oht_part", "fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/oht_top/config.mk", "sdc": ["constraints/oht_top_func.sdc"]},
   "goal": {"figure": "bench_slot_words_per_kcycle", "claimed": null},
