@@ -1,0 +1,174 @@
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+FWD_DEPTH   ?=
+
+include tools/tools.mk
+
+BUILD    := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWER   := openroad
+
+# LIBRARIES
+# Slow corner, RVT first so that it sets the flops and clock buffers, then LVT
+# and SLVT. The macros' views come last, since the first file sets the units.
+VTS        := RVT LVT SLVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+              OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+STD_LIBS   := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
+MACROS     := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128
+MACRO_LIBS := $(foreach m,$(MACROS),$(PLATFORM)/lib/NLDM/$(m).lib)
+SYNTH_LIBS := $(STD_LIBS) $(MACRO_LIBS)
+SYNTH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+
+# CELLS
+# DFFHQx4 and DFFLQx4 have Q outputs and no scan twin. Only ICGx1 is
+# inferred as a clock gate; the asynchronous flops and latches belong to the
+# wrappers and to the scan lockups alone.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN* \
+                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*
+
+# SOURCES
+LIB_RTL  := $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/sram/*.v))
+PART_RTL := $(LIB_RTL) $(sort $(wildcard rtl/part/*.v))
+TOP_RTL  := $(PART_RTL) $(sort $(wildcard rtl/top/*.v))
+PARAMS   := $(if $(FWD_DEPTH),FWD_DEPTH=$(FWD_DEPTH))
+
+# CONTENT KEYS
+# A key file holds a digest of its inputs and is rewritten only when that
+# changes, so a step reruns on new content and not on new dates.
+define key
+@mkdir -p $(@D)
+@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "new inputs for $(@F)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(BUILD)/oht_part/keys/synth.key: FORCE
+	$(call key,$(PART_RTL) constraints/oht_part_func.sdc tools/synth.tcl,$(PARAMS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(BUILD)/oht_part/synth/oht_part.v: $(BUILD)/oht_part/keys/synth.key
+	$(call synthesize,oht_part,$(@D),$(PART_RTL),$(PARAMS),,constraints/oht_part_func.sdc)
+
+# The top sees the partition as a black box until its placed abstract exists.
+$(BUILD)/oht_top/keys/synth.key: FORCE
+	$(call key,$(TOP_RTL) constraints/oht_top_func.sdc tools/synth.tcl,$(PARAMS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(BUILD)/oht_top/synth/oht_top.v: $(BUILD)/oht_top/keys/synth.key
+	$(call synthesize,oht_top,$(@D),$(TOP_RTL),$(PARAMS),oht_part,constraints/oht_top_func.sdc)
+
+.PHONY: synth
+synth: $(BUILD)/oht_part/synth/oht_part.v $(BUILD)/oht_top/synth/oht_top.v
+
+# LAYOUT FLOW
+# ORFS runs with its work folders under build/LEVEL. Synthesis is done above,
+# so its netlist and constraints enter as the flow's own synthesis results,
+# copied only when they change, and a stage whose scripts or settings
+# changed loses its database so that it and the stages after it run again.
+flow_results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath constraints/$(1)_func.sdc) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# config_section prints the lines of one capitalized section of a config.mk.
+config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(2)") } on' flow/$(1)/config.mk
+
+# $(call stage_key,level,stage,files,sections,settings)
+define stage_key
+@{ sha256sum $(3) | cut -c1-64; $(foreach s,$(4),$(call config_section,$(1),$(s));) echo '$(5)'; } | sha256sum > $(BUILD)/$(1)/keys/$(2).new
+@if ! cmp -s $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2).key; then \
+  rm -f $(call flow_results,$(1))/$(2).odb; mv $(BUILD)/$(1)/keys/$(2).new $(BUILD)/$(1)/keys/$(2).key; \
+  echo "new inputs for $(1) $(2)"; else rm $(BUILD)/$(1)/keys/$(2).new; fi
+endef
+
+define copy_if_changed
+@mkdir -p $(dir $(2))
+@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+define flow_start
+$(call copy_if_changed,$(BUILD)/$(1)/synth/$(1).v,$(call flow_results,$(1))/1_2_yosys.v)
+$(call copy_if_changed,constraints/$(1)_func.sdc,$(call flow_results,$(1))/1_2_yosys.sdc)
+@if [ ! -f $(call flow_results,$(1))/1_synth.odb ] || \
+    [ $(call flow_results,$(1))/1_2_yosys.v -nt $(call flow_results,$(1))/1_synth.odb ] || \
+    [ $(call flow_results,$(1))/1_2_yosys.sdc -nt $(call flow_results,$(1))/1_synth.odb ]; then \
+  $(call orfs,$(1)) do-1_synth; fi
+endef
+
+# PARTITION LAYOUT
+PART_FLOW := flow/oht_part
+PART_RESULTS := $(call flow_results,oht_part)
+
+.PHONY: oht_part-global-place oht_part-place
+oht_part-global-place: $(BUILD)/oht_part/synth/oht_part.v
+	@mkdir -p $(BUILD)/oht_part/keys
+	$(call stage_key,oht_part,2_1_floorplan,$(PART_FLOW)/pins.tcl $(PART_FLOW)/bands.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_part_func.sdc,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
+	$(call stage_key,oht_part,2_2_floorplan_macro,$(PART_FLOW)/macros.tcl $(PART_FLOW)/bands.tcl,MACROS)
+	$(call stage_key,oht_part,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS AND GRID)
+	$(call stage_key,oht_part,2_4_floorplan_pdn,$(PART_FLOW)/pdn.tcl $(PART_FLOW)/grid.tcl $(PART_FLOW)/pdn_check.tcl,TAPS AND GRID)
+	$(call stage_key,oht_part,3_1_place_gp_skip_io,$(PART_FLOW)/scan_stitch.tcl,PLACE)
+	$(call stage_key,oht_part,3_3_place_gp,$(PART_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl,PLACE)
+	$(call flow_start,oht_part)
+	$(call orfs,oht_part) $(PART_RESULTS)/3_3_place_gp.odb
+
+oht_part-place: oht_part-global-place
+	$(call orfs,oht_part) $(PART_RESULTS)/3_place.odb
+
+# A DEF and netlist for sign-off and the equivalence proof, written again
+# only when the stage's database is newer.
+# $(call export_layout,level,odb,out_dir)
+define export_layout
+@mkdir -p $(3)
+@if [ $(2) -nt $(3)/$(1).def ]; then \
+  DB=$(1) ODB_FILE=$(2) OUT_DIR=$(abspath $(3)) $(PNR_RUN) flow/oht_part/export.tcl > $(3)/export.log 2>&1 \
+  || { tail -20 $(3)/export.log; exit 1; }; fi
+endef
+
+$(BUILD)/oht_part/gp/oht_part.def: oht_part-global-place
+	$(call export_layout,oht_part,$(PART_RESULTS)/3_3_place_gp.odb,$(@D))
+
+$(BUILD)/oht_part/place/oht_part.def: oht_part-place
+	$(call export_layout,oht_part,$(PART_RESULTS)/3_place.odb,$(@D))
+
+.PHONY: place
+place: $(BUILD)/oht_part/place/oht_part.def
+
+# PLACED TIMING
+# Slow corner, estimated wires, ideal clocks, one session for each mode.
+MODES := func shift mbist
+
+$(BUILD)/oht_part/place/timing.txt: $(BUILD)/oht_part/place/oht_part.def $(foreach m,$(MODES),constraints/oht_part_$(m).sdc)
+	@for mode in $(MODES); do \
+	  MODE=$$mode MODE_SDC=$(abspath constraints/oht_part_$$mode.sdc) ODB_FILE=$(PART_RESULTS)/3_place.odb \
+	  OUT_DIR=$(abspath $(@D)) LIB_FILES='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM) \
+	  $(PNR_RUN) flow/oht_part/timing.tcl > $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach m,$(MODES),$(@D)/timing_$(m).txt) | tee $@
+
+.PHONY: timing
+timing: $(BUILD)/oht_part/place/timing.txt
+
+# EQUIVALENCE
+# The globally placed netlist, with scan chains and the scan_en tree, against
+# the RTL with scan_en held at 0.
+$(BUILD)/oht_part/equiv/proved: $(BUILD)/oht_part/gp/oht_part.def
+	$(call prove,oht_part,$(@D),$(BUILD)/oht_part/gp/oht_part.v,$(BUILD)/oht_part/synth/hints,$(PART_RTL),$(PARAMS),core_clk)
+	@touch $@
+
+.PHONY: equiv
+equiv: $(BUILD)/oht_part/equiv/proved
+
+all: place

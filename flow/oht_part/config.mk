@@ -1,0 +1,51 @@
+# DESIGN
+export DESIGN_NAME         = oht_part
+export DESIGN_NICKNAME     = oht_part
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/oht_part.v
+export SDC_FILE           ?= $(DESIGN_DIR)/../../constraints/oht_part.sdc
+export CONSTRAINTS_FILE    = $(SDC_FILE)
+
+# LIBRARIES
+export CORNER              = WC
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+MACRO_NAMES                = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY     = fake.*
+
+# FLOORPLAN
+# Die and core are derived in the floorplan note: 52% routed utilization,
+# die height 0.032 um over a multiple of 0.192 um so that the reserved M6
+# tracks land on tracks again in the mirrored copies at the top.
+export DIE_AREA            = 0 0 183.168 158.624
+export CORE_AREA           = 1.080 1.080 182.088 157.680
+export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export SOUTH_BAND          = 22
+export BANK_CHANNEL        = 14
+export TRACE_CHANNEL       = 20
+export CTX_CHANNEL         = 20
+
+# TAPS AND GRID
+export TAPCELL_TCL         = $(DESIGN_DIR)/taps.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/grid.tcl
+
+# PLACE
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
