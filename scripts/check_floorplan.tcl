@@ -25,11 +25,6 @@ proc give_up {message} {
 
 set def_file [setting FLOORPLAN_DEF ""]
 set stage [setting FLOORPLAN_STAGE place]
-set routed_util [setting FLOORPLAN_UTIL 0.52]
-set growth [setting FLOORPLAN_GROWTH 1.25]
-set util_tolerance [setting FLOORPLAN_UTIL_TOLERANCE 0.03]
-set pin_room_um [setting FLOORPLAN_PIN_ROOM_UM 5.0]
-set channel_max_um [setting FLOORPLAN_CHANNEL_UM 10.0]
 
 if {$def_file eq "" || ![file readable $def_file]} {
     give_up "no readable placed DEF (FLOORPLAN_DEF='$def_file')"
@@ -127,6 +122,9 @@ note [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $m
 
 # The core is sized so that the routed design lands at the target once hold buffers,
 # the clock tree and repair have grown the cell area by the planned factor.
+set routed_util [setting FLOORPLAN_UTIL 0.52]
+set growth [setting FLOORPLAN_GROWTH 1.25]
+set util_tolerance [setting FLOORPLAN_UTIL_TOLERANCE 0.03]
 if {$level eq "oht_part"} {
     if {$stage eq "route"} {
         set planned $routed_util
@@ -216,6 +214,7 @@ proc strip {box edge depth} {
 }
 
 set core_box [box_list $core]
+set pin_room_um [setting FLOORPLAN_PIN_ROOM_UM 5.0]
 set room [expr {round($pin_room_um * $dbu)}]
 set halo_setting [config_value MACRO_PLACE_HALO]
 if {[llength $halo_setting] != 2 || ![string is double -strict [lindex $halo_setting 0]] \
@@ -291,6 +290,7 @@ if {[llength $intruders]} {
 
 # TOP ARRANGEMENT
 # Two rows of four, the lower row mirrored about x, with narrow channels between them.
+set channel_max_um [setting FLOORPLAN_CHANNEL_UM 10.0]
 if {$level eq "oht_top"} {
     set rows {}
     foreach inst $macros {
@@ -516,26 +516,25 @@ proc output_net {inst} {
     return NULL
 }
 
-# Follow one chain from a scan input net to its scan output port. Returns the flop count,
-# or an error text.
-proc trace_chain {net target} {
-    set flops 0
+# The chain's next stops after a net: scan inputs of flops, scan inputs of partitions
+# and the chain's own output port, found through any buffers, inverters and lockup
+# latches in between (hold buffers, repeaters).
+proc next_stops {net target} {
+    set stops {}
+    set nets [list $net]
     set seen {}
-    while {1} {
-        if {$net eq "NULL"} {
-            return "a break after $flops flops"
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
         }
-        set name [$net getName]
-        if {[dict exists $seen $name]} {
-            return "a loop at $name"
-        }
-        dict set seen $name 1
+        dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $target} {
-                return $flops
+                lappend stops [list end $bterm]
             }
         }
-        set next {}
         foreach iterm [$net getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getIoType] ne "INPUT"} {
@@ -545,21 +544,45 @@ proc trace_chain {net target} {
             set master [$inst getMaster]
             set pin [$mterm getName]
             if {[is_scan_flop $master] && $pin eq "SI"} {
-                lappend next [list flop $inst]
-            } elseif {([is_repeater $master] || [is_lockup $master]) && $pin in {A D}} {
-                lappend next [list pass $inst]
+                lappend stops [list flop $inst]
             } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-                lappend next [list block $inst $index]
+                lappend stops [list block $inst $index]
+            } elseif {([is_repeater $master] || [is_lockup $master]) && $pin in {A D}} {
+                lappend nets [output_net $inst]
             }
         }
-        if {[llength $next] != 1} {
-            return "[llength $next] ways on at net $name after $flops flops"
+    }
+    return $stops
+}
+
+# Follow one chain from a scan input net to its scan output port. Returns the flop count,
+# or an error text.
+proc trace_chain {net target} {
+    set flops 0
+    set seen {}
+    while {1} {
+        if {$net eq "NULL"} {
+            return "a break after $flops flops"
         }
-        lassign [lindex $next 0] kind inst index
+        set stops [next_stops $net $target]
+        set flop_stops [lsearch -all -inline -index 0 $stops flop]
+        set block_stops [lsearch -all -inline -index 0 $stops block]
+        if {[llength $flop_stops] + [llength $block_stops] == 0} {
+            if {[llength $stops]} {
+                return $flops
+            }
+            return "a break at net [$net getName] after $flops flops"
+        }
+        if {[llength $flop_stops] + [llength $block_stops] > 1} {
+            return "a fork at net [$net getName] after $flops flops"
+        }
+        lassign [lindex [concat $flop_stops $block_stops] 0] kind inst index
+        if {[dict exists $seen [$inst getName]]} {
+            return "a loop at [$inst getName]"
+        }
+        dict set seen [$inst getName] 1
         if {$kind eq "flop"} {
             incr flops
-            set net [output_net $inst]
-        } elseif {$kind eq "pass"} {
             set net [output_net $inst]
         } else {
             set iterm [$inst findITerm "scan_out\[$index\]"]
