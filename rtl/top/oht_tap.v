@@ -98,7 +98,12 @@ module oht_tap (
 
     // ASYNCHRONOUS-RESET FLOPS
     // TRST* must reach these with jtag_tck stopped, so they use the wrapper and stay
-    // out of the scan chains.
+    // out of the scan chains. The instruction and the BIST request are updated on the
+    // falling edge in Update-IR and Update-DR, as IEEE 1149.1 places the update.
+    wire tck_inverted;
+
+    assign tck_inverted = ~jtag_tck;
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_state
@@ -111,7 +116,7 @@ module oht_tap (
         end
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_instruction
             oht_areg #(.RESET_VALUE(IDCODE[bit_index])) u_flop (
-                .clk    (jtag_tck),
+                .clk    (tck_inverted),
                 .arst_n (jtag_trst_n),
                 .d      (instruction_next[bit_index]),
                 .q      (instruction[bit_index])
@@ -120,7 +125,7 @@ module oht_tap (
     endgenerate
 
     oht_areg #(.RESET_VALUE(1'b0)) u_request (
-        .clk    (jtag_tck),
+        .clk    (tck_inverted),
         .arst_n (jtag_trst_n),
         .d      (request_next),
         .q      (bist_req)
@@ -204,7 +209,7 @@ module oht_tap (
     // TDO changes on the falling edge of TCK. The flop is reset by TRST* so that the
     // pin is defined while TCK is parked.
     oht_areg #(.RESET_VALUE(1'b0)) u_tdo (
-        .clk    (~jtag_tck),
+        .clk    (tck_inverted),
         .arst_n (jtag_trst_n),
         .d      (tdo_next),
         .q      (jtag_tdo)
