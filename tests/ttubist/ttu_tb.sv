@@ -134,9 +134,11 @@ module ttu_tb;
     // TIM EVENT MONITOR
     int events_seen;
 
+    // Sampled late in the low phase, after any clear driven in that phase.
     always @(negedge clk) begin
         int chan;
         bit due;
+        #0.3;
         chan = int'(tevt_chan);
         if (tevt_valid) begin
             events_seen++;
@@ -350,8 +352,10 @@ module ttu_tb;
         if (accepted[5][0] !== first_tti[0])
             fail("model accepted after two multiframes");
 
+        // Three cycles between bytes of one channel is the fastest that a
+        // frame of 48 bytes or more can give.
         events_before = events_seen;
-        send_multiframe(5, second_tti, 2);
+        send_multiframe(5, second_tti, 1);
         drain();
         check_accepted(5);
         if (accepted[5][0] !== second_tti[0])
@@ -579,6 +583,67 @@ module ttu_tb;
             fail($sformatf("channel 77 candidate byte 40 holds %h", stored));
     endtask
 
+    // A clear withdraws a TIM event of its channel, both in the event
+    // register and in the cycle the event leaves the unit.
+    task automatic raise_and_clear(int chan, bit at_output);
+        logic [7:0] tti [64];
+        int         bank;
+        int         waited;
+
+        make_tti(40 + chan, tti);
+        bank = chan % 4;
+        clear_channel(chan);
+        for (int word = 16; word < 24; word++)
+            write_expected(chan, word, 4'hF, 32'd0);
+        repeat (2)
+            send_multiframe(chan, tti, 2);
+        for (int idx = 0; idx < 63; idx++)
+            send_byte(chan, idx, tti[idx]);
+        send_byte(chan, 63, tti[63]);
+
+        waited = 0;
+        while (waited < 50) begin
+            if (!at_output && bank_event(bank))
+                break;
+            if (at_output && dut.evt_q_valid && dut.evt_q_chan == 7'(chan))
+                break;
+            @(negedge clk);
+            waited++;
+        end
+        if (waited == 50)
+            fail($sformatf("no TIM event formed for channel %0d", chan));
+        #0.1;
+        clear_req  = 1;
+        clear_chan = chan[6:0];
+        model_clear(chan);
+        #0.1;
+        if (tevt_valid)
+            fail("TIM event left in the cycle of its channel's clear");
+        @(negedge clk);
+        clear_req = 0;
+        drain();
+    endtask
+
+    function automatic bit bank_event(int bank);
+        case (bank)
+            0: return dut.g_bank[0].u_bank.u_state.evt_valid;
+            1: return dut.g_bank[1].u_bank.u_state.evt_valid;
+            2: return dut.g_bank[2].u_bank.u_state.evt_valid;
+            default: return dut.g_bank[3].u_bank.u_state.evt_valid;
+        endcase
+    endfunction
+
+    task automatic test_clear_event();
+        int events_before;
+
+        $display("TEST clear_event");
+        events_before = events_seen;
+        raise_and_clear(9, 0);
+        raise_and_clear(22, 1);
+        if (events_seen != events_before)
+            fail("TIM event of a cleared channel reached the output");
+    endtask
+
     // With nothing to do the branch clock stops.
     int gated_edges;
 
@@ -648,6 +713,7 @@ module ttu_tb;
         test_shared_sram();
         test_replace();
         test_clear();
+        test_clear_event();
         test_event_storm();
         test_idle_clock();
         test_reset_access();
