@@ -53,7 +53,6 @@ module oht_ttu_bank #(
     reg  [4:0]  s_slot;
     reg  [5:0]  s_idx;
     reg  [7:0]  s_byte;
-    reg  [7:0]  s_addr;
     reg         s_pointer;
     reg         s_fresh;
 
@@ -92,8 +91,8 @@ module oht_ttu_bank #(
     wire [7:0]  pick_byte;
     wire        pick_pointer;
     wire        pick_fresh;
-    wire [3:0]  pick_row;
-    wire [7:0]  pick_addr;
+    wire [3:0]  s_row;
+    wire [7:0]  s_addr;
     wire        take;
     wire        s_close;
     wire        d_close;
@@ -176,8 +175,6 @@ module oht_ttu_bank #(
     // PICKED UPDATE
     assign pick_pointer = |(pick_onehot & pointer);
     assign pick_fresh   = |(pick_onehot & fresh);
-    assign pick_row     = pick_idx[5] ? {2'b10, pick_idx[4:3]} : {1'b0, pick_idx[4:2]};
-    assign pick_addr    = {pick_slot, 3'b000} + {1'b0, pick_slot, 2'b00} + {4'd0, pick_row};
 
     always @(posedge clk) begin
         if (rst)
@@ -193,11 +190,13 @@ module oht_ttu_bank #(
             s_slot    <= pick_slot;
             s_idx     <= pick_idx;
             s_byte    <= pick_byte;
-            s_addr    <= pick_addr;
             s_pointer <= pick_pointer;
             s_fresh   <= pick_fresh;
         end
     end
+
+    assign s_row  = s_idx[5] ? {2'b10, s_idx[4:3]} : {1'b0, s_idx[4:2]};
+    assign s_addr = {s_slot, 3'b000} + {1'b0, s_slot, 2'b00} + {4'd0, s_row};
 
     // PORT SEQUENCER
     // Every update and every expected TTI write is a read followed by a write
