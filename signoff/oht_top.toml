@@ -80,7 +80,7 @@ reason = "response, held while the acknowledge is high, taken by the AHB side on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.u_request"]
+from = ["u_tap.u_request.g_clear.u_flop"]
 reason = "BIST request from the TAP into core_clk"
 
 [[crossing]]
@@ -92,6 +92,12 @@ reason = "each partition's BIST done into jtag_tck"
 scheme = "qualified"
 from = ["u_part*.bist_fail"]
 reason = "BIST fail bits, static once done is set, captured only behind the synchronized done"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, as AHB-Lite allows, so only HTRANS[1] is read"
 
 # SCAN
 [[inserted]]
