@@ -62,9 +62,9 @@ module oht_ttu_state (
     assign clear_event  = clear_valid & (clear_slot == evt_slot);
 
     // MULTIFRAME ACCOUNTING
-    // A count of 3 marks a channel that was reset or cleared: its first
-    // multiframe close only brings the count to 0, so a part-received or
-    // stale multiframe never counts towards acceptance.
+    // Reset and clear set the count to 3, and the next multiframe close only
+    // brings it to 0, so a part-received or stale multiframe never counts
+    // towards acceptance.
     assign cur_changed = changed[update_slot];
     assign cur_tim     = tim[update_slot];
     assign cur_count   = count[2*update_slot +: 2];
