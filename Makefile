@@ -109,8 +109,9 @@ $(call copy_if_changed,constraints/$(1)_func.sdc,$(call flow_results,$(1))/1_2_y
 endef
 
 # PARTITION LAYOUT
-PART_FLOW := flow/oht_part
-PART_RESULTS := $(call flow_results,oht_part)
+PART_FLOW     := flow/oht_part
+PART_RESULTS  := $(call flow_results,oht_part)
+PART_ABSTRACT := $(BUILD)/oht_part/abstract
 
 .PHONY: oht_part-global-place oht_part-place
 oht_part-global-place: $(BUILD)/oht_part/synth/oht_part.v
@@ -143,23 +144,60 @@ $(BUILD)/oht_part/gp/oht_part.def: oht_part-global-place
 $(BUILD)/oht_part/place/oht_part.def: oht_part-place
 	$(call export_layout,oht_part,$(PART_RESULTS)/3_place.odb,$(@D))
 
+# TOP LAYOUT
+# The top is placed against the partition's abstract.
+TOP_FLOW := flow/oht_top
+TOP_RESULTS := $(call flow_results,oht_top)
+
+.PHONY: oht_top-place
+oht_top-place: $(BUILD)/oht_top/synth/oht_top.v $(PART_ABSTRACT)/oht_part.lef
+	@mkdir -p $(BUILD)/oht_top/keys
+	$(call stage_key,oht_top,2_1_floorplan,$(TOP_FLOW)/pins.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_top_func.sdc $(PART_ABSTRACT)/oht_part.lef,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
+	$(call stage_key,oht_top,2_2_floorplan_macro,$(TOP_FLOW)/macros.tcl,MACROS)
+	$(call stage_key,oht_top,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS AND GRID)
+	$(call stage_key,oht_top,2_4_floorplan_pdn,$(TOP_FLOW)/pdn.tcl $(PART_FLOW)/pdn_check.tcl,TAPS AND GRID)
+	$(call stage_key,oht_top,3_1_place_gp_skip_io,$(TOP_FLOW)/scan_stitch.tcl,PLACE)
+	$(call stage_key,oht_top,3_3_place_gp,$(TOP_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl $(PART_ABSTRACT)/oht_part.lib,PLACE)
+	$(call flow_start,oht_top)
+	$(call orfs,oht_top) $(TOP_RESULTS)/3_place.odb
+
+$(BUILD)/oht_top/place/oht_top.def: oht_top-place
+	$(call export_layout,oht_top,$(TOP_RESULTS)/3_place.odb,$(@D))
+
 .PHONY: place
-place: $(BUILD)/oht_part/place/oht_part.def
+place: $(BUILD)/oht_part/place/oht_part.def $(BUILD)/oht_top/place/oht_top.def
 
 # PLACED TIMING
 # Slow corner, estimated wires, ideal clocks, one session for each mode.
 MODES := func shift mbist
 
-$(BUILD)/oht_part/place/timing.txt: $(BUILD)/oht_part/place/oht_part.def $(foreach m,$(MODES),constraints/oht_part_$(m).sdc)
+# $(call placed_timing,level,extra_libs)
+define placed_timing
+$(BUILD)/$(1)/place/timing.txt: $(BUILD)/$(1)/place/$(1).def $(foreach m,$(MODES),constraints/$(1)_$(m).sdc)
 	@for mode in $(MODES); do \
-	  MODE=$$mode MODE_SDC=$(abspath constraints/oht_part_$$mode.sdc) ODB_FILE=$(PART_RESULTS)/3_place.odb \
-	  OUT_DIR=$(abspath $(@D)) LIB_FILES='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM) \
-	  $(PNR_RUN) flow/oht_part/timing.tcl > $(@D)/timing_$$mode.log 2>&1 || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
+	  MODE=$$$$mode MODE_SDC=$(abspath constraints)/$(1)_$$$$mode.sdc ODB_FILE=$(call flow_results,$(1))/3_place.odb \
+	  OUT_DIR=$(abspath $(BUILD)/$(1)/place) LIB_FILES='$(SYNTH_LIBS) $(2)' PLATFORM_DIR=$(PLATFORM) \
+	  $(PNR_RUN) flow/oht_part/timing.tcl > $(BUILD)/$(1)/place/timing_$$$$mode.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/place/timing_$$$$mode.log; exit 1; }; \
 	done
-	@cat $(foreach m,$(MODES),$(@D)/timing_$(m).txt) | tee $@
+	@cat $(foreach m,$(MODES),$(BUILD)/$(1)/place/timing_$(m).txt) | tee $$@
+endef
+
+$(eval $(call placed_timing,oht_part,))
+$(eval $(call placed_timing,oht_top,$(abspath $(PART_ABSTRACT))/oht_part.lib))
 
 .PHONY: timing
-timing: $(BUILD)/oht_part/place/timing.txt
+timing: $(BUILD)/oht_part/place/timing.txt $(BUILD)/oht_top/place/timing.txt
+
+# PARTITION ABSTRACT
+# LEF and slow-corner timing view of the placed partition, for the top.
+
+$(PART_ABSTRACT)/oht_part.lef: $(BUILD)/oht_part/place/oht_part.def constraints/oht_part_func.sdc flow/oht_part/abstract.tcl
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell constraints/oht_part_func.sdc > $(@D)/view.sdc
+	ODB_FILE=$(PART_RESULTS)/3_place.odb OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
+	  LIB_FILES='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM) \
+	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 
 # EQUIVALENCE
 # The globally placed netlist, with scan chains and the scan_en tree, against

@@ -1,0 +1,55 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set out $::env(OUT_DIR)
+
+# TIMING VIEW
+# Read from the functional constraints less their driving cells, which would
+# otherwise be counted into every arc of the view.
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name oht_part $out/oht_part.lib
+
+# LEF ABSTRACT
+# Every layer up to M5 is closed. On M6 only the signal tracks between the
+# reserved ones are closed; the reserved tracks stay open for the top's buses
+# and the supply straps stay open as pins.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_abstract_lef -bloat_occupied_layers $out/oht_part.full.lef
+
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set strap_rows {}
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set strap_rows [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - 0.016) / 0.192))}] 1
+    }
+  }
+}
+set stripes ""
+for {set row 0} {0.016 + 0.192 * $row + 0.144 <= $height} {incr row} {
+  if {[dict exists $strap_rows $row]} {
+    continue
+  }
+  set low [expr {0.016 + 0.192 * $row + 0.048}]
+  append stripes [format "     RECT  0 %.3f %.3f %.3f ;\n" $low $width [expr {$low + 0.096}]]
+}
+
+set handle [open $out/oht_part.full.lef]
+set text [read $handle]
+close $handle
+set pattern "    LAYER M6 ;\n     RECT  0 0 \[0-9.\]+ \[0-9.\]+ ;\n"
+if {![regsub $pattern $text "    LAYER M6 ;\n$stripes" text]} {
+  utl::error FLW 921 "The abstract has no closed M6 layer to open."
+}
+set handle [open $out/oht_part.lef w]
+puts -nonewline $handle $text
+close $handle
+file delete $out/oht_part.full.lef
