@@ -36,44 +36,44 @@ module oht_evt_merge (
     endgenerate
 
     // ROUND ROBIN
-    reg  [2:0]  last;
-    reg  [2:0]  winner;
-    reg  [2:0]  candidate;
-    reg         found;
+    // Partitions above the last one served come first. Both candidates are found in
+    // parallel and the upper one wins if there is one.
+    reg  [7:0]  above_last;
+    wire [7:0]  upper;
+    wire [7:0]  upper_first;
+    wire [7:0]  any_first;
+    wire [7:0]  choice;
     reg  [31:0] winner_data;
+    wire        found;
     wire        push;
     wire        full;
-    integer     offset;
+    integer     part_index;
+
+    assign upper       = head_valid & above_last;
+    assign upper_first = upper & (~upper + 8'd1);
+    assign any_first   = head_valid & (~head_valid + 8'd1);
+    assign choice      = (upper != 8'd0) ? upper_first : any_first;
+    assign found       = head_valid != 8'd0;
+    assign push        = found & ~full;
+    assign grant       = push ? choice : 8'd0;
 
     always @(*) begin
-        winner = last;
-        found  = 1'b0;
-        for (offset = 1; offset <= 8; offset = offset + 1) begin
-            candidate = last + offset[2:0];
-            if (~found & head_valid[candidate]) begin
-                winner = candidate;
-                found  = 1'b1;
-            end
+        winner_data = 32'd0;
+        for (part_index = 0; part_index < 8; part_index = part_index + 1) begin
+            if (choice[part_index])
+                winner_data = winner_data | head_data[32*part_index+:32];
         end
     end
 
-    always @(*) begin
-        winner_data = head_data[32*winner+:32];
-    end
-
-    assign push  = found & ~full;
-    assign grant = push ? (8'd1 << winner) : 8'd0;
-
     always @(posedge clk) begin
         if (rst)
-            last <= 3'd7;
+            above_last <= 8'hFF;
         else if (push)
-            last <= winner;
+            above_last <= ~((choice << 1) - 8'd1);
     end
 
     // OUTPUT FIFO
-    // Sixteen entries. evt_data is a registered copy of the oldest one, and the copy
-    // of the next entry is chosen ahead, so evt_ready only selects.
+    // Sixteen entries. evt_data is a registered copy of the oldest one.
     reg  [31:0] entry [0:15];
     reg  [3:0]  write_ptr;
     reg  [3:0]  read_ptr;
@@ -109,11 +109,16 @@ module oht_evt_merge (
     end
 
     // OUTPUT REGISTER
+    // The next output is formed from flops alone: with an event on offer it can only
+    // change by a pop, and with none only by a push. evt_ready, which arrives late,
+    // then drives just the load enable.
     wire        more;
-    wire [31:0] popped_data;
+    wire [31:0] data_next;
+    wire        load;
 
-    assign more        = count > 5'd1;
-    assign popped_data = more ? entry[read_next] : winner_data;
+    assign more      = count > 5'd1;
+    assign data_next = ~evt_valid ? winner_data : (more ? entry[read_next] : winner_data);
+    assign load      = evt_valid ? evt_ready : push;
 
     always @(posedge clk) begin
         if (rst)
@@ -125,10 +130,8 @@ module oht_evt_merge (
     end
 
     always @(posedge clk) begin
-        if (pop)
-            evt_data <= popped_data;
-        else if (~evt_valid & push)
-            evt_data <= winner_data;
+        if (load)
+            evt_data <= data_next;
     end
 
 endmodule
