@@ -44,6 +44,8 @@ module oht_ttu (
 
     wire         gclk;
     wire         activity;
+    reg          sweep;
+    reg  [7:0]   sweep_row;
 
     reg          ring_busy;
     reg          ring_pend;
@@ -79,7 +81,7 @@ module oht_ttu (
     integer step;
 
     // BRANCH CLOCK GATE
-    assign activity = tti_valid | clear_req | tr_valid | ring_busy | evt_q_valid | (|bank_busy);
+    assign activity = sweep | tti_valid | clear_req | tr_valid | ring_busy | evt_q_valid | (|bank_busy);
 
     oht_icg u_clk_gate (
         .clk     (clk),
@@ -87,6 +89,19 @@ module oht_ttu (
         .test_en (scan_en),
         .gclk    (gclk)
     );
+
+    // RESET SWEEP
+    // Rows 0 to 239 are written with zeros after reset, so that expected TTI
+    // reads its reset value of 0. Updates and ring accesses wait for it.
+    always @(posedge gclk) begin
+        if (rst) begin
+            sweep     <= 1'b1;
+            sweep_row <= 8'd0;
+        end else if (sweep) begin
+            sweep     <= sweep_row != 8'd239;
+            sweep_row <= sweep_row + 8'd1;
+        end
+    end
 
     // RING REQUEST
     // A request is taken only while no other is open, so tr_valid may be a
@@ -159,6 +174,8 @@ module oht_ttu (
                 .rst           (rst),
                 .scan_en       (scan_en),
                 .test_mode     (test_mode),
+                .sweep         (sweep),
+                .sweep_row     (sweep_row),
                 .tti_valid     (tti_valid),
                 .tti_chan      (tti_chan),
                 .tti_idx       (tti_idx),

@@ -6,6 +6,8 @@ module oht_ttu_bank #(
     input  wire         rst,
     input  wire         scan_en,
     input  wire         test_mode,
+    input  wire         sweep,
+    input  wire [7:0]   sweep_row,
 
     // TTI UPDATES
     input  wire         tti_valid,
@@ -201,16 +203,17 @@ module oht_ttu_bank #(
     // PORT SEQUENCER
     // Every update and every expected TTI write is a read followed by a write
     // of the same row in the next cycle, so nothing else reaches the row in
-    // between. Ring accesses take only cycles with no staged update.
+    // between. Ring accesses take only cycles with no staged update. After
+    // reset the sweep writes every row with zeros before any access starts.
     assign write_cycle = d_valid & d_write;
-    assign issue_queue = ~write_cycle & s_valid;
-    assign issue_ring  = ~write_cycle & ~s_valid & ring_req;
+    assign issue_queue = ~sweep & ~write_cycle & s_valid;
+    assign issue_ring  = ~sweep & ~write_cycle & ~s_valid & ring_req;
     assign issue       = issue_queue | issue_ring;
     assign ring_issue  = issue_ring;
 
-    assign mem_ce   = issue | write_cycle;
-    assign mem_we   = write_cycle;
-    assign mem_addr = write_cycle ? d_addr : (s_valid ? s_addr : ring_addr);
+    assign mem_ce   = sweep | issue | write_cycle;
+    assign mem_we   = sweep | write_cycle;
+    assign mem_addr = sweep ? sweep_row : (write_cycle ? d_addr : (s_valid ? s_addr : ring_addr));
 
     always @(posedge clk) begin
         if (rst)
@@ -246,7 +249,9 @@ module oht_ttu_bank #(
     // The fourth byte of each index in rows 0 to 7 is written as 0.
     always @(*) begin
         for (lane = 0; lane < 16; lane = lane + 1) begin
-            if (d_ring & (lane % 4 == 2) & ring_be[lane / 4])
+            if (sweep)
+                mem_wdata[8*lane +: 8] = 8'h00;
+            else if (d_ring & (lane % 4 == 2) & ring_be[lane / 4])
                 mem_wdata[8*lane +: 8] = ring_wdata[8*(lane / 4) +: 8];
             else if (~d_ring & (cand_lane == lane[3:0]))
                 mem_wdata[8*lane +: 8] = d_byte;

@@ -91,6 +91,21 @@ module ttu_tb;
     bit         known    [80];
     bit         event_due [80][$];
 
+    // Reset leaves every trace row at zero.
+    function automatic void model_reset();
+        for (int chan = 0; chan < 80; chan++) begin
+            model_clear(chan);
+            known[chan] = 1;
+            for (int idx = 0; idx < 64; idx++) begin
+                last_rx[chan][idx]  = 8'h00;
+                accepted[chan][idx] = 8'h00;
+                previous[chan][idx] = 8'h00;
+            end
+            for (int idx = 0; idx < 32; idx++)
+                expected[chan][idx] = 8'h00;
+        end
+    endfunction
+
     function automatic void model_clear(int chan);
         count[chan]   = 3;
         changed[chan] = 0;
@@ -666,43 +681,39 @@ module ttu_tb;
             fail("branch clock stopped with bist_en high");
     endtask
 
-    // An access in the first cycle after reset is performed.
+    // An access in the first cycle after reset is performed once the reset
+    // sweep is over, and finds expected and accepted TTI at zero.
     task automatic test_reset_access();
-        logic [31:0] value;
-        bit          error;
+        int waited;
 
         $display("TEST reset_access");
         @(negedge clk);
         rst = 1;
         wait_cycles(3);
         rst = 0;
-        for (int chan = 0; chan < 80; chan++)
-            model_clear(chan);
+        model_reset();
         tr_valid = 1;
         tr_write = 0;
         tr_chan  = 7'd77;
         tr_word  = 5'd18;
+        waited   = 0;
         @(negedge clk);
         tr_valid = 0;
-        while (!tr_done)
+        while (!tr_done && waited < 400) begin
             @(negedge clk);
-        if (tr_error || tr_rdata !== model_word(77, 18, 0))
+            waited++;
+        end
+        $display("first access after reset done after %0d cycles", waited + 1);
+        if (!tr_done || tr_error || tr_rdata !== 32'd0)
             fail($sformatf("first access after reset read %h", tr_rdata));
+        for (int chan = 0; chan < 80; chan += 7)
+            for (int word = 0; word < 24; word += 5)
+                read_check(chan, word);
     endtask
 
     initial begin
         idle_inputs();
-        for (int chan = 0; chan < 80; chan++) begin
-            model_clear(chan);
-            for (int idx = 0; idx < 64; idx++) begin
-                last_rx[chan][idx]  = 'x;
-                accepted[chan][idx] = 'x;
-                previous[chan][idx] = 'x;
-            end
-            for (int idx = 0; idx < 32; idx++)
-                expected[chan][idx] = 'x;
-        end
-
+        model_reset();
         rst = 1;
         wait_cycles(4);
         rst = 0;
