@@ -209,4 +209,44 @@ $(BUILD)/oht_part/equiv/proved: $(BUILD)/oht_part/gp/oht_part.def
 .PHONY: equiv
 equiv: $(BUILD)/oht_part/equiv/proved
 
-all: place
+# PICTURES
+# Placed layouts drawn from the DEF by KLayout. The router's own picture
+# command fails here (GUI-0078), so these stand in for it.
+LEF_VIEWS := $(SYNTH_LEFS)
+
+runs/images/oht_part_place.png: $(BUILD)/oht_part/place/oht_part.def flow/oht_part/image.py
+	@mkdir -p $(@D)
+	LEF_FILES='$(LEF_VIEWS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/oht_part/image.py
+
+runs/images/oht_top_place.png: $(BUILD)/oht_top/place/oht_top.def flow/oht_part/image.py
+	@mkdir -p $(@D)
+	LEF_FILES='$(LEF_VIEWS) $(abspath $(PART_ABSTRACT))/oht_part.lef' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	  klayout -zz -r flow/oht_part/image.py
+
+.PHONY: images
+images: runs/images/oht_part_place.png runs/images/oht_top_place.png
+
+# CONTINUOUS INTEGRATION
+# Bench and lock at both levels, the partition through global placement
+# with its checks, the equivalence proof of that netlist, early sign-off of
+# both levels and the floorplan check of the placed partition.
+CI := $(BUILD)/ci
+SIGNOFF := signoff
+
+.PHONY: ci ci-bench ci-flow ci-early ci-floorplan
+ci: ci-bench ci-flow ci-early ci-floorplan
+
+ci-bench:
+	$(SIGNOFF) run signoff/oht_part.toml --only lock,design,bench --out $(CI)/oht_part.bench
+	$(SIGNOFF) run signoff/oht_top.toml --only lock,design,bench --out $(CI)/oht_top.bench
+
+ci-flow: $(BUILD)/oht_part/equiv/proved
+
+ci-early: $(BUILD)/oht_part/gp/oht_part.def $(BUILD)/oht_top/synth/oht_top.v
+	$(SIGNOFF) run signoff/oht_part.toml --early $(BUILD)/oht_part/gp/oht_part.def --out $(CI)/oht_part.early
+	$(SIGNOFF) run signoff/oht_top.toml --early $(BUILD)/oht_top/synth/oht_top.v --out $(CI)/oht_top.early
+
+ci-floorplan: $(BUILD)/oht_part/gp/oht_part.def
+	FLOORPLAN_DEF=$< FLOORPLAN_STAGE=place $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl
+
+all: place timing images
