@@ -1,4 +1,4 @@
-include = "signoff/oht_part.limits.toml"
+include = ["signoff/oht_part.limits.toml", "signoff/oht_part_feeds.toml"]
 design = "designs/oht_part.json"
 
 [files]
