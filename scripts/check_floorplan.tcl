@@ -29,8 +29,8 @@ set stage [setting FLOORPLAN_STAGE place]
 if {$def_file eq "" || ![file readable $def_file]} {
     give_up "no readable placed DEF (FLOORPLAN_DEF='$def_file')"
 }
-if {$stage ni {place route}} {
-    give_up "FLOORPLAN_STAGE must be place or route, not '$stage'"
+if {$stage ni {global place route}} {
+    give_up "FLOORPLAN_STAGE must be global, place or route, not '$stage'"
 }
 
 # LIBRARIES AND LAYOUT
@@ -138,7 +138,7 @@ if {$level eq "oht_part"} {
         fail [format "utilization %.1f%% is more than %.1f points from the planned %.1f%%" \
             [expr {100 * $util}] [expr {100 * $util_tolerance}] [expr {100 * $planned}]]
     }
-    if {$util > $routed_util + 1e-6 && $stage eq "place"} {
+    if {$util > $routed_util + 1e-6 && $stage ne "route"} {
         fail [format "utilization %.1f%% at placement already exceeds the routed target %.1f%%" \
             [expr {100 * $util}] [expr {100 * $routed_util}]]
     }
@@ -273,19 +273,39 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-set intruders {}
-foreach inst $cells {
-    set cell_box [box_list [$inst getBBox]]
+# No row may reach into a macro's halo, so the legalizer can place nothing there.
+# Cells are held to the halos only once they are legalized.
+proc halo_box {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $::halo_x}] [expr {$y0 - $::halo_y}] [expr {$x1 + $::halo_x}] [expr {$y1 + $::halo_y}]]
+}
+
+set crossing_rows {}
+foreach row [$block getRows] {
+    set row_box [box_list [$row getBBox]]
     dict for {name box} $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        set kept [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
-        if {[overlap $cell_box $kept]} {
-            lappend intruders "[$inst getName] near $name"
+        if {[overlap $row_box [halo_box $box]]} {
+            lappend crossing_rows "[$row getName] at $name"
         }
     }
 }
-if {[llength $intruders]} {
-    fail "[llength $intruders] cells inside a macro halo, first: [lrange $intruders 0 4]"
+if {[llength $crossing_rows]} {
+    fail "rows reach into a macro halo [llength $crossing_rows] times, first: [lrange $crossing_rows 0 4]"
+}
+
+if {$stage ne "global"} {
+    set intruders {}
+    foreach inst $cells {
+        set cell_box [box_list [$inst getBBox]]
+        dict for {name box} $macro_boxes {
+            if {[overlap $cell_box [halo_box $box]]} {
+                lappend intruders "[$inst getName] near $name"
+            }
+        }
+    }
+    if {[llength $intruders]} {
+        fail "[llength $intruders] cells inside a macro halo, first: [lrange $intruders 0 4]"
+    }
 }
 
 # TOP ARRANGEMENT
