@@ -75,6 +75,16 @@ if [ -n "$part_files" ]; then
         report lint_top "FAIL (see $build/lint_top.log)"
     fi
     run_bench tb_top tb_top "$here/tb_top.sv" $lib $top_units "$root/rtl/top/oht_top.v" $part_files
+
+    # ELABORATION
+    # The macro models and cell models enter as black boxes, as synthesis sees them.
+    rtl_files=$(for file in $part_files; do case $file in */tb/*) ;; *) printf '%s ' "$file";; esac; done)
+    box_files=$(for file in $part_files; do case $file in */tb/*) printf '%s ' "$file";; esac; done)
+    if yosys -q -l "$build/elaborate.log" -p "read_verilog -sv $root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $top_units $root/rtl/top/oht_top.v $rtl_files; read_verilog -lib $root/tb/cells/DFFASRHQNx1_ASAP7_75t_R.v $box_files; hierarchy -check -top oht_top; proc" > /dev/null 2>&1; then
+        report elaborate PASS
+    else
+        report elaborate "FAIL (see $build/elaborate.log)"
+    fi
 else
     report tb_top "FAIL (no oht_part in rtl/part and PART_FILES is empty)"
 fi
