@@ -85,6 +85,11 @@ module oht_ctx_align (
     wire       lost = at_fas & ~fas_match & (state_in[0] | (in_frame & (miss_in == 3'd4)));
     wire [3:0] first_hit = searching ? first_any : first_after;
     wire [4:0] hit_col = (count + 5'd5) - {1'b0, first_hit};
+
+    // The byte after a FAS is column 6 of row 0, so the next entry starts at most at
+    // column 21, which is in row 1 for rows shorter than 22 bytes.
+    wire [5:0] hit_wrap = {1'b0, hit_col} - {1'b0, row_len[4:0]};
+    wire       hit_next_row = (row_len[11:5] == 7'd0) & ~hit_wrap[5];
     wire       found = searching ? (hit != 16'd0) : (lost & (after_fas != 16'd0));
 
     // ALIGNMENT STATE
@@ -95,8 +100,8 @@ module oht_ctx_align (
         miss_out = miss_in;
         enter = 1'b0;
         if (found) begin
-            row_out = 2'd0;
-            col_out = {7'd0, hit_col};
+            row_out = {1'b0, hit_next_row};
+            col_out = hit_next_row ? {7'd0, hit_wrap[4:0]} : {7'd0, hit_col};
             state_out = CONFIRM;
             miss_out = 3'd0;
         end else if (lost) begin

@@ -19,7 +19,7 @@ module oht_ctx_locate (
 );
 
     // ROW BOUNDARY
-    // Rows are at least 32 bytes, so a word touches at most two rows and the next row
+    // Rows are at least 16 bytes, so a word touches at most two rows and the next row
     // starts at stream byte to_row_end when that is below count.
     wire [12:0] to_row_end = {1'b0, row_len} - {1'b0, col_in};
     wire        near_end = (to_row_end[12:4] == 9'd0);

@@ -25,20 +25,22 @@ for depth in 3 4 5 6; do
     dir="$BUILD/depth$depth"
     mkdir -p "$dir"
     if [ -f "$ROOT/tools/sim.mk" ]; then
-        make -s -f "$ROOT/tools/sim.mk" ROOT="$ROOT" OUT="$dir" TOP=tb_ctx \
-            PARAMS="-GFWD_DEPTH=$depth" SOURCES="$SOURCES" > "$dir/build.log" 2>&1
+        make -s -f "$ROOT/tools/sim.mk" sim OUT="$dir" TOP=tb_ctx \
+            PARAMS="FWD_DEPTH=$depth" SOURCES="$SOURCES" > "$dir/run.log" 2>&1
+        status=$?
     else
         verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
             --top-module tb_ctx -GFWD_DEPTH=$depth --Mdir "$dir" -o tb_ctx \
+            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
             $SOURCES > "$dir/build.log" 2>&1
+        if [ $? -ne 0 ] || [ ! -x "$dir/tb_ctx" ]; then
+            echo "FWD_DEPTH $depth: build failed, see $dir/build.log"
+            failed=1
+            continue
+        fi
+        "$dir/tb_ctx" > "$dir/run.log" 2>&1
+        status=$?
     fi
-    if [ $? -ne 0 ] || [ ! -x "$dir/tb_ctx" ]; then
-        echo "FWD_DEPTH $depth: build failed, see $dir/build.log"
-        failed=1
-        continue
-    fi
-    "$dir/tb_ctx" > "$dir/run.log" 2>&1
-    status=$?
     grep -E "^(FWD_DEPTH|ERROR|PASS|FAIL)" "$dir/run.log" | head -20
     if [ $status -ne 0 ] || ! grep -q "^PASS FWD_DEPTH $depth" "$dir/run.log"; then
         echo "FWD_DEPTH $depth: FAILED (exit $status)"

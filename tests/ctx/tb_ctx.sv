@@ -3,7 +3,8 @@ module tb_ctx;
 
     parameter FWD_DEPTH = 4;
 
-    localparam ROW_LEN = 37;
+    // Row length of the pass in progress. The second pass uses the shortest row.
+    int row_len = 37;
     localparam [47:0] FAS = 48'h28_28_28_F6_F6_F6;
     localparam SEARCH = 0;
     localparam CONFIRM = 1;
@@ -55,7 +56,7 @@ module tb_ctx;
         .cw_chan        (cw_chan),
         .cw_data        (cw_data),
         .cw_dflag       (cw_dflag),
-        .row_len        (12'(ROW_LEN)),
+        .row_len        (12'(row_len)),
         .err_inj        (err_inj),
         .err_inj_clr    (err_inj_clr),
         .op_valid       (op_valid),
@@ -146,6 +147,8 @@ module tb_ctx;
     int        stat_changes = 0;
     int        bip_errors_seen = 0;
     int        same_cycle_reads = 0;
+    int        hit_word_end_row = 0;    // row after the last byte of the word with a FAS hit
+    int        hit_row_wrap = 0;        // a FAS hit late enough to carry the word into row 1
 
     function automatic void model_clear(int ch);
         m_tail[ch] = 40'd0;
@@ -230,7 +233,7 @@ module tb_ctx;
         end
 
         col++;
-        if (col == ROW_LEN) begin
+        if (col == row_len) begin
             col = 0;
             row = (row + 1) % 4;
         end
@@ -239,6 +242,7 @@ module tb_ctx;
                 m_state[ch] = CONFIRM;
                 row = 0;
                 col = 6;
+                hit_word_end_row = 0;
                 if (ch == FLEX && group_index >= 1 && group_index <= 6)
                     flex_hit_middle++;
             end
@@ -304,10 +308,13 @@ module tb_ctx;
         logic bdi_was = m_bdi[ch];
         logic [2:0] stat_was = m_stat[ch];
         logic [15:0] state;
+        hit_word_end_row = -1;
         for (int b = 0; b < byte_count; b++) begin
             if (flag[b])
                 model_byte(ch, data[8 * b +: 8], group_index);
         end
+        if (hit_word_end_row == 0 && m_row[ch] == 1)
+            hit_row_wrap++;
         state = model_state(ch, lost);
         if (lost)
             expect_event.push_back('{chan: 7'(ch), code: 6'h05, state: state});
@@ -332,7 +339,7 @@ module tb_ctx;
             0: result = {22'd0, 2'(m_state[ch]), 3'd0, m_stat[ch], m_bdi[ch], logic'(m_state[ch] != IN_FRAME)};
             1: result = 32'(m_bip[ch]);
             2: result = 32'(m_bei[ch]);
-            default: result = 32'(m_row[ch] * ROW_LEN + m_col[ch]);
+            default: result = 32'(m_row[ch] * row_len + m_col[ch]);
         endcase
         if (kind == 2) begin
             result = 32'd0;
@@ -346,7 +353,7 @@ module tb_ctx;
     endfunction
 
     // STREAM SOURCES
-    // Each channel sends frames of 4 x ROW_LEN bytes with correct BIP-8 two frames
+    // Each channel sends frames of 4 x row_len bytes with correct BIP-8 two frames
     // later, and overhead that changes with the frame number.
     int        g_pos [128];
     int        g_frame [128];
@@ -355,7 +362,6 @@ module tb_ctx;
     reg [7:0]  g_older [128];
     logic      g_bip_error [128];
     int        g_error_byte [128];
-    int        g_bip_injected [128];
 
     function automatic logic fas_broken(int ch, int frame);
         if (ch == ODU1)
@@ -396,8 +402,8 @@ module tb_ctx;
 
     function automatic logic [7:0] source_byte(int ch);
         int pos = g_pos[ch];
-        int row = pos / ROW_LEN;
-        int col = pos % ROW_LEN;
+        int row = pos / row_len;
+        int col = pos % row_len;
         int frame = g_frame[ch];
         logic [7:0] value;
 
@@ -406,7 +412,7 @@ module tb_ctx;
             g_last[ch] = g_parity[ch];
             g_parity[ch] = 8'd0;
             g_bip_error[ch] = (ch != SLOW) && ($urandom_range(0, 3) == 0);
-            g_error_byte[ch] = $urandom_range(14, ROW_LEN - 1);
+            g_error_byte[ch] = $urandom_range(14, row_len - 1);
         end
 
         if (row == 0 && col < 6) begin
@@ -428,12 +434,11 @@ module tb_ctx;
             g_parity[ch] ^= value;
             if (g_bip_error[ch] && row == 1 && col == g_error_byte[ch]) begin
                 value ^= 8'(1 << (frame % 8));
-                g_bip_injected[ch]++;
             end
         end
 
         pos++;
-        if (pos == 4 * ROW_LEN) begin
+        if (pos == 4 * row_len) begin
             pos = 0;
             g_frame[ch]++;
         end
@@ -555,6 +560,10 @@ module tb_ctx;
 
     // MONITORS
     always @(posedge clk) begin
+        if (!rst && $isunknown({cevt_valid, tti_valid, op_done, op_ready, ecc_corr_inc, ecc_uncorr_inc, err_inj_clr})) begin
+            $display("ERROR cycle %0d: unknown control output", cycle);
+            errors++;
+        end
         if (err_inj_clr)
             err_inj[31] <= 1'b0;
 
@@ -565,7 +574,7 @@ module tb_ctx;
             end else begin
                 event_t e;
                 e = expect_event.pop_front();
-                if (e.chan != cevt_chan || e.code != cevt_code || e.state != cevt_state) begin
+                if (e.chan !== cevt_chan || e.code !== cevt_code || e.state !== cevt_state) begin
                     $display("ERROR cycle %0d: event chan %0d code %0h state %0h, expected chan %0d code %0h state %0h",
                              cycle, cevt_chan, cevt_code, cevt_state, e.chan, e.code, e.state);
                     errors++;
@@ -581,7 +590,7 @@ module tb_ctx;
             end else begin
                 trace_t t;
                 t = expect_trace.pop_front();
-                if (t.chan != tti_chan || t.idx != tti_idx || t.value != tti_byte) begin
+                if (t.chan !== tti_chan || t.idx !== tti_idx || t.value !== tti_byte) begin
                     $display("ERROR cycle %0d: trace chan %0d idx %0d byte %0h, expected chan %0d idx %0d byte %0h",
                              cycle, tti_chan, tti_idx, tti_byte, t.chan, t.idx, t.value);
                     errors++;
@@ -597,7 +606,7 @@ module tb_ctx;
             end else begin
                 logic [31:0] want;
                 want = expect_result.pop_front();
-                if (want != op_rdata) begin
+                if (want !== op_rdata) begin
                     $display("ERROR cycle %0d: operation result %0h, expected %0h", cycle, op_rdata, want);
                     errors++;
                 end
@@ -663,27 +672,24 @@ module tb_ctx;
     endfunction
 
     // RUN
-    initial begin
+    function automatic void start_sources();
         for (int ch = 0; ch < 128; ch++) begin
             model_clear(ch);
-            m_last_entry[ch] = -100;
             for (int r = 0; r < 3; r++)
                 m_fault[ch][r] = 0;
-            g_pos[ch] = $urandom_range(0, 4 * ROW_LEN - 1);
+            g_pos[ch] = $urandom_range(0, 4 * row_len - 1);
             g_frame[ch] = 0;
             g_parity[ch] = 8'd0;
             g_last[ch] = 8'd0;
             g_older[ch] = 8'd0;
             g_bip_error[ch] = 1'b0;
             g_error_byte[ch] = 14;
-            g_bip_injected[ch] = 0;
         end
+    endfunction
 
-        repeat (4) @(negedge clk);
-        rst <= 1'b0;
-        idle(2);
-
+    task automatic run_pass();
         // Provisioning clears the contexts, which start out as random memory.
+        start_sources();
         send_op(FLEX, 2, 0);
         send_op(ODU1, 2, 0);
         send_op(SLOW, 2, 0);
@@ -695,11 +701,11 @@ module tb_ctx;
         wait (schedule.size() == 0);
 
         if (m_state[FLEX] != IN_FRAME || m_state[ODU1] != IN_FRAME || m_state[SLOW] != IN_FRAME) begin
-            $display("ERROR: channels not in frame after the fixed schedule");
+            $display("ERROR: row length %0d: channels not in frame after the fixed schedule", row_len);
             errors++;
         end
         if (m_bip[SLOW] != 0) begin
-            $display("ERROR: BIP errors counted on a clean channel");
+            $display("ERROR: row length %0d: BIP errors counted on a clean channel", row_len);
             errors++;
         end
 
@@ -731,6 +737,19 @@ module tb_ctx;
         idle(20);
         wait (schedule.size() == 0);
         repeat (2) @(negedge clk);
+    endtask
+
+    initial begin
+        for (int ch = 0; ch < 128; ch++)
+            m_last_entry[ch] = -100;
+
+        repeat (4) @(negedge clk);
+        rst <= 1'b0;
+        idle(2);
+
+        run_pass();
+        row_len = 16;
+        run_pass();
 
         // RESULTS
         if (expect_event.size() != 0 || expect_trace.size() != 0 || expect_result.size() != 0) begin
@@ -744,7 +763,8 @@ module tb_ctx;
             errors++;
         end
         if (flex_hit_middle == 0 || clear_behind == 0 || loss_count == 0 || confirm_fail == 0
-            || bdi_changes == 0 || stat_changes == 0 || bip_errors_seen == 0 || expect_uncorr < 2 || expect_corr < 2) begin
+            || bdi_changes == 0 || stat_changes == 0 || bip_errors_seen == 0 || expect_uncorr < 4 || expect_corr < 4
+            || hit_row_wrap == 0) begin
             $display("ERROR: a case was not reached");
             errors++;
         end
@@ -752,8 +772,8 @@ module tb_ctx;
         $display("FWD_DEPTH %0d: %0d events, %0d trace bytes, %0d results checked", FWD_DEPTH, events_checked, traces_checked, results_checked);
         $display("FWD_DEPTH %0d: search hits in mid-group words %0d, frame FAS in mid-group words %0d, losses %0d, confirm failures %0d",
                  FWD_DEPTH, flex_hit_middle, flex_fas_middle, loss_count, confirm_fail);
-        $display("FWD_DEPTH %0d: BDI changes %0d, STAT changes %0d, BIP mismatches %0d, corrected %0d, uncorrectable %0d, reads beside a write %0d",
-                 FWD_DEPTH, bdi_changes, stat_changes, bip_errors_seen, seen_corr, seen_uncorr, same_cycle_reads);
+        $display("FWD_DEPTH %0d: BDI changes %0d, STAT changes %0d, BIP mismatches %0d, corrected %0d, uncorrectable %0d, reads beside a write %0d, hits into row 1 %0d",
+                 FWD_DEPTH, bdi_changes, stat_changes, bip_errors_seen, seen_corr, seen_uncorr, same_cycle_reads, hit_row_wrap);
         if (errors != 0) begin
             $display("FAIL FWD_DEPTH %0d: %0d errors", FWD_DEPTH, errors);
             $fatal(1);
