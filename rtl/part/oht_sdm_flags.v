@@ -1,0 +1,59 @@
+// GMP data flag arrays of the two corner-turn buffers, 80 slots of 16 flags each.
+module oht_sdm_flags (
+    input  wire        clk,
+
+    // WRITE FROM THE INPUT WORD
+    input  wire        write_valid,
+    input  wire [2:0]  write_group,    // k mod 5
+    input  wire [3:0]  write_byte,     // k div 5
+    input  wire        write_buf,
+    input  wire        write_any,      // some slot of the word is provisioned
+    input  wire [15:0] write_flags,
+
+    // READ BESIDE THE SLOT WORD
+    input  wire        read_valid,
+    input  wire [6:0]  read_slot,
+    input  wire        read_buf,
+    output reg  [15:0] read_flags
+);
+
+    reg  [1279:0] flags_buf0;   // slot s, byte m at bit 16 s + m
+    reg  [1279:0] flags_buf1;
+    wire          write_buf0;
+    wire          write_buf1;
+
+    // WRITE
+    // The flops of one buffer, group and byte share an enable, so every write
+    // clocks 16 flops of one buffer only.
+    assign write_buf0 = write_valid & write_any & ~write_buf;
+    assign write_buf1 = write_valid & write_any &  write_buf;
+
+    always @(posedge clk) begin
+        for (integer slot = 0; slot < 80; slot = slot + 1) begin
+            for (integer index = 0; index < 16; index = index + 1) begin
+                if (write_buf0 & (write_group == slot[6:4]) & (write_byte == index[3:0]))
+                    flags_buf0[16*slot + index] <= write_flags[slot % 16];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (integer slot = 0; slot < 80; slot = slot + 1) begin
+            for (integer index = 0; index < 16; index = index + 1) begin
+                if (write_buf1 & (write_group == slot[6:4]) & (write_byte == index[3:0]))
+                    flags_buf1[16*slot + index] <= write_flags[slot % 16];
+            end
+        end
+    end
+
+    // READ
+    always @(posedge clk) begin
+        if (read_valid) begin
+            if (read_buf)
+                read_flags <= flags_buf1[16*read_slot +: 16];
+            else
+                read_flags <= flags_buf0[16*read_slot +: 16];
+        end
+    end
+
+endmodule

@@ -1,0 +1,96 @@
+// Partition input registers for the deframer word and the HO frame length check.
+module oht_slot_in (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    // DEFRAMER WORD
+    input  wire         slot_valid,
+    input  wire         slot_sof,
+    input  wire [127:0] slot_data,
+    input  wire [15:0]  slot_dflag,
+    input  wire [7:0]   slot_mfas,
+    input  wire [7:0]   slot_omfi,
+    input  wire [7:0]   slot_psi,
+
+    input  wire [11:0]  frame_len,
+
+    // REGISTERED WORD
+    output reg          in_valid,
+    output reg          in_sof,
+    output reg  [127:0] in_data,
+    output reg  [15:0]  in_dflag,
+    output reg  [7:0]   in_mfas,
+    output reg  [7:0]   in_omfi,
+    output reg  [7:0]   in_psi,
+
+    output reg          ferr_inc
+);
+
+    wire        gclk;
+    reg         counting;     // a slot_sof has been seen since reset
+    reg  [11:0] word_count;   // words of the current frame, including the word with slot_sof
+    wire        frame_full;
+
+    // BRANCH GATE
+    oht_icg u_branch_gate (
+        .clk     (clk),
+        .en      (rst | slot_valid | in_valid | ferr_inc),
+        .test_en (scan_en),
+        .gclk    (gclk)
+    );
+
+    // INPUT REGISTERS
+    always @(posedge gclk) begin
+        if (rst) begin
+            in_valid <= 1'b0;
+            in_sof   <= 1'b0;
+        end else begin
+            in_valid <= slot_valid;
+            in_sof   <= slot_valid & slot_sof;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (slot_valid) begin
+            in_data  <= slot_data;
+            in_dflag <= slot_dflag;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (slot_valid & slot_sof) begin
+            in_mfas <= slot_mfas;
+            in_omfi <= slot_omfi;
+            in_psi  <= slot_psi;
+        end
+    end
+
+    // FRAME LENGTH CHECK
+    // A frame that runs past frame_len counts one error and the count restarts
+    // there, so a single missing slot_sof costs one error and not two.
+    assign frame_full = (word_count == frame_len);
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            counting   <= 1'b0;
+            word_count <= 12'd0;
+            ferr_inc   <= 1'b0;
+        end else begin
+            ferr_inc <= 1'b0;
+            if (in_valid & in_sof) begin
+                counting   <= 1'b1;
+                word_count <= 12'd1;
+                ferr_inc   <= counting & ~frame_full;
+            end else if (in_valid & counting) begin
+                if (frame_full) begin
+                    word_count <= 12'd1;
+                    ferr_inc   <= 1'b1;
+                end else begin
+                    word_count <= word_count + 12'd1;
+                end
+            end
+        end
+    end
+
+endmodule
