@@ -172,6 +172,7 @@ module ttu_tb;
 
     // STIMULUS
     bit ring_lock;
+    int ring_waiting;
 
     task automatic idle_inputs();
         tti_valid  = 0;
@@ -231,8 +232,10 @@ module ttu_tb;
     task automatic ring(bit write, int chan, int word, logic [3:0] be, logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, input bit hold = 0);
         int waited;
+        ring_waiting++;
         while (ring_lock)
             @(negedge clk);
+        ring_waiting--;
         ring_lock = 1;
         @(negedge clk);
         tr_valid = 1;
@@ -522,6 +525,105 @@ module ttu_tb;
             fail($sformatf("%0d TIM events in the storm, expected 80", events_seen - events_before));
         for (int chan = 0; chan < 80; chan += 13)
             check_accepted(chan);
+
+        // The second storm takes channels in numeric order, so the four SRAMs
+        // close together and their events meet at the arbiter.
+        chans.delete();
+        for (int chan = 0; chan < 80; chan++) begin
+            chans.push_back(chan);
+            program_expected(chan, tti);
+        end
+        events_before = events_seen;
+        for (int idx = 0; idx < 64; idx++) begin
+            foreach (chans[n])
+                values[n] = tti[idx];
+            send_burst(chans, idx, values);
+        end
+        drain();
+        if (events_seen != events_before + 80)
+            fail($sformatf("%0d TIM events in the second storm, expected 80", events_seen - events_before));
+    endtask
+
+    // Bytes keep coming at the fastest rate across a swap and a change of
+    // TTI, so the first index after the swap must find the new pointer.
+    task automatic test_swap_boundary();
+        logic [7:0] first_tti [64];
+        logic [7:0] second_tti [64];
+
+        $display("TEST swap_boundary");
+        make_tti(50, first_tti);
+        make_tti(51, second_tti);
+        clear_channel(33);
+        repeat (3)
+            send_multiframe(33, first_tti, 1);
+        send_multiframe(33, second_tti, 1);
+        drain();
+        check_accepted(33);
+        repeat (2)
+            send_multiframe(33, second_tti, 1);
+        drain();
+        check_accepted(33);
+    endtask
+
+    // A clear that meets the channel's index 63 update while it waits in the
+    // staged register, behind another update's write, must drop it.
+    task automatic test_clear_staged();
+        logic [7:0] tti [64];
+        int         chans [$];
+        logic [7:0] values [$];
+        int         waited;
+
+        $display("TEST clear_staged");
+        make_tti(60, tti);
+        clear_channel(28);
+        for (int idx = 0; idx < 63; idx++)
+            send_byte(28, idx, tti[idx]);
+        for (int slot = 0; slot < 10; slot++) begin
+            chans.push_back(4 * slot);
+            values.push_back(slot == 7 ? tti[63] : 8'h3C);
+        end
+
+        fork
+            begin
+                foreach (chans[n]) begin
+                    @(negedge clk);
+                    tti_valid = 1;
+                    tti_chan  = chans[n][6:0];
+                    tti_idx   = (chans[n] == 28) ? 6'd63 : 6'd5;
+                    tti_byte  = values[n];
+                    model_byte(chans[n], int'(tti_idx), values[n]);
+                end
+                @(negedge clk);
+                tti_valid = 0;
+            end
+            begin
+                waited = 0;
+                while (waited < 60 && !(dut.g_bank[0].u_bank.s_valid && dut.g_bank[0].u_bank.s_slot == 5'd7 &&
+                                        dut.g_bank[0].u_bank.d_valid && dut.g_bank[0].u_bank.d_write)) begin
+                    @(negedge clk);
+                    waited++;
+                end
+                clear_req  = 1;
+                clear_chan = 7'd28;
+                model_clear(28);
+                @(negedge clk);
+                clear_req = 0;
+            end
+        join
+        if (waited == 60)
+            fail("channel 28 never waited in the staged register");
+        drain();
+
+        repeat (2)
+            send_multiframe(28, tti, 2);
+        drain();
+        for (int word = 0; word < 16; word++) begin
+            logic [31:0] value;
+            bit          error;
+            ring(0, 28, word, 4'hF, 32'd0, value, error);
+            if (value === {tti[4*word+3], tti[4*word+2], tti[4*word+1], tti[4*word]})
+                fail("channel 28 counted a multiframe closed before its clear");
+        end
     endtask
 
     // A clear drops the queued byte and restarts the acceptance count.
@@ -659,6 +761,94 @@ module ttu_tb;
             fail("TIM event of a cleared channel reached the output");
     endtask
 
+    // Random traffic on channels of all four SRAMs: TTI changes, expected
+    // TTI writes with random byte enables, clears and ring reads, all held
+    // against the model.
+    int random_chans [$];
+    int random_seed [80];
+    bit random_running;
+
+    task automatic random_traffic();
+        logic [7:0] values [$];
+        logic [7:0] tti [64];
+        int         chan;
+        int         word;
+
+        foreach (random_chans[n])
+            values.push_back(8'h00);
+        for (int frame = 0; frame < 24; frame++) begin
+            foreach (random_chans[n])
+                if ($urandom_range(0, 5) == 0)
+                    random_seed[random_chans[n]] = $urandom_range(0, 3);
+            for (int idx = 0; idx < 64; idx++) begin
+                foreach (random_chans[n]) begin
+                    make_tti(random_seed[random_chans[n]], tti);
+                    values[n] = tti[idx];
+                end
+                send_burst(random_chans, idx, values);
+                wait_cycles($urandom_range(0, 10));
+            end
+
+            if (frame % 4 == 3) begin
+                drain();
+                repeat (6) begin
+                    chan = random_chans[$urandom_range(0, random_chans.size() - 1)];
+                    make_tti($urandom_range(0, 3), tti);
+                    word = $urandom_range(16, 23);
+                    write_expected(chan, word, 4'($urandom_range(0, 15)),
+                                   {tti[4*(word-16)+3], tti[4*(word-16)+2],
+                                    tti[4*(word-16)+1], tti[4*(word-16)]});
+                end
+                if (frame == 11)
+                    clear_channel(random_chans[$urandom_range(0, random_chans.size() - 1)]);
+            end
+        end
+        random_running = 0;
+    endtask
+
+    initial begin
+        int chan;
+        wait (random_running);
+        while (random_running) begin
+            chan = random_chans[$urandom_range(0, random_chans.size() - 1)];
+            read_check(chan, $urandom_range(0, 23), $urandom_range(0, 1));
+            while (ring_waiting != 0)
+                @(negedge clk);
+        end
+    end
+
+    task automatic test_random();
+        int events_before;
+        int reads_before;
+        int chan;
+        bit active [80];
+
+        $display("TEST random");
+        for (int n = 0; n < 80; n++)
+            active[n] = 0;
+        while (random_chans.size() < 24) begin
+            chan = $urandom_range(0, 79);
+            if (!active[chan]) begin
+                active[chan] = 1;
+                random_chans.push_back(chan);
+                random_seed[chan] = $urandom_range(0, 3);
+                clear_channel(chan);
+            end
+        end
+        events_before  = events_seen;
+        reads_before   = reads_checked;
+        random_running = 1;
+
+        random_traffic();
+        drain();
+        foreach (random_chans[n])
+            check_accepted(random_chans[n]);
+        $display("random: %0d TIM events, %0d reads checked",
+                 events_seen - events_before, reads_checked - reads_before);
+        if (events_seen - events_before < 10)
+            fail("random test raised too few TIM events");
+    endtask
+
     // With nothing to do the branch clock stops.
     int gated_edges;
 
@@ -725,7 +915,10 @@ module ttu_tb;
         test_replace();
         test_clear();
         test_clear_event();
+        test_clear_staged();
+        test_swap_boundary();
         test_event_storm();
+        test_random();
         test_idle_clock();
         test_reset_access();
 
