@@ -54,25 +54,25 @@ module oht_ctx #(
     // Entries are read in stage 0 and written at the end of stage FWD_DEPTH. Depth 6
     // registers the read data before the check, depths 5 and 6 encode in a stage of
     // their own, and depth 3 writes straight from the decode stage.
-    localparam CHK  = (FWD_DEPTH == 6) ? 2 : 1;
-    localparam UPD  = CHK + 1;
-    localparam DEC  = UPD + 1;
-    localparam ENC  = (FWD_DEPTH <= 4) ? DEC : FWD_DEPTH - 1;
-    localparam LAST = FWD_DEPTH + 1;  // holds the entry written one cycle earlier
+    localparam CHECK_STAGE  = (FWD_DEPTH == 6) ? 2 : 1;
+    localparam UPDATE_STAGE = CHECK_STAGE + 1;
+    localparam DECODE_STAGE = UPDATE_STAGE + 1;
+    localparam ENCODE_STAGE = (FWD_DEPTH <= 4) ? DECODE_STAGE : FWD_DEPTH - 1;
+    localparam LAST_STAGE   = FWD_DEPTH + 1;    // holds the entry written one cycle earlier
 
-    // Update loop candidates are stages UPD + 1 to LAST, decode loop candidates
-    // stages DEC + 1 to LAST.
-    localparam TA_CAND = LAST - UPD;
-    localparam DX_CAND = LAST - DEC;
+    // Update loop candidates are stages UPDATE_STAGE + 1 to LAST_STAGE, decode loop candidates
+    // stages DECODE_STAGE + 1 to LAST_STAGE.
+    localparam UPDATE_SOURCES = LAST_STAGE - UPDATE_STAGE;
+    localparam DECODE_SOURCES = LAST_STAGE - DECODE_STAGE;
 
     // Update loop fields: tail [39:0], FAS prefix [44:40], column [56:45], row [58:57],
     // alignment state [60:59], miss count [63:61].
-    localparam TA_W = 64;
+    localparam UPDATE_WIDTH = 64;
 
     // Decode loop fields: parity [7:0], last [15:8], older [23:16], whole frames [25:24],
     // MFAS [31:26], dBDI [32], BDI run [35:33], STAT [38:36], last STAT [41:39],
     // STAT run [43:42], BIP count [59:44], BEI count [75:60].
-    localparam DX_W = 76;
+    localparam DECODE_WIDTH = 76;
 
     localparam [1:0] IN_FRAME = 2'd2;
     localparam [1:0] OP_CLEAR = 2'd2;
@@ -90,10 +90,10 @@ module oht_ctx #(
 
     // ENTRY CONTROL
     reg [FWD_DEPTH:0]     entry_valid;
-    reg [7*LAST-1:0]      entry_chan;
-    reg [DEC:0]           entry_op;
-    reg [2*(DEC+1)-1:0]   entry_kind;
-    reg [2*(DEC+1)-1:0]   entry_field;
+    reg [7*LAST_STAGE-1:0]      entry_chan;
+    reg [DECODE_STAGE:0]           entry_op;
+    reg [2*(DECODE_STAGE+1)-1:0]   entry_kind;
+    reg [2*(DECODE_STAGE+1)-1:0]   entry_field;
     reg [127:0]           word_data;
     reg [15:0]            word_flag;
 
@@ -133,7 +133,7 @@ module oht_ctx #(
                     entry_chan[7 * (c + 1) +: 7] <= entry_chan[7 * c +: 7];
             end
 
-            if (c < DEC) begin : g_op
+            if (c < DECODE_STAGE) begin : g_op
                 always @(posedge gclk) begin
                     if (entry_valid[c]) begin
                         entry_op[c + 1] <= entry_op[c];
@@ -148,33 +148,35 @@ module oht_ctx #(
     // FORWARDING SELECTS
     // Each entry compares its channel with the entries one stage ahead of the
     // candidates it will take from in the next cycle. The newest match wins.
-    reg  [TA_CAND*UPD-1:0] sel_ta_q;   // stage c at [TA_CAND*(c-1) +: TA_CAND]
-    reg  [DX_CAND*DEC-1:0] sel_dx_q;
-    reg  [CHK:1]           ahead_q;    // a same-channel entry was in flight at the read
+    reg [UPDATE_SOURCES*UPDATE_STAGE-1:0] update_select_q;     // stage c from bit UPDATE_SOURCES*(c-1)
+    reg [DECODE_SOURCES*DECODE_STAGE-1:0] decode_select_q;
+    reg [CHECK_STAGE:1]                   ahead_q;             // same channel in flight at the read
 
     generate
-        for (c = 0; c < DEC; c = c + 1) begin : g_compare
-            wire [DX_CAND-1:0] match_dx;
+        for (c = 0; c < DECODE_STAGE; c = c + 1) begin : g_compare
+            wire [DECODE_SOURCES-1:0] match_decode;
             genvar k;
-            for (k = 0; k < DX_CAND; k = k + 1) begin : g_match
-                assign match_dx[k] = entry_valid[DEC + k] & (entry_chan[7 * (DEC + k) +: 7] == entry_chan[7 * c +: 7]);
+            for (k = 0; k < DECODE_SOURCES; k = k + 1) begin : g_match
+                assign match_decode[k] = entry_valid[DECODE_STAGE + k]
+                                       & (entry_chan[7 * (DECODE_STAGE + k) +: 7] == entry_chan[7 * c +: 7]);
             end
 
-            wire [DX_CAND-1:0] newest_dx = match_dx & (~match_dx + 1'b1);
+            wire [DECODE_SOURCES-1:0] newest_decode = match_decode & (~match_decode + 1'b1);
 
-            if (c < UPD) begin : g_ta
-                wire match_update = entry_valid[UPD] & (entry_chan[7 * UPD +: 7] == entry_chan[7 * c +: 7]);
-                wire [TA_CAND-1:0] match = {match_dx, match_update};
-                wire [TA_CAND-1:0] newest_ta = match & (~match + 1'b1);
+            if (c < UPDATE_STAGE) begin : g_update
+                wire match_update = entry_valid[UPDATE_STAGE]
+                                  & (entry_chan[7 * UPDATE_STAGE +: 7] == entry_chan[7 * c +: 7]);
+                wire [UPDATE_SOURCES-1:0] match = {match_decode, match_update};
+                wire [UPDATE_SOURCES-1:0] newest_update = match & (~match + 1'b1);
                 always @(posedge gclk) begin
                     if (entry_valid[c])
-                        sel_ta_q[TA_CAND * c +: TA_CAND] <= newest_ta;
+                        update_select_q[UPDATE_SOURCES * c +: UPDATE_SOURCES] <= newest_update;
                 end
             end
 
             always @(posedge gclk) begin
                 if (entry_valid[c])
-                    sel_dx_q[DX_CAND * c +: DX_CAND] <= newest_dx;
+                    decode_select_q[DECODE_SOURCES * c +: DECODE_SOURCES] <= newest_decode;
             end
         end
 
@@ -190,7 +192,7 @@ module oht_ctx #(
                 ahead_q[1] <= |in_flight;
         end
 
-        if (CHK > 1) begin : g_ahead
+        if (CHECK_STAGE > 1) begin : g_ahead
             always @(posedge gclk) begin
                 if (entry_valid[1])
                     ahead_q[2] <= ahead_q[1];
@@ -199,17 +201,20 @@ module oht_ctx #(
     endgenerate
 
     // CONTEXT STAGE REGISTERS
-    reg  [TA_W*(LAST-1)-1:0] ta_q;     // stage c at [TA_W*(c-2) +: TA_W]
-    reg  [DX_W*(LAST-1)-1:0] dx_q;
+    reg  [UPDATE_WIDTH*(LAST_STAGE-1)-1:0] update_fields_q;    // stage c from bit UPDATE_WIDTH*(c-2)
+    reg  [DECODE_WIDTH*(LAST_STAGE-1)-1:0] decode_fields_q;
 
-    wire [TA_W*TA_CAND-1:0] ta_candidates = ta_q[TA_W * (UPD - 1) +: TA_W * TA_CAND];
-    wire [DX_W*DX_CAND-1:0] dx_candidates = dx_q[DX_W * (DEC - 1) +: DX_W * DX_CAND];
+    wire [UPDATE_WIDTH*UPDATE_SOURCES-1:0] update_sources;
+    wire [DECODE_WIDTH*DECODE_SOURCES-1:0] decode_sources;
+
+    assign update_sources = update_fields_q[UPDATE_WIDTH * (UPDATE_STAGE - 1) +: UPDATE_WIDTH * UPDATE_SOURCES];
+    assign decode_sources = decode_fields_q[DECODE_WIDTH * (DECODE_STAGE - 1) +: DECODE_WIDTH * DECODE_SOURCES];
 
     // FLAG COUNT AND PACKING
-    reg  [128*UPD-1:0] stream_q;       // stage c at [128*(c-1) +: 128]
-    reg  [5*UPD-1:0]   count_q;
-    reg  [11*(UPD-1)-1:0] body_q;      // stage c at [11*(c-2) +: 11]
-    reg  [5*(UPD-1)-1:0]  head_q;
+    reg  [128*UPDATE_STAGE-1:0]    stream_q;   // stage c from bit 128*(c-1)
+    reg  [5*UPDATE_STAGE-1:0]      count_q;
+    reg  [11*(UPDATE_STAGE-1)-1:0] body_q;     // stage c from bit 11*(c-2)
+    reg  [5*(UPDATE_STAGE-1)-1:0]  head_q;
     wire [127:0] packed_stream;
     wire [4:0]   packed_count;
     wire [15:5]  body_hit;
@@ -246,7 +251,7 @@ module oht_ctx #(
     end
 
     generate
-        for (c = 2; c < UPD; c = c + 1) begin : g_carry_word
+        for (c = 2; c < UPDATE_STAGE; c = c + 1) begin : g_carry_word
             always @(posedge gclk) begin
                 if (entry_valid[c]) begin
                     stream_q[128 * c +: 128] <= stream_q[128 * (c - 1) +: 128];
@@ -297,13 +302,13 @@ module oht_ctx #(
 
     // SEC-DED CHECK
     wire [191:0] check_code;
-    wire [6:0]   check_chan = entry_chan[7 * CHK +: 7];
+    wire [6:0]   check_chan = entry_chan[7 * CHECK_STAGE +: 7];
     wire [167:0] check_data;
     wire [2:0]   row_corrected;
     wire [2:0]   row_uncorrectable;
 
     generate
-        if (CHK == 1) begin : g_check_direct
+        if (CHECK_STAGE == 1) begin : g_check_direct
             assign check_code = read_data;
         end else begin : g_check_registered
             reg [191:0] raw_q;
@@ -327,10 +332,10 @@ module oht_ctx #(
 
     // The memory is ignored when a newer copy of the context is in flight, and a
     // clear needs none of it, so neither can raise an error.
-    wire check_clear = entry_op[CHK] & (entry_kind[2 * CHK +: 2] == OP_CLEAR);
-    wire check_used = entry_valid[CHK] & ~ahead_q[CHK] & ~check_clear;
+    wire check_clear = entry_op[CHECK_STAGE] & (entry_kind[2 * CHECK_STAGE +: 2] == OP_CLEAR);
+    wire check_used = entry_valid[CHECK_STAGE] & ~ahead_q[CHECK_STAGE] & ~check_clear;
     wire check_lost = check_used & (|row_uncorrectable);
-    reg  [DEC:CHK+1] uncorr_q;
+    reg  [DECODE_STAGE:CHECK_STAGE+1] uncorr_q;
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -343,12 +348,12 @@ module oht_ctx #(
     end
 
     always @(posedge gclk) begin
-        if (entry_valid[CHK])
-            uncorr_q[CHK + 1] <= check_lost;
+        if (entry_valid[CHECK_STAGE])
+            uncorr_q[CHECK_STAGE + 1] <= check_lost;
     end
 
     generate
-        for (c = CHK + 1; c < DEC; c = c + 1) begin : g_carry_lost
+        for (c = CHECK_STAGE + 1; c < DECODE_STAGE; c = c + 1) begin : g_carry_lost
             always @(posedge gclk) begin
                 if (entry_valid[c])
                     uncorr_q[c + 1] <= uncorr_q[c];
@@ -368,95 +373,101 @@ module oht_ctx #(
         .prefix (memory_prefix)
     );
 
-    wire [TA_W-1:0] memory_ta = {row1[46:44], row0[55:40], memory_prefix, row0[39:0]};
-    wire [DX_W-1:0] memory_dx = {row2[31:0], row1[43:0]};
+    wire [UPDATE_WIDTH-1:0] memory_update = {row1[46:44], row0[55:40], memory_prefix, row0[39:0]};
+    wire [DECODE_WIDTH-1:0] memory_decode = {row2[31:0], row1[43:0]};
 
     // MERGE AHEAD OF THE LOOPS
     // A field written by a loop is taken from the newest later stage at every stage up
     // to that loop, so an update that the memory read missed is never lost.
     generate
-        for (c = 1; c < DEC; c = c + 1) begin : g_merge
-            wire [DX_W-1:0] dx_forward;
-            wire            dx_hit;
+        for (c = 1; c < DECODE_STAGE; c = c + 1) begin : g_merge
+            wire [DECODE_WIDTH-1:0] decode_value;
+            wire                    decode_match;
 
-            oht_ctx_fwd #(.WIDTH(DX_W), .COUNT(DX_CAND)) u_dx_fwd (
-                .select    (sel_dx_q[DX_CAND * (c - 1) +: DX_CAND]),
-                .candidate (dx_candidates),
-                .value     (dx_forward),
-                .hit       (dx_hit)
+            oht_ctx_forward #(.WIDTH(DECODE_WIDTH), .COUNT(DECODE_SOURCES)) u_decode_forward (
+                .select    (decode_select_q[DECODE_SOURCES * (c - 1) +: DECODE_SOURCES]),
+                .candidate (decode_sources),
+                .value     (decode_value),
+                .hit       (decode_match)
             );
 
-            if (c < UPD) begin : g_ta
-                wire [TA_W-1:0] ta_forward;
-                wire            ta_hit;
+            if (c < UPDATE_STAGE) begin : g_update
+                wire [UPDATE_WIDTH-1:0] update_value;
+                wire                    update_match;
 
-                oht_ctx_fwd #(.WIDTH(TA_W), .COUNT(TA_CAND)) u_ta_fwd (
-                    .select    (sel_ta_q[TA_CAND * (c - 1) +: TA_CAND]),
-                    .candidate (ta_candidates),
-                    .value     (ta_forward),
-                    .hit       (ta_hit)
+                oht_ctx_forward #(.WIDTH(UPDATE_WIDTH), .COUNT(UPDATE_SOURCES)) u_update_forward (
+                    .select    (update_select_q[UPDATE_SOURCES * (c - 1) +: UPDATE_SOURCES]),
+                    .candidate (update_sources),
+                    .value     (update_value),
+                    .hit       (update_match)
                 );
 
-                if (c < CHK) begin : g_early
-                    reg ta_seen_q;
-                    reg dx_seen_q;
+                if (c < CHECK_STAGE) begin : g_early
+                    reg update_seen_q;
+                    reg decode_seen_q;
                     always @(posedge gclk) begin
                         if (entry_valid[c]) begin
-                            ta_q[TA_W * (c - 1) +: TA_W] <= ta_forward;
-                            dx_q[DX_W * (c - 1) +: DX_W] <= dx_forward;
-                            ta_seen_q <= ta_hit;
-                            dx_seen_q <= dx_hit;
+                            update_fields_q[UPDATE_WIDTH * (c - 1) +: UPDATE_WIDTH] <= update_value;
+                            decode_fields_q[DECODE_WIDTH * (c - 1) +: DECODE_WIDTH] <= decode_value;
+                            update_seen_q <= update_match;
+                            decode_seen_q <= decode_match;
                         end
                     end
-                end else if (c == CHK && CHK > 1) begin : g_check_late
-                    wire [TA_W-1:0] ta_base = g_merge[c - 1].g_ta.g_early.ta_seen_q ? ta_q[TA_W * (c - 2) +: TA_W] : memory_ta;
-                    wire [DX_W-1:0] dx_base = g_merge[c - 1].g_ta.g_early.dx_seen_q ? dx_q[DX_W * (c - 2) +: DX_W] : memory_dx;
+                end else if (c == CHECK_STAGE && CHECK_STAGE > 1) begin : g_check_late
+                    wire update_seen = g_merge[c - 1].g_update.g_early.update_seen_q;
+                    wire decode_seen = g_merge[c - 1].g_update.g_early.decode_seen_q;
+                    wire [UPDATE_WIDTH-1:0] update_base;
+                    wire [DECODE_WIDTH-1:0] decode_base;
+                    assign update_base = update_seen ? update_fields_q[UPDATE_WIDTH * (c - 2) +: UPDATE_WIDTH] : memory_update;
+                    assign decode_base = decode_seen ? decode_fields_q[DECODE_WIDTH * (c - 2) +: DECODE_WIDTH] : memory_decode;
                     always @(posedge gclk) begin
                         if (entry_valid[c]) begin
-                            ta_q[TA_W * (c - 1) +: TA_W] <= ta_hit ? ta_forward : ta_base;
-                            dx_q[DX_W * (c - 1) +: DX_W] <= dx_hit ? dx_forward : dx_base;
+                            update_fields_q[UPDATE_WIDTH * (c - 1) +: UPDATE_WIDTH] <= update_match ? update_value : update_base;
+                            decode_fields_q[DECODE_WIDTH * (c - 1) +: DECODE_WIDTH] <= decode_match ? decode_value : decode_base;
                         end
                     end
                 end else begin : g_check_direct
                     always @(posedge gclk) begin
                         if (entry_valid[c]) begin
-                            ta_q[TA_W * (c - 1) +: TA_W] <= ta_hit ? ta_forward : memory_ta;
-                            dx_q[DX_W * (c - 1) +: DX_W] <= dx_hit ? dx_forward : memory_dx;
+                            update_fields_q[UPDATE_WIDTH * (c - 1) +: UPDATE_WIDTH] <= update_match ? update_value : memory_update;
+                            decode_fields_q[DECODE_WIDTH * (c - 1) +: DECODE_WIDTH] <= decode_match ? decode_value : memory_decode;
                         end
                     end
                 end
-            end else begin : g_dx_only
+            end else begin : g_decode_only
                 always @(posedge gclk) begin
                     if (entry_valid[c])
-                        dx_q[DX_W * (c - 1) +: DX_W] <= dx_hit ? dx_forward : dx_q[DX_W * (c - 2) +: DX_W];
+                        decode_fields_q[DECODE_WIDTH * (c - 1) +: DECODE_WIDTH]
+                            <= decode_match ? decode_value : decode_fields_q[DECODE_WIDTH * (c - 2) +: DECODE_WIDTH];
                 end
             end
         end
     endgenerate
 
     // UPDATE LOOP
-    wire [TA_W-1:0] update_forward;
-    wire            update_hit;
-    wire            update_clear = entry_op[UPD] & (entry_kind[2 * UPD +: 2] == OP_CLEAR);
+    wire [UPDATE_WIDTH-1:0] update_forward;
+    wire                    update_hit;
+    wire                    update_clear = entry_op[UPDATE_STAGE] & (entry_kind[2 * UPDATE_STAGE +: 2] == OP_CLEAR);
 
-    oht_ctx_fwd #(.WIDTH(TA_W), .COUNT(TA_CAND)) u_update_fwd (
-        .select    (sel_ta_q[TA_CAND * (UPD - 1) +: TA_CAND]),
-        .candidate (ta_candidates),
+    oht_ctx_forward #(.WIDTH(UPDATE_WIDTH), .COUNT(UPDATE_SOURCES)) u_update_loop_forward (
+        .select    (update_select_q[UPDATE_SOURCES * (UPDATE_STAGE - 1) +: UPDATE_SOURCES]),
+        .candidate (update_sources),
         .value     (update_forward),
         .hit       (update_hit)
     );
 
-    wire [TA_W-1:0] update_merged = update_hit ? update_forward : ta_q[TA_W * (UPD - 2) +: TA_W];
-    wire [TA_W-1:0] update_in = update_clear ? {TA_W{1'b0}} : update_merged;
-    wire [127:0]    update_stream = stream_q[128 * (UPD - 1) +: 128];
-    wire [4:0]      update_count = count_q[5 * (UPD - 1) +: 5];
-    wire [39:0]     tail_next;
-    wire [4:0]      prefix_next;
-    wire [1:0]      row_next;
-    wire [11:0]     col_next;
-    wire [1:0]      state_next;
-    wire [2:0]      miss_next;
-    wire            enter;
+    wire [UPDATE_WIDTH-1:0] update_held = update_fields_q[UPDATE_WIDTH * (UPDATE_STAGE - 2) +: UPDATE_WIDTH];
+    wire [UPDATE_WIDTH-1:0] update_merged = update_hit ? update_forward : update_held;
+    wire [UPDATE_WIDTH-1:0] update_in = update_clear ? {UPDATE_WIDTH{1'b0}} : update_merged;
+    wire [127:0]            update_stream = stream_q[128 * (UPDATE_STAGE - 1) +: 128];
+    wire [4:0]              update_count = count_q[5 * (UPDATE_STAGE - 1) +: 5];
+    wire [39:0]             tail_next;
+    wire [4:0]              prefix_next;
+    wire [1:0]              row_next;
+    wire [11:0]             col_next;
+    wire [1:0]              state_next;
+    wire [2:0]              miss_next;
+    wire                    enter;
 
     oht_ctx_align u_align (
         .tail_in    (update_in[39:0]),
@@ -467,8 +478,8 @@ module oht_ctx #(
         .miss_in    (update_in[63:61]),
         .stream     (update_stream),
         .count      (update_count),
-        .body_hit   (body_q[11 * (UPD - 2) +: 11]),
-        .head_hit   (head_q[5 * (UPD - 2) +: 5]),
+        .body_hit   (body_q[11 * (UPDATE_STAGE - 2) +: 11]),
+        .head_hit   (head_q[5 * (UPDATE_STAGE - 2) +: 5]),
         .row_len    (row_len),
         .tail_out   (tail_next),
         .prefix_out (prefix_next),
@@ -480,8 +491,9 @@ module oht_ctx #(
     );
 
     always @(posedge gclk) begin
-        if (entry_valid[UPD])
-            ta_q[TA_W * (UPD - 1) +: TA_W] <= {miss_next, state_next, row_next, col_next, prefix_next, tail_next};
+        if (entry_valid[UPDATE_STAGE])
+            update_fields_q[UPDATE_WIDTH * (UPDATE_STAGE - 1) +: UPDATE_WIDTH]
+                <= {miss_next, state_next, row_next, col_next, prefix_next, tail_next};
     end
 
     // The overhead bytes are found from the start position of the entry, in parallel
@@ -532,7 +544,7 @@ module oht_ctx #(
     reg  [7:0] pm3_value_q;
 
     always @(posedge gclk) begin
-        if (entry_valid[UPD]) begin
+        if (entry_valid[UPDATE_STAGE]) begin
             start_state_q <= update_in[60:59];
             enter_q <= enter;
             opu_before_q <= opu_before;
@@ -550,25 +562,26 @@ module oht_ctx #(
     end
 
     // DECODE LOOP
-    wire [DX_W-1:0] decode_forward;
+    wire [DECODE_WIDTH-1:0] decode_forward;
     wire            decode_hit;
-    wire            decode_op = entry_op[DEC];
-    wire [1:0]      decode_kind = entry_kind[2 * DEC +: 2];
-    wire [1:0]      decode_field = entry_field[2 * DEC +: 2];
+    wire            decode_op = entry_op[DECODE_STAGE];
+    wire [1:0]      decode_kind = entry_kind[2 * DECODE_STAGE +: 2];
+    wire [1:0]      decode_field = entry_field[2 * DECODE_STAGE +: 2];
     wire            decode_clear = decode_op & (decode_kind == OP_CLEAR);
     wire            read_clear = decode_op & (decode_kind == 2'd1);
-    wire [6:0]      decode_chan = entry_chan[7 * DEC +: 7];
-    wire [TA_W-1:0] decode_ta = ta_q[TA_W * (DEC - 2) +: TA_W];
+    wire [6:0]      decode_chan = entry_chan[7 * DECODE_STAGE +: 7];
+    wire [UPDATE_WIDTH-1:0] decode_align = update_fields_q[UPDATE_WIDTH * (DECODE_STAGE - 2) +: UPDATE_WIDTH];
 
-    oht_ctx_fwd #(.WIDTH(DX_W), .COUNT(DX_CAND)) u_decode_fwd (
-        .select    (sel_dx_q[DX_CAND * (DEC - 1) +: DX_CAND]),
-        .candidate (dx_candidates),
+    oht_ctx_forward #(.WIDTH(DECODE_WIDTH), .COUNT(DECODE_SOURCES)) u_decode_loop_forward (
+        .select    (decode_select_q[DECODE_SOURCES * (DECODE_STAGE - 1) +: DECODE_SOURCES]),
+        .candidate (decode_sources),
         .value     (decode_forward),
         .hit       (decode_hit)
     );
 
-    wire [DX_W-1:0] decode_merged = decode_hit ? decode_forward : dx_q[DX_W * (DEC - 2) +: DX_W];
-    wire [DX_W-1:0] decode_in = decode_clear ? {DX_W{1'b0}} : decode_merged;
+    wire [DECODE_WIDTH-1:0] decode_held = decode_fields_q[DECODE_WIDTH * (DECODE_STAGE - 2) +: DECODE_WIDTH];
+    wire [DECODE_WIDTH-1:0] decode_merged = decode_hit ? decode_forward : decode_held;
+    wire [DECODE_WIDTH-1:0] decode_in = decode_clear ? {DECODE_WIDTH{1'b0}} : decode_merged;
     wire            start_in_frame = (start_state_q == IN_FRAME);
     wire [7:0]      parity_next;
     wire [7:0]      last_next;
@@ -626,22 +639,22 @@ module oht_ctx #(
         .tti_emit       (tti_emit)
     );
 
-    wire [DX_W-1:0] decode_out = {bei_count_next, bip_count_next, stat_run_next, stat_last_next, stat_next,
+    wire [DECODE_WIDTH-1:0] decode_out = {bei_count_next, bip_count_next, stat_run_next, stat_last_next, stat_next,
                                   bdi_run_next, bdi_next, mfas_next, whole_next, older_next, last_next, parity_next};
 
     always @(posedge gclk) begin
-        if (entry_valid[DEC]) begin
-            dx_q[DX_W * (DEC - 1) +: DX_W] <= decode_out;
-            ta_q[TA_W * (DEC - 1) +: TA_W] <= decode_ta;
+        if (entry_valid[DECODE_STAGE]) begin
+            decode_fields_q[DECODE_WIDTH * (DECODE_STAGE - 1) +: DECODE_WIDTH] <= decode_out;
+            update_fields_q[UPDATE_WIDTH * (DECODE_STAGE - 1) +: UPDATE_WIDTH] <= decode_align;
         end
     end
 
     generate
-        for (c = DEC + 1; c < LAST; c = c + 1) begin : g_carry_context
+        for (c = DECODE_STAGE + 1; c < LAST_STAGE; c = c + 1) begin : g_carry_context
             always @(posedge gclk) begin
                 if (entry_valid[c]) begin
-                    ta_q[TA_W * (c - 1) +: TA_W] <= ta_q[TA_W * (c - 2) +: TA_W];
-                    dx_q[DX_W * (c - 1) +: DX_W] <= dx_q[DX_W * (c - 2) +: DX_W];
+                    update_fields_q[UPDATE_WIDTH * (c - 1) +: UPDATE_WIDTH] <= update_fields_q[UPDATE_WIDTH * (c - 2) +: UPDATE_WIDTH];
+                    decode_fields_q[DECODE_WIDTH * (c - 1) +: DECODE_WIDTH] <= decode_fields_q[DECODE_WIDTH * (c - 2) +: DECODE_WIDTH];
                 end
             end
         end
@@ -650,13 +663,13 @@ module oht_ctx #(
     // EVENTS
     // One event per entry. An uncorrectable error reports alone, since the state before
     // it is unknown. Otherwise the lowest code of the changes is sent.
-    wire decode_word = entry_valid[DEC] & ~decode_op;
+    wire decode_word = entry_valid[DECODE_STAGE] & ~decode_op;
     wire lof_was = (start_state_q != IN_FRAME);
-    wire lof_now = (decode_ta[60:59] != IN_FRAME);
+    wire lof_now = (decode_align[60:59] != IN_FRAME);
     wire lof_change = decode_word & (lof_was != lof_now);
     wire bdi_change = decode_word & (decode_in[32] != bdi_next);
     wire stat_change = decode_word & (decode_in[38:36] != stat_next);
-    wire ecc_event = entry_valid[DEC] & uncorr_q[DEC];
+    wire ecc_event = entry_valid[DECODE_STAGE] & uncorr_q[DECODE_STAGE];
     wire any_event = ecc_event | lof_change | bdi_change | stat_change;
 
     always @(posedge gclk) begin
@@ -700,17 +713,17 @@ module oht_ctx #(
     end
 
     // OPERATION RESULT
-    wire [1:0]  pos_row = decode_ta[58:57];
-    wire [13:0] pos_row_start = (pos_row == 2'd0) ? 14'd0
-                              : (pos_row == 2'd1) ? {2'd0, row_len}
-                              : (pos_row == 2'd2) ? {1'b0, row_len, 1'b0}
+    wire [1:0]  position_row = decode_align[58:57];
+    wire [13:0] row_start = (position_row == 2'd0) ? 14'd0
+                              : (position_row == 2'd1) ? {2'd0, row_len}
+                              : (position_row == 2'd2) ? {1'b0, row_len, 1'b0}
                               : {1'b0, row_len, 1'b0} + {2'd0, row_len};
-    wire [13:0] position = pos_row_start + {2'd0, decode_ta[56:45]};
+    wire [13:0] position = row_start + {2'd0, decode_align[56:45]};
     reg  [31:0] op_result;
 
     always @* begin
         case (decode_field)
-            2'd0:    op_result = {22'd0, decode_ta[60:59], 3'd0, decode_in[38:36], decode_in[32], lof_now};
+            2'd0:    op_result = {22'd0, decode_align[60:59], 3'd0, decode_in[38:36], decode_in[32], lof_now};
             2'd1:    op_result = {16'd0, decode_in[59:44]};
             2'd2:    op_result = {16'd0, decode_in[75:60]};
             default: op_result = {18'd0, position};
@@ -723,26 +736,29 @@ module oht_ctx #(
         if (rst)
             op_done <= 1'b0;
         else
-            op_done <= entry_valid[DEC] & decode_op;
+            op_done <= entry_valid[DECODE_STAGE] & decode_op;
     end
 
     always @(posedge gclk) begin
-        if (entry_valid[DEC] & decode_op)
+        if (entry_valid[DECODE_STAGE] & decode_op)
             op_rdata <= op_result;
     end
 
     // ENCODE
     // The error injection applies to the entry that is encoded next. Its bit flips are
     // kept apart from the data, so that forwarding never sees them.
-    wire [6:0]  encode_chan = entry_chan[7 * ENC +: 7];
-    wire [18:0] encode_align = (ENC == DEC) ? decode_ta[63:45] : ta_q[TA_W * (ENC - 2) + 45 +: 19];
-    wire [39:0] encode_tail = (ENC == DEC) ? decode_ta[39:0] : ta_q[TA_W * (ENC - 2) +: 40];
-    wire [DX_W-1:0] encode_dx = (ENC == DEC) ? decode_out : dx_q[DX_W * (ENC - 2) +: DX_W];
-    wire [167:0] encode_rows = {24'd0, encode_dx[75:44],
-                                9'd0, encode_align[18:16], encode_dx[43:0],
+    wire [6:0]  encode_chan = entry_chan[7 * ENCODE_STAGE +: 7];
+    wire [18:0]             encode_held_align = update_fields_q[UPDATE_WIDTH * (ENCODE_STAGE - 2) + 45 +: 19];
+    wire [39:0]             encode_held_tail = update_fields_q[UPDATE_WIDTH * (ENCODE_STAGE - 2) +: 40];
+    wire [DECODE_WIDTH-1:0] encode_held_decode = decode_fields_q[DECODE_WIDTH * (ENCODE_STAGE - 2) +: DECODE_WIDTH];
+    wire [18:0] encode_align = (ENCODE_STAGE == DECODE_STAGE) ? decode_align[63:45] : encode_held_align;
+    wire [39:0] encode_tail = (ENCODE_STAGE == DECODE_STAGE) ? decode_align[39:0] : encode_held_tail;
+    wire [DECODE_WIDTH-1:0] encode_decode = (ENCODE_STAGE == DECODE_STAGE) ? decode_out : encode_held_decode;
+    wire [167:0] encode_rows = {24'd0, encode_decode[75:44],
+                                9'd0, encode_align[18:16], encode_decode[43:0],
                                 encode_align[15:0], encode_tail};
     wire [1:0]  inject_row = err_inj[25:24];
-    wire        inject = err_inj[31] & entry_valid[ENC] & (inject_row != 2'd3);
+    wire        inject = err_inj[31] & entry_valid[ENCODE_STAGE] & (inject_row != 2'd3);
     wire [23:0] encode_check;
     wire [63:0] flip_mask = ({63'd0, err_inj[6]} << err_inj[5:0]) | ({63'd0, err_inj[14]} << err_inj[13:8]);
 
@@ -775,18 +791,18 @@ module oht_ctx #(
             reg [23:0] check_q;
             reg [2:0]  flip_row_q;
             reg [63:0] flip_q;
-            wire [18:0] store_align = ta_q[TA_W * (FWD_DEPTH - 2) + 45 +: 19];
-            wire [39:0] store_tail = ta_q[TA_W * (FWD_DEPTH - 2) +: 40];
-            wire [DX_W-1:0] store_dx = dx_q[DX_W * (FWD_DEPTH - 2) +: DX_W];
+            wire [18:0] store_align = update_fields_q[UPDATE_WIDTH * (FWD_DEPTH - 2) + 45 +: 19];
+            wire [39:0] store_tail = update_fields_q[UPDATE_WIDTH * (FWD_DEPTH - 2) +: 40];
+            wire [DECODE_WIDTH-1:0] store_decode = decode_fields_q[DECODE_WIDTH * (FWD_DEPTH - 2) +: DECODE_WIDTH];
             always @(posedge gclk) begin
-                if (entry_valid[ENC]) begin
+                if (entry_valid[ENCODE_STAGE]) begin
                     check_q <= encode_check;
                     flip_row_q <= {inject & (inject_row == 2'd2), inject & (inject_row == 2'd1), inject & (inject_row == 2'd0)};
                     flip_q <= flip_mask;
                 end
             end
-            assign store_rows = {24'd0, store_dx[75:44],
-                                 9'd0, store_align[18:16], store_dx[43:0],
+            assign store_rows = {24'd0, store_decode[75:44],
+                                 9'd0, store_align[18:16], store_decode[43:0],
                                  store_align[15:0], store_tail};
             assign store_check = check_q;
             for (r = 0; r < 3; r = r + 1) begin : g_flip

@@ -1,5 +1,5 @@
 // Forwarding select over the context values held in later pipeline stages.
-module oht_ctx_fwd #(
+module oht_ctx_forward #(
     parameter WIDTH = 8,
     parameter COUNT = 2
 ) (

@@ -7,7 +7,7 @@ SOURCES="$ROOT/tests/ctx/tb_ctx.sv
     $ROOT/rtl/part/oht_ctx.v
     $ROOT/rtl/part/oht_ctx_align.v
     $ROOT/rtl/part/oht_ctx_fas.v
-    $ROOT/rtl/part/oht_ctx_fwd.v
+    $ROOT/rtl/part/oht_ctx_forward.v
     $ROOT/rtl/part/oht_ctx_locate.v
     $ROOT/rtl/part/oht_ctx_locate_byte.v
     $ROOT/rtl/part/oht_ctx_pack.v

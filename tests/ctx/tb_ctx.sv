@@ -88,27 +88,27 @@ module tb_ctx;
     // MODEL STATE
     // Byte loops run to a variable bound, which keeps the simulator from unrolling them.
     int        byte_count = 16;
-    reg [39:0] m_tail [128];
-    int        m_row [128];
-    int        m_col [128];
-    int        m_state [128];
-    int        m_miss [128];
-    reg [7:0]  m_parity [128];
-    reg [7:0]  m_last [128];
-    reg [7:0]  m_older [128];
-    int        m_whole [128];
-    reg [5:0]  m_mfas [128];
-    reg        m_bdi [128];
-    int        m_bdi_run [128];
-    reg [2:0]  m_stat [128];
-    reg [2:0]  m_stat_last [128];
-    int        m_stat_run [128];
-    int        m_bip [128];
-    int        m_bei [128];
+    reg [39:0] model_tail [128];
+    int        model_row [128];
+    int        model_col [128];
+    int        model_alignment [128];
+    int        model_miss [128];
+    reg [7:0]  model_parity [128];
+    reg [7:0]  model_last [128];
+    reg [7:0]  model_older [128];
+    int        model_whole [128];
+    reg [5:0]  model_mfas [128];
+    reg        model_bdi [128];
+    int        model_bdi_run [128];
+    reg [2:0]  model_stat [128];
+    reg [2:0]  model_stat_last [128];
+    int        model_stat_run [128];
+    int        model_bip [128];
+    int        model_bei [128];
 
     // Memory rows that hold an injected error: 0 none, 1 correctable, 2 not.
-    int        m_fault [128][3];
-    int        m_last_entry [128];
+    int        model_fault [128][3];
+    int        model_last_entry [128];
 
     // EXPECTED OUTPUTS
     typedef struct packed {
@@ -139,7 +139,6 @@ module tb_ctx;
     // COVERAGE
     int        flex_hit_middle = 0;      // FAS search hit in words 1 to 6 of a group
     int        flex_fas_middle = 0;      // frame FAS checked in words 1 to 6 of a group
-    int        flex_group_index = -1;
     int        clear_behind = 0;         // read-clear right behind a word of its channel
     int        loss_count = 0;
     int        confirm_fail = 0;
@@ -147,30 +146,30 @@ module tb_ctx;
     int        stat_changes = 0;
     int        bip_errors_seen = 0;
     int        same_cycle_reads = 0;
-    int        hit_word_end_row = 0;    // row after the last byte of the word with a FAS hit
+    logic      hit_in_word = 1'b0;
     int        hit_row_wrap = 0;        // a FAS hit late enough to carry the word into row 1
 
-    function automatic void model_clear(int ch);
-        m_tail[ch] = 40'd0;
-        m_row[ch] = 0;
-        m_col[ch] = 0;
-        m_state[ch] = SEARCH;
-        m_miss[ch] = 0;
-        m_parity[ch] = 8'd0;
-        m_last[ch] = 8'd0;
-        m_older[ch] = 8'd0;
-        m_whole[ch] = 0;
-        m_mfas[ch] = 6'd0;
-        m_bdi[ch] = 1'b0;
-        m_bdi_run[ch] = 0;
-        m_stat[ch] = 3'd0;
-        m_stat_last[ch] = 3'd0;
-        m_stat_run[ch] = 0;
-        m_bip[ch] = 0;
-        m_bei[ch] = 0;
+    function automatic void model_clear(int channel);
+        model_tail[channel] = 40'd0;
+        model_row[channel] = 0;
+        model_col[channel] = 0;
+        model_alignment[channel] = SEARCH;
+        model_miss[channel] = 0;
+        model_parity[channel] = 8'd0;
+        model_last[channel] = 8'd0;
+        model_older[channel] = 8'd0;
+        model_whole[channel] = 0;
+        model_mfas[channel] = 6'd0;
+        model_bdi[channel] = 1'b0;
+        model_bdi_run[channel] = 0;
+        model_stat[channel] = 3'd0;
+        model_stat_last[channel] = 3'd0;
+        model_stat_run[channel] = 0;
+        model_bip[channel] = 0;
+        model_bei[channel] = 0;
     endfunction
 
-    function automatic int ones8(logic [7:0] value);
+    function automatic int ones(logic [7:0] value);
         int n = 0;
         for (int i = 0; i < 8; i++)
             n += int'(value[i]);
@@ -182,53 +181,53 @@ module tb_ctx;
     endfunction
 
     // One stream byte, in the order of the specification's low-order ODU processing.
-    function automatic void model_byte(int ch, logic [7:0] value, int group_index);
-        logic fas_seen = ({value, m_tail[ch]} == FAS);
-        int row = m_row[ch];
-        int col = m_col[ch];
+    function automatic void model_byte(int channel, logic [7:0] value, int group_index);
+        logic fas_seen = ({value, model_tail[channel]} == FAS);
+        int row = model_row[channel];
+        int col = model_col[channel];
         logic [3:0] bei;
 
         if (row == 0 && col == 0) begin
-            m_older[ch] = m_last[ch];
-            m_last[ch] = m_parity[ch];
-            m_parity[ch] = 8'd0;
-            if (m_state[ch] == IN_FRAME && m_whole[ch] < 2)
-                m_whole[ch]++;
+            model_older[channel] = model_last[channel];
+            model_last[channel] = model_parity[channel];
+            model_parity[channel] = 8'd0;
+            if (model_alignment[channel] == IN_FRAME && model_whole[channel] < 2)
+                model_whole[channel]++;
         end
         if (col >= 14)
-            m_parity[ch] ^= value;
+            model_parity[channel] ^= value;
         if (row == 0 && col == 6)
-            m_mfas[ch] = value[5:0];
+            model_mfas[channel] = value[5:0];
 
-        if (m_state[ch] == IN_FRAME && row == 2) begin
+        if (model_alignment[channel] == IN_FRAME && row == 2) begin
             if (col == 9)
-                expect_trace.push_back('{chan: 7'(ch), idx: m_mfas[ch], value: value});
-            if (col == 10 && m_whole[ch] == 2) begin
-                m_bip[ch] = saturate(m_bip[ch] + ones8(m_older[ch] ^ value));
-                if (m_older[ch] != value)
+                expect_trace.push_back('{chan: 7'(channel), idx: model_mfas[channel], value: value});
+            if (col == 10 && model_whole[channel] == 2) begin
+                model_bip[channel] = saturate(model_bip[channel] + ones(model_older[channel] ^ value));
+                if (model_older[channel] != value)
                     bip_errors_seen++;
             end
             if (col == 11) begin
                 bei = value[7:4];
                 if (bei <= 4'd8)
-                    m_bei[ch] = saturate(m_bei[ch] + int'(bei));
-                if (value[3] == m_bdi[ch]) begin
-                    m_bdi_run[ch] = 0;
-                end else if (m_bdi_run[ch] == 4) begin
-                    m_bdi[ch] = value[3];
-                    m_bdi_run[ch] = 0;
+                    model_bei[channel] = saturate(model_bei[channel] + int'(bei));
+                if (value[3] == model_bdi[channel]) begin
+                    model_bdi_run[channel] = 0;
+                end else if (model_bdi_run[channel] == 4) begin
+                    model_bdi[channel] = value[3];
+                    model_bdi_run[channel] = 0;
                 end else begin
-                    m_bdi_run[ch]++;
+                    model_bdi_run[channel]++;
                 end
-                if (value[2:0] != m_stat_last[ch]) begin
-                    m_stat_run[ch] = 0;
-                end else if (m_stat_run[ch] != 0) begin
-                    m_stat_run[ch] = 2;
-                    m_stat[ch] = value[2:0];
+                if (value[2:0] != model_stat_last[channel]) begin
+                    model_stat_run[channel] = 0;
+                end else if (model_stat_run[channel] != 0) begin
+                    model_stat_run[channel] = 2;
+                    model_stat[channel] = value[2:0];
                 end else begin
-                    m_stat_run[ch] = 1;
+                    model_stat_run[channel] = 1;
                 end
-                m_stat_last[ch] = value[2:0];
+                model_stat_last[channel] = value[2:0];
             end
         end
 
@@ -237,148 +236,148 @@ module tb_ctx;
             col = 0;
             row = (row + 1) % 4;
         end
-        if (m_state[ch] == SEARCH) begin
+        if (model_alignment[channel] == SEARCH) begin
             if (fas_seen) begin
-                m_state[ch] = CONFIRM;
+                model_alignment[channel] = CONFIRM;
                 row = 0;
                 col = 6;
-                hit_word_end_row = 0;
-                if (ch == FLEX && group_index >= 1 && group_index <= 6)
+                hit_in_word = 1'b1;
+                if (channel == FLEX && group_index >= 1 && group_index <= 6)
                     flex_hit_middle++;
             end
-        end else if (m_row[ch] == 0 && m_col[ch] == 5) begin
-            if (ch == FLEX && group_index >= 1 && group_index <= 6)
+        end else if (model_row[channel] == 0 && model_col[channel] == 5) begin
+            if (channel == FLEX && group_index >= 1 && group_index <= 6)
                 flex_fas_middle++;
             if (fas_seen) begin
-                m_miss[ch] = 0;
-                if (m_state[ch] == CONFIRM) begin
-                    m_state[ch] = IN_FRAME;
-                    m_whole[ch] = 0;
+                model_miss[channel] = 0;
+                if (model_alignment[channel] == CONFIRM) begin
+                    model_alignment[channel] = IN_FRAME;
+                    model_whole[channel] = 0;
                 end
-            end else if (m_state[ch] == CONFIRM || m_miss[ch] == 4) begin
-                if (m_state[ch] == CONFIRM)
+            end else if (model_alignment[channel] == CONFIRM || model_miss[channel] == 4) begin
+                if (model_alignment[channel] == CONFIRM)
                     confirm_fail++;
                 else
                     loss_count++;
-                m_state[ch] = SEARCH;
-                m_miss[ch] = 0;
+                model_alignment[channel] = SEARCH;
+                model_miss[channel] = 0;
             end else begin
-                m_miss[ch]++;
+                model_miss[channel]++;
             end
         end
-        m_row[ch] = row;
-        m_col[ch] = col;
-        m_tail[ch] = {value, m_tail[ch][39:8]};
+        model_row[channel] = row;
+        model_col[channel] = col;
+        model_tail[channel] = {value, model_tail[channel][39:8]};
     endfunction
 
-    function automatic logic [15:0] model_state(int ch, logic ecc);
-        return {9'd0, ecc, 1'b0, m_stat[ch], m_bdi[ch], logic'(m_state[ch] != IN_FRAME)};
+    function automatic logic [15:0] event_state(int channel, logic ecc);
+        return {9'd0, ecc, 1'b0, model_stat[channel], model_bdi[channel], logic'(model_alignment[channel] != IN_FRAME)};
     endfunction
 
     // Memory check of an entry: an injected error counts only where the entry reads
     // the memory, that is when no entry of its channel is still in flight.
-    function automatic logic model_check(int ch, logic is_clear);
+    function automatic logic model_check(int channel, logic is_clear);
         logic lost = 1'b0;
         logic fixed = 1'b0;
-        if (!is_clear && cycle - m_last_entry[ch] > FWD_DEPTH) begin
+        if (!is_clear && cycle - model_last_entry[channel] > FWD_DEPTH) begin
             for (int r = 0; r < 3; r++) begin
-                if (m_fault[ch][r] == 2)
+                if (model_fault[channel][r] == 2)
                     lost = 1'b1;
-                if (m_fault[ch][r] == 1)
+                if (model_fault[channel][r] == 1)
                     fixed = 1'b1;
             end
         end
-        if (cycle - m_last_entry[ch] == FWD_DEPTH)
+        if (cycle - model_last_entry[channel] == FWD_DEPTH)
             same_cycle_reads++;
         for (int r = 0; r < 3; r++)
-            m_fault[ch][r] = 0;
-        m_last_entry[ch] = cycle;
+            model_fault[channel][r] = 0;
+        model_last_entry[channel] = cycle;
         if (lost) begin
             expect_uncorr++;
-            model_clear(ch);
+            model_clear(channel);
         end else if (fixed) begin
             expect_corr++;
         end
         return lost;
     endfunction
 
-    function automatic void model_word(int ch, logic [127:0] data, logic [15:0] flag, int group_index);
-        logic lost = model_check(ch, 1'b0);
-        logic lof_was = (m_state[ch] != IN_FRAME);
-        logic bdi_was = m_bdi[ch];
-        logic [2:0] stat_was = m_stat[ch];
+    function automatic void model_word(int channel, logic [127:0] data, logic [15:0] flag, int group_index);
+        logic lost = model_check(channel, 1'b0);
+        logic lof_was = (model_alignment[channel] != IN_FRAME);
+        logic bdi_was = model_bdi[channel];
+        logic [2:0] stat_was = model_stat[channel];
         logic [15:0] state;
-        hit_word_end_row = -1;
+        hit_in_word = 1'b0;
         for (int b = 0; b < byte_count; b++) begin
             if (flag[b])
-                model_byte(ch, data[8 * b +: 8], group_index);
+                model_byte(channel, data[8 * b +: 8], group_index);
         end
-        if (hit_word_end_row == 0 && m_row[ch] == 1)
+        if (hit_in_word && model_row[channel] == 1)
             hit_row_wrap++;
-        state = model_state(ch, lost);
+        state = event_state(channel, lost);
         if (lost)
-            expect_event.push_back('{chan: 7'(ch), code: 6'h05, state: state});
+            expect_event.push_back('{chan: 7'(channel), code: 6'h05, state: state});
         else if (lof_was != state[0])
-            expect_event.push_back('{chan: 7'(ch), code: 6'h01, state: state});
+            expect_event.push_back('{chan: 7'(channel), code: 6'h01, state: state});
         else if (bdi_was != state[1])
-            expect_event.push_back('{chan: 7'(ch), code: 6'h02, state: state});
+            expect_event.push_back('{chan: 7'(channel), code: 6'h02, state: state});
         else if (stat_was != state[4:2])
-            expect_event.push_back('{chan: 7'(ch), code: 6'h03, state: state});
+            expect_event.push_back('{chan: 7'(channel), code: 6'h03, state: state});
         if (bdi_was != state[1])
             bdi_changes++;
         if (stat_was != state[4:2])
             stat_changes++;
     endfunction
 
-    function automatic void model_op(int ch, int kind, int field);
-        logic lost = model_check(ch, kind == 2);
+    function automatic void model_op(int channel, int kind, int field);
+        logic lost = model_check(channel, kind == 2);
         logic [31:0] result;
         if (lost)
-            expect_event.push_back('{chan: 7'(ch), code: 6'h05, state: model_state(ch, 1'b1)});
+            expect_event.push_back('{chan: 7'(channel), code: 6'h05, state: event_state(channel, 1'b1)});
         case (field)
-            0: result = {22'd0, 2'(m_state[ch]), 3'd0, m_stat[ch], m_bdi[ch], logic'(m_state[ch] != IN_FRAME)};
-            1: result = 32'(m_bip[ch]);
-            2: result = 32'(m_bei[ch]);
-            default: result = 32'(m_row[ch] * row_len + m_col[ch]);
+            0: result = {22'd0, 2'(model_alignment[channel]), 3'd0, model_stat[channel], model_bdi[channel], logic'(model_alignment[channel] != IN_FRAME)};
+            1: result = 32'(model_bip[channel]);
+            2: result = 32'(model_bei[channel]);
+            default: result = 32'(model_row[channel] * row_len + model_col[channel]);
         endcase
         if (kind == 2) begin
             result = 32'd0;
-            model_clear(ch);
+            model_clear(channel);
         end
         if (kind == 1 && field == 1)
-            m_bip[ch] = 0;
+            model_bip[channel] = 0;
         if (kind == 1 && field == 2)
-            m_bei[ch] = 0;
+            model_bei[channel] = 0;
         expect_result.push_back(result);
     endfunction
 
     // STREAM SOURCES
     // Each channel sends frames of 4 x row_len bytes with correct BIP-8 two frames
     // later, and overhead that changes with the frame number.
-    int        g_pos [128];
-    int        g_frame [128];
-    reg [7:0]  g_parity [128];
-    reg [7:0]  g_last [128];
-    reg [7:0]  g_older [128];
-    logic      g_bip_error [128];
-    int        g_error_byte [128];
+    int        source_pos [128];
+    int        source_frame [128];
+    reg [7:0]  source_parity [128];
+    reg [7:0]  source_last [128];
+    reg [7:0]  source_older [128];
+    logic      source_bip_error [128];
+    int        source_error_byte [128];
 
-    function automatic logic fas_broken(int ch, int frame);
-        if (ch == ODU1)
+    function automatic logic fas_broken(int channel, int frame);
+        if (channel == ODU1)
             return (frame >= 20 && frame <= 24) || frame == 26 || (frame >= 90 && frame <= 94);
-        if (ch == FLEX)
+        if (channel == FLEX)
             return (frame >= 300 && frame <= 304) || frame == 306;
-        if (ch == SPARE)
+        if (channel == SPARE)
             return (frame % 50) == 10;
         return 1'b0;
     endfunction
 
-    function automatic logic [7:0] pm3_byte(int ch, int frame);
+    function automatic logic [7:0] pm3_byte(int channel, int frame);
         logic [3:0] bei = 4'($urandom_range(0, 15));
         logic bdi;
         logic [2:0] stat;
         int phase = frame % 64;
-        if (ch == SLOW) begin
+        if (channel == SLOW) begin
             bei = 4'd0;
             bdi = 1'b0;
             stat = 3'd1;
@@ -400,39 +399,39 @@ module tb_ctx;
         return {bei, bdi, stat};
     endfunction
 
-    function automatic logic [7:0] source_byte(int ch);
-        int pos = g_pos[ch];
+    function automatic logic [7:0] source_byte(int channel);
+        int pos = source_pos[channel];
         int row = pos / row_len;
         int col = pos % row_len;
-        int frame = g_frame[ch];
+        int frame = source_frame[channel];
         logic [7:0] value;
 
         if (pos == 0) begin
-            g_older[ch] = g_last[ch];
-            g_last[ch] = g_parity[ch];
-            g_parity[ch] = 8'd0;
-            g_bip_error[ch] = (ch != SLOW) && ($urandom_range(0, 3) == 0);
-            g_error_byte[ch] = $urandom_range(14, row_len - 1);
+            source_older[channel] = source_last[channel];
+            source_last[channel] = source_parity[channel];
+            source_parity[channel] = 8'd0;
+            source_bip_error[channel] = (channel != SLOW) && ($urandom_range(0, 3) == 0);
+            source_error_byte[channel] = $urandom_range(14, row_len - 1);
         end
 
         if (row == 0 && col < 6) begin
             value = FAS[8 * col +: 8];
-            if (col == 2 && fas_broken(ch, frame))
+            if (col == 2 && fas_broken(channel, frame))
                 value = 8'h00;
         end else if (row == 0 && col == 6) begin
             value = 8'(frame);
         end else if (row == 2 && col == 9) begin
-            value = 8'(frame * 7 + ch);
+            value = 8'(frame * 7 + channel);
         end else if (row == 2 && col == 10) begin
-            value = g_older[ch];
+            value = source_older[channel];
         end else if (row == 2 && col == 11) begin
-            value = pm3_byte(ch, frame);
+            value = pm3_byte(channel, frame);
         end else if (col < 14) begin
             value = 8'($urandom_range(0, 255));
         end else begin
             value = 8'($urandom_range(0, 255));
-            g_parity[ch] ^= value;
-            if (g_bip_error[ch] && row == 1 && col == g_error_byte[ch]) begin
+            source_parity[channel] ^= value;
+            if (source_bip_error[channel] && row == 1 && col == source_error_byte[channel]) begin
                 value ^= 8'(1 << (frame % 8));
             end
         end
@@ -440,19 +439,20 @@ module tb_ctx;
         pos++;
         if (pos == 4 * row_len) begin
             pos = 0;
-            g_frame[ch]++;
+            source_frame[channel]++;
         end
-        g_pos[ch] = pos;
+        source_pos[channel] = pos;
         return value;
     endfunction
 
     // DRIVER
     // One process drives the inputs from a schedule, one item per cycle.
     typedef struct {
-        int kind;           // 0 idle, 1 word, 2 operation, 3 arm an injection
-        int ch;
-        int a;              // word: index in its group; operation: kind
-        int b;              // operation: field
+        int kind;           // 0 idle, 1 word, 2 operation, 3 arm an injection, 4 check it
+        int channel;
+        int group_index;    // word: index in its back-to-back group
+        int op_kind;
+        int op_field;
         int fault_row;      // operation: row that its write corrupts, or -1
         int fault_kind;
         logic [31:0] fields;
@@ -460,40 +460,42 @@ module tb_ctx;
 
     item_t schedule [$];
 
-    function automatic void push(int kind, int ch, int a, int b);
+    function automatic void push(int kind, int channel, int group_index, int op_kind, int op_field);
         item_t item;
         item.kind = kind;
-        item.ch = ch;
-        item.a = a;
-        item.b = b;
+        item.channel = channel;
+        item.group_index = group_index;
+        item.op_kind = op_kind;
+        item.op_field = op_field;
         item.fault_row = -1;
         item.fault_kind = 0;
         item.fields = 32'd0;
         schedule.push_back(item);
     endfunction
 
-    function automatic void send_word(int ch, int group_index);
-        push(1, ch, group_index, 0);
+    function automatic void send_word(int channel, int group_index);
+        push(1, channel, group_index, 0, 0);
     endfunction
 
-    function automatic void send_op(int ch, int kind, int field);
-        push(2, ch, kind, field);
+    function automatic void send_op(int channel, int kind, int field);
+        push(2, channel, -1, kind, field);
     endfunction
 
     function automatic void idle(int cycles);
         for (int i = 0; i < cycles; i++)
-            push(0, 0, 0, 0);
+            push(0, 0, -1, 0, 0);
     endfunction
 
     // Arms an injection, then sends one read of the channel so that its write carries it.
     // A word right behind the read takes the context from the read and hides the error.
-    function automatic void inject(int ch, int row, int kind, logic [31:0] fields, logic follow);
+    function automatic void inject(int channel, int row, int kind, logic [31:0] fields, logic follow);
         item_t item;
         idle(FWD_DEPTH + 4);
         item.kind = 3;
-        item.ch = ch;
-        item.a = 0;
-        item.b = 0;
+        item.channel = channel;
+        item.group_index = -1;
+        item.op_kind = 0;
+        item.op_field = 0;
         item.fault_row = row;
         item.fault_kind = kind;
         item.fields = fields | 32'h8000_0000 | (32'(row) << 24);
@@ -501,9 +503,9 @@ module tb_ctx;
         item.kind = 2;
         schedule.push_back(item);
         if (follow)
-            send_word(ch, -1);
+            send_word(channel, -1);
         idle(FWD_DEPTH + 4);
-        push(4, ch, 0, 0);
+        push(4, channel, -1, 0, 0);
     endfunction
 
     always @(negedge clk) begin
@@ -518,29 +520,29 @@ module tb_ctx;
                 1: begin
                     for (int b = 0; b < byte_count; b++) begin
                         flag[b] = ($urandom_range(0, 15) != 0);
-                        data[8 * b +: 8] = flag[b] ? source_byte(item.ch) : 8'($urandom_range(0, 255));
+                        data[8 * b +: 8] = flag[b] ? source_byte(item.channel) : 8'($urandom_range(0, 255));
                     end
-                    model_word(item.ch, data, flag, item.a);
+                    model_word(item.channel, data, flag, item.group_index);
                     cw_valid <= 1'b1;
-                    cw_chan <= 7'(item.ch);
+                    cw_chan <= 7'(item.channel);
                     cw_data <= data;
                     cw_dflag <= flag;
                 end
                 2: begin
-                    model_op(item.ch, item.a, item.b);
+                    model_op(item.channel, item.op_kind, item.op_field);
                     if (item.fault_row >= 0)
-                        m_fault[item.ch][item.fault_row] = item.fault_kind;
+                        model_fault[item.channel][item.fault_row] = item.fault_kind;
                     op_valid <= 1'b1;
-                    op_kind <= 2'(item.a);
-                    op_chan <= 7'(item.ch);
-                    op_field <= 2'(item.b);
+                    op_kind <= 2'(item.op_kind);
+                    op_chan <= 7'(item.channel);
+                    op_field <= 2'(item.op_field);
                 end
                 3: begin
                     err_inj <= item.fields;
                 end
                 4: begin
                     if (err_inj[31]) begin
-                        $display("ERROR cycle %0d: injection into channel %0d never applied", cycle, item.ch);
+                        $display("ERROR cycle %0d: injection into channel %0d never applied", cycle, item.channel);
                         errors++;
                     end
                 end
@@ -651,21 +653,21 @@ module tb_ctx;
         while (done < cycles) begin
             int pick = $urandom_range(0, 11);
             if (pick == 0) begin
-                int ch = channels[$urandom_range(0, 3)];
+                int channel = channels[$urandom_range(0, 3)];
                 int roll = $urandom_range(0, 19);
                 if (roll == 0)
-                    send_op(ch, 2, 0);
+                    send_op(channel, 2, 0);
                 else
-                    send_op(ch, (roll < 8) ? 1 : 0, $urandom_range(0, 3));
+                    send_op(channel, (roll < 8) ? 1 : 0, $urandom_range(0, 3));
                 done++;
             end else if (pick == 1) begin
                 idle(1);
                 done++;
             end else begin
-                int ch = channels[$urandom_range(0, 3)];
+                int channel = channels[$urandom_range(0, 3)];
                 int run = $urandom_range(1, 8);
                 for (int w = 0; w < run; w++)
-                    send_word(ch, -1);
+                    send_word(channel, -1);
                 done += run;
             end
         end
@@ -673,17 +675,17 @@ module tb_ctx;
 
     // RUN
     function automatic void start_sources();
-        for (int ch = 0; ch < 128; ch++) begin
-            model_clear(ch);
+        for (int channel = 0; channel < 128; channel++) begin
+            model_clear(channel);
             for (int r = 0; r < 3; r++)
-                m_fault[ch][r] = 0;
-            g_pos[ch] = $urandom_range(0, 4 * row_len - 1);
-            g_frame[ch] = 0;
-            g_parity[ch] = 8'd0;
-            g_last[ch] = 8'd0;
-            g_older[ch] = 8'd0;
-            g_bip_error[ch] = 1'b0;
-            g_error_byte[ch] = 14;
+                model_fault[channel][r] = 0;
+            source_pos[channel] = $urandom_range(0, 4 * row_len - 1);
+            source_frame[channel] = 0;
+            source_parity[channel] = 8'd0;
+            source_last[channel] = 8'd0;
+            source_older[channel] = 8'd0;
+            source_bip_error[channel] = 1'b0;
+            source_error_byte[channel] = 14;
         end
     endfunction
 
@@ -700,11 +702,11 @@ module tb_ctx;
             fixed_period(period);
         wait (schedule.size() == 0);
 
-        if (m_state[FLEX] != IN_FRAME || m_state[ODU1] != IN_FRAME || m_state[SLOW] != IN_FRAME) begin
+        if (model_alignment[FLEX] != IN_FRAME || model_alignment[ODU1] != IN_FRAME || model_alignment[SLOW] != IN_FRAME) begin
             $display("ERROR: row length %0d: channels not in frame after the fixed schedule", row_len);
             errors++;
         end
-        if (m_bip[SLOW] != 0) begin
+        if (model_bip[SLOW] != 0) begin
             $display("ERROR: row length %0d: BIP errors counted on a clean channel", row_len);
             errors++;
         end
@@ -740,8 +742,8 @@ module tb_ctx;
     endtask
 
     initial begin
-        for (int ch = 0; ch < 128; ch++)
-            m_last_entry[ch] = -100;
+        for (int channel = 0; channel < 128; channel++)
+            model_last_entry[channel] = -100;
 
         repeat (4) @(negedge clk);
         rst <= 1'b0;
