@@ -17,26 +17,26 @@ export ADDITIONAL_LIBS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 export GDS_ALLOW_EMPTY     = fake.*
 
 # FLOORPLAN
-# Die and core are derived in the floorplan note: 52% routed utilization,
-# die height 0.032 um over a multiple of 0.192 um so that the reserved M6
-# tracks land on tracks again in the mirrored copies at the top.
-export DIE_AREA            = 0 0 183.168 158.624
-export CORE_AREA           = 1.080 1.080 182.088 157.680
+# Die and core are derived in floorplan.rst: 52% routed utilization, and a
+# die height of 0.032 um over a multiple of 0.192 um, so that the reserved
+# M6 tracks land on the top's tracks in the mirrored copies too.
+export DIE_AREA            = 0 0 226.368 188.192
+export CORE_AREA           = 1.080 1.080 225.288 187.110
 export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export MIN_CLK_ROUTING_LAYER = M4
+export SOUTH_BAND          = 26
+export BANK_CHANNEL        = 14
+export TRACE_CHANNEL       = 20
+export CTX_CHANNEL         = 20
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-export SOUTH_BAND          = 22
-export BANK_CHANNEL        = 14
-export TRACE_CHANNEL       = 20
-export CTX_CHANNEL         = 20
 
 # TAPS AND GRID
 export TAPCELL_TCL         = $(DESIGN_DIR)/taps.tcl

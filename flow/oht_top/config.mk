@@ -19,10 +19,10 @@ export ADDITIONAL_LIBS     = $(PART_ABSTRACT)/oht_part.lib
 
 # FLOORPLAN
 # Two rows of four partitions with 8.64 um channels, the top's own logic in
-# a 16 um strip along the east edge. The sizes are derived in the floorplan
-# note from the partition's outline.
-export DIE_AREA            = 0 0 787.536 332.544
-export CORE_AREA           = 2.160 2.160 785.376 330.480
+# a 16 um strip along the east edge. The sizes follow from the partition's
+# outline, as floorplan.rst derives them.
+export DIE_AREA            = 0 0 956.070 389.952
+export CORE_AREA           = 2.160 2.160 953.910 387.720
 export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PARTITION_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2
