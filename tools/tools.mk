@@ -12,19 +12,21 @@ PNR_RUN := $(PNR_EXE) -no_init -exit -threads $(NUM_CORES)
 # SYNTHESIS
 # $(call synthesize,top,out_dir,files,parameters,black_boxes,sdc)
 define synthesize
-mkdir -p $(2)
-SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_FILES='$(3)' \
+@mkdir -p $(2)
+@echo "synthesis of $(1)"
+@SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_FILES='$(3)' \
 SYNTH_PARAMS='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_SDC='$(abspath $(6))' \
 SYNTH_SDC_DIR='$(SIGNOFF_DIR)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' \
 SYNTH_THREADS='$(NUM_CORES)' EDA_NO_STAMP=1 \
 $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
-grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
+@grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
 endef
 
 # EQUIVALENCE
 # $(call prove,top,work_dir,netlist,hints_dir,files,parameters,clocks)
 define prove
-tools/equiv.sh '$(1)' '$(abspath $(2))' '$(abspath $(3))' '$(abspath $(4))' \
+@echo "equivalence of $(1)"
+@tools/equiv.sh '$(1)' '$(abspath $(2))' '$(abspath $(3))' '$(abspath $(4))' \
   '$(abspath $(5))' '$(6)' '$(7)' '$(SYNTH_LIBS)' '$(NUM_CORES)'
 endef
