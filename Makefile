@@ -123,10 +123,10 @@ oht_part-global-place: $(BUILD)/oht_part/synth/oht_part.v
 	$(call stage_key,oht_part,3_1_place_gp_skip_io,$(PART_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_part,3_3_place_gp,$(PART_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl,PLACE)
 	$(call flow_start,oht_part)
-	$(call orfs,oht_part) $(PART_RESULTS)/3_3_place_gp.odb
+	@$(call orfs,oht_part) $(PART_RESULTS)/3_3_place_gp.odb
 
 oht_part-place: oht_part-global-place
-	$(call orfs,oht_part) $(PART_RESULTS)/3_place.odb
+	@$(call orfs,oht_part) $(PART_RESULTS)/3_place.odb
 
 # A DEF and netlist for sign-off and the equivalence proof, written again
 # only when the stage's database is newer.
@@ -159,7 +159,7 @@ oht_top-place: $(BUILD)/oht_top/synth/oht_top.v $(PART_ABSTRACT)/oht_part.lef
 	$(call stage_key,oht_top,3_1_place_gp_skip_io,$(TOP_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_top,3_3_place_gp,$(TOP_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl $(PART_ABSTRACT)/oht_part.lib,PLACE)
 	$(call flow_start,oht_top)
-	$(call orfs,oht_top) $(TOP_RESULTS)/3_place.odb
+	@$(call orfs,oht_top) $(TOP_RESULTS)/3_place.odb
 
 $(BUILD)/oht_top/place/oht_top.def: oht_top-place
 	$(call export_layout,oht_top,$(TOP_RESULTS)/3_place.odb,$(@D))
@@ -195,7 +195,7 @@ timing: $(BUILD)/oht_part/place/timing.txt $(BUILD)/oht_top/place/timing.txt
 $(PART_ABSTRACT)/oht_part.lef: $(BUILD)/oht_part/place/oht_part.def constraints/oht_part_func.sdc flow/oht_part/abstract.tcl
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell constraints/oht_part_func.sdc > $(@D)/view.sdc
-	ODB_FILE=$(PART_RESULTS)/3_place.odb OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
+	@ODB_FILE=$(PART_RESULTS)/3_place.odb OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
 	  LIB_FILES='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM) \
 	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 
@@ -216,11 +216,11 @@ LEF_VIEWS := $(SYNTH_LEFS)
 
 runs/images/oht_part_place.png: $(BUILD)/oht_part/place/oht_part.def flow/oht_part/image.py
 	@mkdir -p $(@D)
-	LEF_FILES='$(LEF_VIEWS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/oht_part/image.py
+	@LEF_FILES='$(LEF_VIEWS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/oht_part/image.py
 
 runs/images/oht_top_place.png: $(BUILD)/oht_top/place/oht_top.def flow/oht_part/image.py
 	@mkdir -p $(@D)
-	LEF_FILES='$(LEF_VIEWS) $(abspath $(PART_ABSTRACT))/oht_part.lef' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	@LEF_FILES='$(LEF_VIEWS) $(abspath $(PART_ABSTRACT))/oht_part.lef' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
 	  klayout -zz -r flow/oht_part/image.py
 
 .PHONY: images
