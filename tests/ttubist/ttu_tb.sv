@@ -495,11 +495,18 @@ module ttu_tb;
 
     // Every channel changes to a mismatching TTI in the same multiframe, so
     // 80 TIM events leave within a few cycles of each other.
+    int offer_clashes;
+
+    always @(negedge clk)
+        if ($countones(dut.bank_offer) > 1)
+            offer_clashes++;
+
     task automatic test_event_storm();
         logic [7:0] tti [64];
         int         chans [$];
         logic [7:0] values [$];
         int         events_before;
+        int         clashes_before;
 
         $display("TEST event_storm");
         make_tti(20, tti);
@@ -513,7 +520,8 @@ module ttu_tb;
             for (int word = 16; word < 24; word++)
                 write_expected(chan, word, 4'hF, 32'd0);
         end
-        events_before = events_seen;
+        events_before  = events_seen;
+        clashes_before = offer_clashes;
         for (int frame = 0; frame < 4; frame++)
             for (int idx = 0; idx < 64; idx++) begin
                 foreach (chans[n])
@@ -526,8 +534,10 @@ module ttu_tb;
         for (int chan = 0; chan < 80; chan += 13)
             check_accepted(chan);
 
-        // The second storm takes channels in numeric order, so the four SRAMs
-        // close together and their events meet at the arbiter.
+        if (offer_clashes - clashes_before == 0)
+            fail("no two SRAMs offered a TIM event in the same cycle");
+
+        // The second storm clears dTIM again, with channels in numeric order.
         chans.delete();
         for (int chan = 0; chan < 80; chan++) begin
             chans.push_back(chan);
@@ -927,7 +937,8 @@ module ttu_tb;
             if (event_due[chan].size() != 0)
                 fail($sformatf("channel %0d missed %0d TIM events", chan, event_due[chan].size()));
 
-        $display("cycles %0d, TIM events %0d", cycle, events_seen);
+        $display("cycles %0d, TIM events %0d, cycles with TIM events of two SRAMs %0d",
+                 cycle, events_seen, offer_clashes);
         if (errors == 0)
             $display("TTU PASS");
         else
