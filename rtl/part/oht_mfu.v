@@ -51,7 +51,7 @@ module oht_mfu (
     reg          accept;
     reg          accepted;
 
-    wire [7:0]   candidate_byte;
+    reg  [7:0]   candidate_byte;
     wire         byte_differs;
     wire         msi_use;
     wire         multiframe_done;
@@ -137,7 +137,14 @@ module oht_mfu (
     end
 
     // CANDIDATE TABLE
-    assign candidate_byte  = candidate[8*msi_index +: 8];
+    always @(*) begin
+        candidate_byte = 8'd0;
+        for (integer slot = 0; slot < 80; slot = slot + 1) begin
+            if (msi_index == slot[6:0])
+                candidate_byte = candidate[8*slot +: 8];
+        end
+    end
+
     assign byte_differs    = (candidate_byte != msi_byte);
     assign msi_use         = msi_valid & ~dloomfi;
     assign multiframe_done = msi_use & msi_last & tracking;

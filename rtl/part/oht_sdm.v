@@ -84,6 +84,7 @@ module oht_sdm (
     reg          word_buf;
     reg  [15:0]  word_mask;
     wire [79:0]  write_mask;
+    reg  [15:0]  group_mask;
 
     // BANKS
     wire [7:0]      bank_wen;
@@ -194,6 +195,17 @@ module oht_sdm (
     );
 
     // WRITE STAGE
+    always @(*) begin
+        case (group_now)
+            3'd0:    group_mask = write_mask[15:0];
+            3'd1:    group_mask = write_mask[31:16];
+            3'd2:    group_mask = write_mask[47:32];
+            3'd3:    group_mask = write_mask[63:48];
+            3'd4:    group_mask = write_mask[79:64];
+            default: group_mask = 16'd0;
+        endcase
+    end
+
     always @(posedge gclk) begin
         if (rst)
             word_valid <= 1'b0;
@@ -208,7 +220,7 @@ module oht_sdm (
             word_group <= group_now;
             word_byte  <= byte_now;
             word_buf   <= write_buf;
-            word_mask  <= write_mask[16*group_now +: 16];
+            word_mask  <= group_mask;
         end
     end
 

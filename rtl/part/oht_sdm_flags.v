@@ -21,6 +21,7 @@ module oht_sdm_flags (
     reg  [1279:0] flags_buf1;
     wire          write_buf0;
     wire          write_buf1;
+    reg  [15:0]   slot_flags;
 
     // WRITE
     // The flops of one buffer, group and byte share an enable, so every write
@@ -47,13 +48,17 @@ module oht_sdm_flags (
     end
 
     // READ
-    always @(posedge clk) begin
-        if (read_valid) begin
-            if (read_buf)
-                read_flags <= flags_buf1[16*read_slot +: 16];
-            else
-                read_flags <= flags_buf0[16*read_slot +: 16];
+    always @(*) begin
+        slot_flags = 16'd0;
+        for (integer slot = 0; slot < 80; slot = slot + 1) begin
+            if (read_slot == slot[6:0])
+                slot_flags = read_buf ? flags_buf1[16*slot +: 16] : flags_buf0[16*slot +: 16];
         end
+    end
+
+    always @(posedge clk) begin
+        if (read_valid)
+            read_flags <= slot_flags;
     end
 
 endmodule

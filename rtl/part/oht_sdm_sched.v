@@ -50,9 +50,11 @@ module oht_sdm_sched (
     wire                hits_empty;
     wire                start;
     reg  [6:0]          lowest_slot;
+    reg  [79:0]         lowest_bit;
     reg  [6:0]          hit_count;
     wire [3:0]          size_now;
     wire [ENTRY-1:0]    new_entry;
+    reg  [ENTRY-1:0]    lookup_entry;
     wire                last_of_group;
 
     // SLOT SEARCH
@@ -65,9 +67,12 @@ module oht_sdm_sched (
 
     always @(*) begin
         lowest_slot = 7'd0;
+        lowest_bit  = 80'd0;
         for (integer slot = 79; slot >= 0; slot = slot - 1) begin
-            if (hits[slot])
+            if (hits[slot]) begin
                 lowest_slot = slot[6:0];
+                lowest_bit  = 80'd1 << slot;
+            end
         end
     end
 
@@ -140,14 +145,12 @@ module oht_sdm_sched (
                     stage_count <= fill;
                 end
             end else begin
-                stage_mask[lowest_slot] <= 1'b1;
-                fill                    <= fill + 7'd1;
-                first_append            <= 1'b0;
-                group_size              <= size_now;
-                appended                <= appended + 4'd1;
-                hits[lowest_slot]       <= 1'b0;
-                if (last_of_group)
-                    hits <= 80'd0;
+                stage_mask   <= stage_mask | lowest_bit;
+                fill         <= fill + 7'd1;
+                first_append <= 1'b0;
+                group_size   <= size_now;
+                appended     <= appended + 4'd1;
+                hits         <= last_of_group ? 80'd0 : hits & ~lowest_bit;
             end
         end
     end
@@ -181,9 +184,17 @@ module oht_sdm_sched (
     end
 
     // LOOKUP
-    assign lookup_slot = read_entries[ENTRY*lookup_index +: 7];
-    assign lookup_chan = read_entries[ENTRY*lookup_index + 7 +: 7];
-    assign lookup_size = read_entries[ENTRY*lookup_index + 14 +: 4];
+    always @(*) begin
+        lookup_entry = {ENTRY{1'b0}};
+        for (integer entry = 0; entry < 80; entry = entry + 1) begin
+            if (lookup_index == entry[6:0])
+                lookup_entry = read_entries[ENTRY*entry +: ENTRY];
+        end
+    end
+
+    assign lookup_slot = lookup_entry[6:0];
+    assign lookup_chan = lookup_entry[13:7];
+    assign lookup_size = lookup_entry[17:14];
 
     assign sched_pend = request | (state != IDLE);
 

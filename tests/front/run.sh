@@ -11,7 +11,7 @@ rtl="rtl/part/oht_slot_in.v rtl/part/oht_mfu.v rtl/part/oht_cro.v rtl/part/oht_s
 rtl="$rtl rtl/part/oht_sdm_wrot.v rtl/part/oht_sdm_flags.v rtl/part/oht_sdm_read.v rtl/part/oht_sdm_perf.v"
 lib="rtl/lib/oht_icg.v rtl/sram/sram_2p64x64.v"
 models="tb/cells/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_64x64.v"
-tests="corner_turn scrambled multislot partial gaps slip reset bist perf ferr msi"
+tests="corner_turn scrambled multislot partial gaps slip reset bist mapchange perf ferr msi"
 
 # LINT
 # SYNCASYNCNET: the enable of each SRAM clock gate also drives the macro's own

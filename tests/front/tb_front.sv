@@ -173,6 +173,11 @@ module tb_front;
     int mfas_error_count = 0;
     int frames_sent = 0;
     int release_request = 0;
+    logic         pending_valid = 1'b0;   // the word driven a cycle ago, now at the demultiplexer
+    logic         pending_sof;
+    logic [127:0] pending_data;
+    logic [15:0]  pending_flags;
+    int           pending_time;
 
     // MODEL OF THE DEMULTIPLEXER AND REORDER STAGE
     int          model_started;
@@ -183,10 +188,9 @@ module tb_front;
     logic        model_write_flag [0:79][0:15];
     logic [7:0]  model_read [0:79][0:15];
     logic        model_read_flag [0:79][0:15];
-    int          sched_slot [$];
-    int          sched_chan [$];
-    int          sched_index [$];
-    int          sched_size [$];
+    int          latest_sched [$];   // {size, index, channel, slot}, a byte each
+    int          write_sched [$];    // the schedule of the block being written
+    int          read_sched [$];     // the schedule of the block being read
     logic [127:0] group_data [0:7];
     logic [15:0] group_flag [0:7];
     int          group_time [0:7];
@@ -211,6 +215,8 @@ module tb_front;
         model_reader  = 0;
         model_entry   = 0;
         group_count   = 0;
+        write_sched   = latest_sched;
+        read_sched.delete();
         expect_word.delete();
         expect_time.delete();
     endfunction
@@ -225,22 +231,15 @@ module tb_front;
     endfunction
 
     function automatic void build_schedule();
-        sched_slot.delete();
-        sched_chan.delete();
-        sched_index.delete();
-        sched_size.delete();
+        latest_sched.delete();
         for (int channel = 0; channel < 80; channel++) begin
             int slots [$];
             for (int slot = 0; slot < 80; slot++) begin
                 if (map_valid[slot] && (map_chan[7*slot +: 7] == channel[6:0]) && slots.size() < 8)
                     slots.push_back(slot);
             end
-            foreach (slots[index]) begin
-                sched_slot.push_back(slots[index]);
-                sched_chan.push_back(channel);
-                sched_index.push_back(index);
-                sched_size.push_back(slots.size());
-            end
+            foreach (slots[index])
+                latest_sched.push_back(slots[index] | (channel << 8) | (index << 16) | (slots.size() << 24));
         end
     endfunction
 
@@ -250,9 +249,9 @@ module tb_front;
         int slot;
         int index;
         int size;
-        slot  = sched_slot[entry];
-        index = sched_index[entry];
-        size  = sched_size[entry];
+        slot  = read_sched[entry] & 'hff;
+        index = (read_sched[entry] >> 16) & 'hff;
+        size  = (read_sched[entry] >> 24) & 'hff;
         slot_words_expected++;
         if (index == 0)
             group_count = 0;
@@ -275,18 +274,20 @@ module tb_front;
                         data[8*u +: 8] = group_data[position % size][8*(position / size) +: 8];
                         flags[u]       = group_flag[position % size][position / size];
                     end
-                    expect_word.push_back({sched_chan[entry][6:0], flags, data});
+                    expect_word.push_back({7'(read_sched[entry] >> 8), flags, data});
                     expect_time.push_back(group_time[word] + LATENCY);
                 end
             end
         end
     endfunction
 
-    // One valid word at the partition input: block count, slip and reader.
-    function automatic void model_input(logic sof, logic [127:0] data, logic [15:0] flags, int time_stamp);
+    // One valid word at the demultiplexer input: block count, slip and reader.
+    // A schedule that is ready when a block ends writes the next block and
+    // reads it one block later.
+    function automatic void model_input(logic sof, logic [127:0] data, logic [15:0] flags, int time_stamp, logic commit);
         logic slip_word;
         slip_word = sof && (model_started != 0) && (model_k % 5 != 0);
-        if ((model_reader != 0) && !slip_word && model_entry < sched_slot.size()) begin
+        if ((model_reader != 0) && !slip_word && model_entry < read_sched.size()) begin
             model_slot_word(model_entry, time_stamp);
             model_entry++;
         end
@@ -308,6 +309,9 @@ module tb_front;
             if (model_k == 79) begin
                 model_read      = model_write;
                 model_read_flag = model_write_flag;
+                read_sched      = write_sched;
+                if (commit)
+                    write_sched = latest_sched;
                 model_reader    = 1;
                 model_entry     = 0;
                 model_k         = 0;
@@ -351,8 +355,11 @@ module tb_front;
             omfi_count = (omfi_count == 8'd79) ? 8'd0 : omfi_count + 8'd1;
             frames_sent++;
         end
-        if (!rst && !bist_sel)
-            model_input(sof, slot_data, slot_dflag, cycle);
+        pending_valid = !rst && !bist_sel;
+        pending_sof   = sof;
+        pending_data  = slot_data;
+        pending_flags = slot_dflag;
+        pending_time  = cycle;
         words_sent++;
         frame_word = (frame_word + 1 == frame_size) ? 0 : frame_word + 1;
     endtask
@@ -420,6 +427,10 @@ module tb_front;
         check_outputs();
         if (sw_valid)
             sw_cycles.push_back(cycle);
+        if (pending_valid && !rst)
+            model_input(pending_sof, pending_data, pending_flags, pending_time,
+                        u_sdm.u_sched.state == 2'd2 && !u_sdm.u_sched.request);
+        pending_valid = 1'b0;
         if (release_request != 0) begin
             rst = 1'b0;
             release_request = 0;
@@ -448,6 +459,27 @@ module tb_front;
         step(1'b0);
         while (sched_pend)
             step(1'b0);
+        if (model_started == 0)
+            write_sched = latest_sched;
+    endtask
+
+    // A map write while words flow: the schedule must take effect within
+    // one build and two block ends.
+    task automatic change_map();
+        int waited;
+        map_change = 1'b1;
+        build_schedule();
+        waited = 0;
+        step(1'b1);
+        while (sched_pend) begin
+            step(1'b1);
+            waited++;
+        end
+        if (waited > 160 + 3 * 88) begin
+            errors++;
+            $display("ERROR schedule pending for %0d cycles", waited);
+        end
+        $display("schedule took effect after %0d cycles", waited);
     endtask
 
     task automatic reset_units();
@@ -558,6 +590,31 @@ module tb_front;
         expect_equal("slips", slips_seen, 1);
         expect_equal("model slips", slips_expected, 1);
         expect_equal("flushes", flushes_seen, 1);
+    endtask
+
+    task automatic test_mapchange();
+        multislot_map();
+        set_map();
+        run(10 * 88, 1'b1);
+        map_clear();
+        for (int channel = 0; channel < 80; channel++)
+            map_slot((37 * channel) % 80, channel);
+        change_map();
+        run(5 * 88, 1'b1);
+        // A second write during the build restarts it.
+        multislot_map();
+        map_change = 1'b1;
+        build_schedule();
+        run(60, 1'b1);
+        map_clear();
+        for (int slot = 0; slot < 20; slot++)
+            map_slot(slot, 79 - slot);
+        map_slot(30, 3);
+        map_slot(31, 3);
+        change_map();
+        run(5 * 88, 1'b1);
+        drain();
+        expect_equal("slot words", sw_seen, slot_words_expected);
     endtask
 
     task automatic test_bist();
@@ -773,6 +830,7 @@ module tb_front;
             "slip":        test_slip();
             "reset":       test_reset();
             "bist":        test_bist();
+            "mapchange":   test_mapchange();
             "perf":        test_perf();
             "ferr":        test_ferr();
             "msi":         test_msi();
