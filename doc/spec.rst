@@ -363,16 +363,28 @@ and Y (64 bytes each) and the expected SAPI and DAPI (32 bytes):
 A per-channel state in flops holds the accepted-buffer pointer, a
 changed bit, a TIM bit for the current multiframe, a persistence count
 and ``dTIM``. Each TTI byte from the pipeline enters a queue for its SRAM
-(one entry per channel, 20 entries) and is written by read-modify-write,
+(one entry per channel, 20 entries; a newer byte for a channel that is
+still queued replaces the older one) and is written by read-modify-write,
 one update per two cycles per SRAM. The update writes the byte into the
-candidate buffer (the one the pointer does not select), sets the changed
-bit if it differs from the byte it replaces, and for index 0 to 31 sets
-the TIM bit if it differs from the expected byte. At index 63 the
-multiframe closes: with no change the persistence count rises, otherwise
-it is cleared, and when it reaches two (three identical multiframes) the
-pointer swaps, so the candidate becomes the accepted TTI, and ``dTIM``
-takes the multiframe's TIM bit. A change of ``dTIM`` raises a TIM event.
-The changed and TIM bits clear at each index 0.
+candidate buffer (the one the pointer does not select). It sets the
+changed bit if the byte differs from the byte last received at its index,
+which is the candidate byte, or the accepted byte in the first multiframe
+after a swap. For index 0 to 31 it sets the TIM bit if the byte differs
+from the expected byte.
+
+At index 63 the multiframe closes. The first close after a reset or a
+clear only starts the count at 0. Otherwise a change clears the count and
+a multiframe with no change raises it, to at most two. When it rises from
+one to two (three identical multiframes) the pointer swaps, so the
+candidate becomes the accepted TTI. At every close with no change that
+leaves the count at two, ``dTIM`` takes the multiframe's TIM bit, so a
+change of the expected TTI on a stable channel shows. A change of
+``dTIM`` raises a TIM event. The changed and TIM bits clear at each index
+0, and one channel's bytes must be at least 3 cycles apart, which any
+``ROW_LEN`` of 12 or more gives.
+
+After a core reset the unit writes zeros to rows 0 to 239 (240 cycles),
+and updates and ring accesses wait for it.
 
 Ring reads of accepted TTI and ring reads and writes of expected TTI take
 the SRAM port in cycles that the queue leaves free. An expected TTI write
