@@ -140,8 +140,7 @@ module oht_mfu (
     always @(*) begin
         candidate_byte = 8'd0;
         for (integer slot = 0; slot < 80; slot = slot + 1) begin
-            if (msi_index == slot[6:0])
-                candidate_byte = candidate[8*slot +: 8];
+            candidate_byte = candidate_byte | ({8{msi_index == slot[6:0]}} & candidate[8*slot +: 8]);
         end
     end
 

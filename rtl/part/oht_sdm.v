@@ -213,10 +213,16 @@ module oht_sdm (
             word_valid <= write_now;
     end
 
+    // The data is loaded only when the word carries a provisioned slot.
     always @(posedge gclk) begin
-        if (write_now) begin
+        if (write_now & (|group_mask)) begin
             word_data  <= in_data;
             word_flags <= in_dflag;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (write_now) begin
             word_group <= group_now;
             word_byte  <= byte_now;
             word_buf   <= write_buf;

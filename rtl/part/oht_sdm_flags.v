@@ -51,8 +51,7 @@ module oht_sdm_flags (
     always @(*) begin
         slot_flags = 16'd0;
         for (integer slot = 0; slot < 80; slot = slot + 1) begin
-            if (read_slot == slot[6:0])
-                slot_flags = read_buf ? flags_buf1[16*slot +: 16] : flags_buf0[16*slot +: 16];
+            slot_flags = slot_flags | ({16{read_slot == slot[6:0]}} & (read_buf ? flags_buf1[16*slot +: 16] : flags_buf0[16*slot +: 16]));
         end
     end
 

@@ -50,7 +50,7 @@ module oht_sdm_sched (
     wire                hits_empty;
     wire                start;
     reg  [6:0]          lowest_slot;
-    reg  [79:0]         lowest_bit;
+    wire [79:0]         lowest_bit;
     reg  [6:0]          hit_count;
     wire [3:0]          size_now;
     wire [ENTRY-1:0]    new_entry;
@@ -65,14 +65,12 @@ module oht_sdm_sched (
         end
     endgenerate
 
+    assign lowest_bit = hits & (~hits + 80'd1);
+
     always @(*) begin
         lowest_slot = 7'd0;
-        lowest_bit  = 80'd0;
-        for (integer slot = 79; slot >= 0; slot = slot - 1) begin
-            if (hits[slot]) begin
-                lowest_slot = slot[6:0];
-                lowest_bit  = 80'd1 << slot;
-            end
+        for (integer slot = 0; slot < 80; slot = slot + 1) begin
+            lowest_slot = lowest_slot | ({7{lowest_bit[slot]}} & slot[6:0]);
         end
     end
 
@@ -187,8 +185,7 @@ module oht_sdm_sched (
     always @(*) begin
         lookup_entry = {ENTRY{1'b0}};
         for (integer entry = 0; entry < 80; entry = entry + 1) begin
-            if (lookup_index == entry[6:0])
-                lookup_entry = read_entries[ENTRY*entry +: ENTRY];
+            lookup_entry = lookup_entry | ({ENTRY{lookup_index == entry[6:0]}} & read_entries[ENTRY*entry +: ENTRY]);
         end
     end
 

@@ -821,6 +821,11 @@ module tb_front;
         #0.25;
         reset_units();
         run(4, 1'b0);
+        if ($isunknown({in_valid, in_sof, ferr_inc, dloomfi, dmsim, msim, pevt_loomfi, pevt_msim,
+                        sw_valid, sw_flush, slip, sched_pend, perf_words, perf_periods, cw_valid})) begin
+            errors++;
+            $display("ERROR a control output is unknown after reset");
+        end
         case (test)
             "corner_turn": test_corner_turn(0);
             "scrambled":   test_corner_turn(1);
