@@ -358,8 +358,10 @@ module oht_part (
     );
 
     // BIST ENGINE
+    // The engine takes the ungated clock because its start detector must see bist_en
+    // fall. It gates the rest of itself.
     oht_bist u_bist (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst            (rst),
         .scan_en        (scan_en),
         .bist_en        (bist_en),

@@ -30,6 +30,7 @@ module part_tb;
     logic [31:0]  out_data;
     logic         evt_valid;
     logic [31:0]  evt_data;
+    logic         evt_ready = 1'b0;
     logic         bist_en = 1'b0;
     logic         bist_done;
     logic [14:0]  bist_fail;
@@ -64,7 +65,7 @@ module part_tb;
         .ring_out_data  (out_data),
         .evt_valid      (evt_valid),
         .evt_data       (evt_data),
-        .evt_ready      (1'b1),
+        .evt_ready      (evt_ready),
         .bist_en        (bist_en),
         .bist_done      (bist_done),
         .bist_fail      (bist_fail),
@@ -189,6 +190,33 @@ module part_tb;
         repeat (280) @(negedge core_clk);
         expect_stopped(200, "after unprovisioning");
 
+        // UNCORRECTABLE CONTEXT ERROR REACHES THE EVENT PORT
+        // A double flip is armed, the channel clear writes the row with it, and a
+        // CH_STATUS read then finds the error.
+        access(1'b1, 14'h000B, 4'hF, 32'h8000_4943);
+        access(1'b1, 14'h0100 | 14'd3, 4'h1, 32'h0000_0085);
+        access(1'b0, 14'h000B, 4'hF, 32'h0);
+        if (answer_data[31])
+            fail("error injection still armed after the clear");
+        if (evt_valid)
+            fail("event before the context read");
+        access(1'b0, 14'h1000 | (14'd5 << 3), 4'hF, 32'h0);
+        repeat (20) @(negedge core_clk);
+        if (!evt_valid || evt_data[31:29] != PART || evt_data[28:22] != 7'd5 || evt_data[21:16] != 6'h05 || !evt_data[6] || !evt_data[0])
+            fail($sformatf("ECC event missing or wrong: valid %b data %08h", evt_valid, evt_data));
+        repeat (5) @(negedge core_clk);
+        if (!evt_valid)
+            fail("event dropped while evt_ready was low");
+        evt_ready = 1'b1;
+        @(negedge core_clk);
+        evt_ready = 1'b0;
+        if (evt_valid)
+            fail("event not taken");
+        access(1'b0, 14'h0007, 4'hF, 32'h0);
+        if (answer_data != 32'd1)
+            fail($sformatf("ECC_UNCORR_CNT read %0d", answer_data));
+        access(1'b1, 14'h0100 | 14'd3, 4'h1, 32'h0000_0005);
+
         // BIST RUN CLEARS THE MAP AND ENDS CLEANLY
         access(1'b1, 14'h0100 | 14'd2, 4'h1, 32'h0000_0081);
         @(negedge core_clk);
@@ -202,6 +230,8 @@ module part_tb;
             end
             if (!bist_done)
                 fail("BIST never finished");
+            else if (bist_fail != 15'd0)
+                fail($sformatf("BIST failed macros %04h", bist_fail));
         end
         if (dut.map_valid != 80'd0)
             fail("BIST did not clear the map");
