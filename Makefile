@@ -152,7 +152,7 @@ TOP_RESULTS := $(call flow_results,oht_top)
 .PHONY: oht_top-place
 oht_top-place: $(BUILD)/oht_top/synth/oht_top.v $(PART_ABSTRACT)/oht_part.lef
 	@mkdir -p $(BUILD)/oht_top/keys
-	$(call stage_key,oht_top,2_1_floorplan,$(TOP_FLOW)/pins.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_top_func.sdc $(PART_ABSTRACT)/oht_part.lef,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
+	$(call stage_key,oht_top,2_1_floorplan,$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/rc.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_top_func.sdc $(PART_ABSTRACT)/oht_part.lef,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
 	$(call stage_key,oht_top,2_2_floorplan_macro,$(TOP_FLOW)/macros.tcl,MACROS)
 	$(call stage_key,oht_top,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS AND GRID)
 	$(call stage_key,oht_top,2_4_floorplan_pdn,$(TOP_FLOW)/pdn.tcl $(PART_FLOW)/pdn_check.tcl,TAPS AND GRID)
@@ -171,20 +171,20 @@ place: $(BUILD)/oht_part/place/oht_part.def $(BUILD)/oht_top/place/oht_top.def
 # Slow corner, estimated wires, ideal clocks, one session for each mode.
 MODES := func shift mbist
 
-# $(call placed_timing,level,extra_libs)
+# $(call placed_timing,level,extra_libs,wire_values)
 define placed_timing
 $(BUILD)/$(1)/place/timing.txt: $(BUILD)/$(1)/place/$(1).def $(foreach m,$(MODES),constraints/$(1)_$(m).sdc)
 	@for mode in $(MODES); do \
 	  MODE=$$$$mode MODE_SDC=$(abspath constraints)/$(1)_$$$$mode.sdc ODB_FILE=$(call flow_results,$(1))/3_place.odb \
-	  OUT_DIR=$(abspath $(BUILD)/$(1)/place) LIB_FILES='$(SYNTH_LIBS) $(2)' PLATFORM_DIR=$(PLATFORM) \
+	  OUT_DIR=$(abspath $(BUILD)/$(1)/place) LIB_FILES='$(SYNTH_LIBS) $(2)' PLATFORM_DIR=$(PLATFORM) RC_FILE=$(3) \
 	  $(PNR_RUN) flow/oht_part/timing.tcl > $(BUILD)/$(1)/place/timing_$$$$mode.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/place/timing_$$$$mode.log; exit 1; }; \
 	done
 	@cat $(foreach m,$(MODES),$(BUILD)/$(1)/place/timing_$(m).txt) | tee $$@
 endef
 
-$(eval $(call placed_timing,oht_part,))
-$(eval $(call placed_timing,oht_top,$(abspath $(PART_ABSTRACT))/oht_part.lib))
+$(eval $(call placed_timing,oht_part,,$(PLATFORM)/setRC.tcl))
+$(eval $(call placed_timing,oht_top,$(abspath $(PART_ABSTRACT))/oht_part.lib,$(abspath flow/oht_top/rc.tcl)))
 
 .PHONY: timing
 timing: $(BUILD)/oht_part/place/timing.txt $(BUILD)/oht_top/place/timing.txt

@@ -3,7 +3,7 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_FILE)
 estimate_parasitics -placement
 
 set mode $::env(MODE)

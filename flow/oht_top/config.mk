@@ -16,6 +16,7 @@ export ASAP7_USE_VT        = RVT LVT SLVT
 PART_ABSTRACT             ?= $(WORK_HOME)/../oht_part/abstract
 export ADDITIONAL_LEFS     = $(PART_ABSTRACT)/oht_part.lef
 export ADDITIONAL_LIBS     = $(PART_ABSTRACT)/oht_part.lib
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 
 # FLOORPLAN
 # Two rows of four partitions with 8.64 um channels, the top's own logic in
