@@ -11,13 +11,11 @@ rtl="rtl/part/oht_slot_in.v rtl/part/oht_mfu.v rtl/part/oht_cro.v rtl/part/oht_s
 rtl="$rtl rtl/part/oht_sdm_wrot.v rtl/part/oht_sdm_flags.v rtl/part/oht_sdm_read.v rtl/part/oht_sdm_perf.v"
 lib="rtl/lib/oht_icg.v rtl/sram/sram_2p64x64.v"
 models="tb/cells/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_64x64.v"
-tests="corner_turn scrambled multislot partial gaps slip reset bist mapchange perf ferr msi"
+tests="corner_turn scrambled multislot partial gaps slip reset bist mapchange oversize perf ferr msi"
 
 # LINT
-# SYNCASYNCNET: the enable of each SRAM clock gate also drives the macro's own
-# enable pin, which the latch model of the gate reports as a mixed net.
 for top in oht_slot_in oht_mfu oht_sdm oht_cro; do
-    verilator --lint-only --quiet -Wall -Wno-SYNCASYNCNET --top-module $top $rtl $lib $models
+    verilator --lint-only --quiet -Wall --top-module $top tests/front/lint.vlt $rtl $lib $models
 done
 
 # YOSYS READ

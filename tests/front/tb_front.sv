@@ -29,6 +29,11 @@ module tb_front;
     logic         map_change = 1'b0;
     logic         perf_snap  = 1'b0;
     logic         bist_sel   = 1'b0;
+    logic         bist_wen   = 1'b0;
+    logic [7:0]   bist_waddr = '0;
+    logic [127:0] bist_wdata = '0;
+    logic         bist_ren   = 1'b0;
+    logic [7:0]   bist_raddr = '0;
 
     // DUT OUTPUTS
     wire          in_valid;
@@ -120,11 +125,11 @@ module tb_front;
         .perf_snap    (perf_snap),
         .bist_en      (bist_sel),
         .bist_sel     (bist_sel),
-        .bist_wen     (1'b0),
-        .bist_waddr   (8'd0),
-        .bist_wdata   (128'd0),
-        .bist_ren     (1'b0),
-        .bist_raddr   (8'd0),
+        .bist_wen     (bist_wen),
+        .bist_waddr   (bist_waddr),
+        .bist_wdata   (bist_wdata),
+        .bist_ren     (bist_ren),
+        .bist_raddr   (bist_raddr),
         .bist_rdata   (bist_rdata),
         .sw_valid     (sw_valid),
         .sw_data      (sw_data),
@@ -617,13 +622,40 @@ module tb_front;
         expect_equal("slot words", sw_seen, slot_words_expected);
     endtask
 
+    // A channel of ten slots keeps its lowest eight.
+    task automatic test_oversize();
+        map_clear();
+        for (int slot = 0; slot < 80; slot++)
+            map_slot(slot, slot);
+        for (int slot = 60; slot < 70; slot++)
+            map_slot(slot, 60);
+        set_map();
+        run(20 * 88, 1'b1);
+        drain();
+        expect_equal("slot words", sw_seen, slot_words_expected);
+        expect_equal("slot words per block", latest_sched.size(), 78);
+    endtask
+
     task automatic test_bist();
         multislot_map();
         set_map();
         run(10 * 88 + 37, 1'b1);
         run(4, 1'b0);
         bist_sel = 1'b1;
-        run(300, 1'b1);
+        run(100, 1'b1);
+        // The BIST port reaches every bank, bank i on bist_rdata[64i+63:64i].
+        bist_wen   = 1'b1;
+        bist_waddr = 8'd45;
+        bist_wdata = {64'hffff_ffff_ffff_ffff, 64'h0123_4567_89ab_cdef};
+        run(1, 1'b1);
+        bist_wen   = 1'b0;
+        bist_ren   = 1'b1;
+        bist_raddr = 8'd45;
+        run(1, 1'b1);
+        bist_ren   = 1'b0;
+        run(1, 1'b1);
+        expect_equal("BIST read of every bank", bist_rdata == {8{64'h0123_4567_89ab_cdef}} ? 1 : 0, 1);
+        run(200, 1'b1);
         run(4, 1'b0);
         bist_sel = 1'b0;
         run(4, 1'b0);
@@ -836,6 +868,7 @@ module tb_front;
             "reset":       test_reset();
             "bist":        test_bist();
             "mapchange":   test_mapchange();
+            "oversize":    test_oversize();
             "perf":        test_perf();
             "ferr":        test_ferr();
             "msi":         test_msi();
