@@ -76,9 +76,9 @@ module oht_cro (
     assign group_dropped = ~first & (dropped | sw_flush | ~collecting);
     assign transfer      = sw_valid & last & ~group_dropped;
 
-    // The first channel word of a channel is due before its last slot word has
-    // come when the slot words span more than 9 cycles. The channel is then
-    // dropped whole, and its places leave empty.
+    // The first channel word is due before the last slot word has come when
+    // the slot words of a channel are more than 8 cycles apart. Such a channel
+    // is dropped whole, and its places leave empty.
     assign due_now    = due[7];
     assign out_entry  = outdex[2:0];
     assign out_offset = outdex - group_base;

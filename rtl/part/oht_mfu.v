@@ -156,8 +156,8 @@ module oht_mfu (
     end
 
     // PERSISTENCE
-    // The first complete multiframe after reset counts as a change, so three
-    // identical multiframes are always needed, whatever the table held.
+    // The first complete multiframe after reset counts as a change. Three
+    // identical multiframes are then needed, whatever the table held.
     always @(posedge gclk) begin
         if (rst) begin
             tracking       <= 1'b0;

@@ -24,8 +24,8 @@ module oht_sdm_flags (
     reg  [15:0]   slot_flags;
 
     // WRITE
-    // The flops of one buffer, group and byte share an enable, so every write
-    // clocks 16 flops of one buffer only.
+    // A write clocks only the 16 flops of one buffer, group and byte, which
+    // share an enable.
     assign write_buf0 = write_valid & write_any & ~write_buf;
     assign write_buf1 = write_valid & write_any &  write_buf;
 

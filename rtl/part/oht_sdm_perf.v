@@ -21,8 +21,8 @@ module oht_sdm_perf (
     wire [32:0] periods_sum;
 
     // BRANCH GATE
-    // Periods are counted on every cycle once the first word has left, so this
-    // gate stays open from then on.
+    // Periods count empty cycles too. The gate stays open once the first word
+    // has left.
     oht_icg u_branch_gate (
         .clk     (clk),
         .en      (rst | running | word | snap),

@@ -97,8 +97,8 @@ module oht_sdm_read (
         end
     end
 
-    // Slot words of one channel follow each other in the schedule, so the
-    // index within the channel is counted here and not stored.
+    // Slot words of one channel follow each other in the schedule. The index
+    // within the channel is counted here and not stored.
     assign index1 = (first1 | (chan1 != last_chan)) ? 3'd0 : last_index + 3'd1;
     assign row1   = (flag_buf ? 6'd20 : 6'd0) + {1'b0, flag_slot[6:2]};
 

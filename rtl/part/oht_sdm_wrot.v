@@ -68,7 +68,7 @@ module oht_sdm_wrot (
             end
 
             // Each data byte is driven onto both bytes of its slot and the mask
-            // keeps one, so no data mux depends on the byte parity.
+            // keeps one. No data mux depends on the byte parity.
             assign bank_wen[bank]          = wen_q;
             assign bank_waddr[6*bank +: 6] = waddr_q;
             for (genvar t = 0; t < 4; t = t + 1) begin : g_slot
