@@ -34,15 +34,19 @@ mkdir -p "$build"
 # LINT
 # Style warnings are listed but do not fail the run. Those left in the shell are
 # scan_in (the chains are stitched later) and input bits that a unit ignores.
-# SYNCASYNCNET comes from the clock gate model inside the SRAM wrappers.
-if ! verilator --lint-only -Wall -Wno-style --top-module oht_part $part_rtl $models > "$build/lint.log" 2>&1; then
+# The simulation models of the cells and macros are not linted.
+printf '`verilator_config\nlint_off -file "%s/tb/*"\n' "$root" > "$build/models.vlt"
+if ! verilator --lint-only -Wall -Wno-style --top-module oht_part "$build/models.vlt" $part_rtl $models > "$build/lint.log" 2>&1; then
     echo "oht_part: lint failed, see $build/lint.log"
     status=1
 fi
-verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module oht_part $part_rtl $models 2>&1 | grep '^%Warning' | sed 's/^/style: /'
+verilator --lint-only -Wall --top-module oht_part "$build/models.vlt" $part_rtl $models 2>&1 | grep '^%Warning' | sed 's/^/style: /'
 
 # ELABORATION
-if yosys -q -p "read_verilog -sv $(echo $part_rtl); read_verilog -lib $(echo $models); hierarchy -check -top oht_part; proc" > "$build/yosys.log" 2>&1; then
+# The macros and kit cells are black boxes from the kit's own timing views.
+views=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+liberty="$views/fakeregfile_64x64.lib $views/fakeregfile_128x64.lib $views/fakeram_256x128.lib $views/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"
+if yosys -q -p "read_liberty -lib $liberty; read_verilog -sv $(echo $part_rtl); hierarchy -check -top oht_part; proc" > "$build/yosys.log" 2>&1; then
     echo "oht_part: elaborated"
 else
     echo "oht_part: elaboration failed, see $build/yosys.log"
