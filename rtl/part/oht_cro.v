@@ -20,35 +20,39 @@ module oht_cro (
     output reg  [15:0]   cw_dflag
 );
 
+    // The ring holds the channel words of the last 16 slot words, so a channel
+    // may spread its slot words over 17 cycles and still leave in order.
+    localparam RING = 16;
+
     wire           gclk;
 
     // COLLECT BUFFER
-    reg  [3:0]     arrival;       // index of the next slot word, modulo 16
-    reg  [3:0]     base;          // index of slot word 0 of the collecting channel
+    reg  [4:0]     arrival;       // index of the next slot word, modulo 32
+    reg  [4:0]     base;          // index of slot word 0 of the collecting channel
     reg            collecting;
     reg            dropped;       // the collecting channel will not be passed on
     reg  [7*128-1:0] collect_data;
     reg  [7*16-1:0]  collect_flags;
 
     // OUTPUT RING
-    // Entry i mod 8 holds the channel word that leaves in the place of slot word i.
-    reg  [8*128-1:0] ring_data;
-    reg  [8*16-1:0]  ring_flags;
-    reg  [8*7-1:0]   ring_chan;
-    reg  [7:0]       ring_valid;
-    reg  [7:0]       due;         // due[d]: a slot word arrived d + 1 cycles ago
-    reg  [3:0]       outdex;      // index of the slot word whose place is due
+    // Entry i mod 16 holds the channel word that leaves in the place of slot word i.
+    reg  [RING*128-1:0] ring_data;
+    reg  [RING*16-1:0]  ring_flags;
+    reg  [RING*7-1:0]   ring_chan;
+    reg  [RING-1:0]     ring_valid;
+    reg  [RING-1:0]     due;      // due[d]: a slot word arrived d + 1 cycles ago
+    reg  [4:0]          outdex;   // index of the slot word whose place is due
 
     wire           first;
     wire           last;
-    wire [3:0]     group_base;
+    wire [4:0]     group_base;
     wire           group_dropped;
     wire           transfer;
     wire           due_now;
     wire           late;
     wire           bypass;
-    wire [2:0]     out_entry;
-    wire [3:0]     out_offset;
+    wire [3:0]     out_entry;
+    wire [4:0]     out_offset;
 
     wire [8*1024-1:0] transposed;       // channel bytes for each group size
     wire [8*128-1:0]  transposed_flags;
@@ -57,7 +61,7 @@ module oht_cro (
     wire [127:0]      group_flags;
     wire [8*128-1:0]  rotated;
     wire [8*16-1:0]   rotated_flags;
-    wire [7:0]        ring_write;
+    wire [RING-1:0]   ring_write;
 
     // BRANCH GATE
     oht_icg u_branch_gate (
@@ -77,18 +81,18 @@ module oht_cro (
     assign transfer      = sw_valid & last & ~group_dropped;
 
     // The first channel word is due before the last slot word has come when
-    // the slot words of a channel are more than 8 cycles apart. Such a channel
+    // the slot words of a channel are more than 16 cycles apart. Such a channel
     // is dropped whole, and its places leave empty.
-    assign due_now    = due[7];
-    assign out_entry  = outdex[2:0];
+    assign due_now    = due[RING-1];
+    assign out_entry  = outdex[3:0];
     assign out_offset = outdex - group_base;
     assign late       = due_now & collecting & ~dropped & (outdex == base) & ~(sw_valid & last);
-    assign bypass     = due_now & transfer & (out_offset < sw_n);
+    assign bypass     = due_now & transfer & (out_offset < {1'b0, sw_n});
 
     always @(posedge gclk) begin
         if (rst) begin
-            arrival    <= 4'd0;
-            base       <= 4'd0;
+            arrival    <= 5'd0;
+            base       <= 5'd0;
             collecting <= 1'b0;
             dropped    <= 1'b0;
         end else begin
@@ -99,7 +103,7 @@ module oht_cro (
                 dropped <= 1'b1;
             end
             if (sw_valid) begin
-                arrival    <= arrival + 4'd1;
+                arrival    <= arrival + 5'd1;
                 base       <= group_base;
                 collecting <= ~last;
                 dropped    <= group_dropped | late;
@@ -145,22 +149,28 @@ module oht_cro (
     assign group_flags = transposed_flags[128*size_select +: 128];
 
     // ROTATE INTO THE RING
+    // Entries e and e + 8 take the same rotated word, and the write enables
+    // pick the one that belongs to this channel.
     genvar entry;
     generate
-        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_rotate
             wire [2:0] offset;
             assign offset = entry[2:0] - group_base[2:0];
             assign rotated[128*entry +: 128]     = group_data[128*offset +: 128];
             assign rotated_flags[16*entry +: 16] = group_flags[16*offset +: 16];
-            assign ring_write[entry]             = transfer & ({1'b0, offset} < sw_n);
+        end
+        for (entry = 0; entry < RING; entry = entry + 1) begin : g_entry
+            wire [3:0] offset;
+            assign offset            = entry[3:0] - group_base[3:0];
+            assign ring_write[entry] = transfer & ({1'b0, offset} < {1'b0, sw_n});
         end
     endgenerate
 
     always @(posedge gclk) begin
-        for (integer slot = 0; slot < 8; slot = slot + 1) begin
+        for (integer slot = 0; slot < RING; slot = slot + 1) begin
             if (ring_write[slot]) begin
-                ring_data[128*slot +: 128] <= rotated[128*slot +: 128];
-                ring_flags[16*slot +: 16]  <= rotated_flags[16*slot +: 16];
+                ring_data[128*slot +: 128] <= rotated[128*(slot % 8) +: 128];
+                ring_flags[16*slot +: 16]  <= rotated_flags[16*(slot % 8) +: 16];
                 ring_chan[7*slot +: 7]     <= sw_chan;
             end
         end
@@ -168,12 +178,12 @@ module oht_cro (
 
     always @(posedge gclk) begin
         if (rst) begin
-            ring_valid <= 8'd0;
+            ring_valid <= {RING{1'b0}};
         end else begin
-            for (integer slot = 0; slot < 8; slot = slot + 1) begin
+            for (integer slot = 0; slot < RING; slot = slot + 1) begin
                 if (ring_write[slot])
                     ring_valid[slot] <= 1'b1;
-                else if (due_now & (out_entry == slot[2:0]))
+                else if (due_now & (out_entry == slot[3:0]))
                     ring_valid[slot] <= 1'b0;
             end
         end
@@ -182,21 +192,21 @@ module oht_cro (
     // OUTPUT
     always @(posedge gclk) begin
         if (rst) begin
-            due      <= 8'd0;
-            outdex   <= 4'd0;
+            due      <= {RING{1'b0}};
+            outdex   <= 5'd0;
             cw_valid <= 1'b0;
         end else begin
-            due      <= {due[6:0], sw_valid};
+            due      <= {due[RING-2:0], sw_valid};
             cw_valid <= due_now & (bypass | ring_valid[out_entry]);
             if (due_now)
-                outdex <= outdex + 4'd1;
+                outdex <= outdex + 5'd1;
         end
     end
 
     always @(posedge gclk) begin
         if (bypass) begin
-            cw_data  <= rotated[128*out_entry +: 128];
-            cw_dflag <= rotated_flags[16*out_entry +: 16];
+            cw_data  <= rotated[128*out_entry[2:0] +: 128];
+            cw_dflag <= rotated_flags[16*out_entry[2:0] +: 16];
             cw_chan  <= sw_chan;
         end else if (due_now & ring_valid[out_entry]) begin
             cw_data  <= ring_data[128*out_entry +: 128];

@@ -4,10 +4,10 @@
 module tb_front;
 
     // SLOT WORD TO CHANNEL WORD LATENCY
-    // One cycle of input registers, five in the demultiplexer and nine in the
+    // One cycle of input registers, five in the demultiplexer and 17 in the
     // channel reorder stage, counted from the cycle the word is driven.
-    localparam int LATENCY = 15;
-    localparam int SPREAD  = 8;
+    localparam int LATENCY = 23;
+    localparam int SPREAD  = 16;
 
     // CLOCK AND RESET
     logic clk = 1'b0;
@@ -579,9 +579,22 @@ module tb_front;
         set_map();
         valid_mode = 1;
         run(40 * 80, 1'b1);
+        expect_equal("channels dropped with random gaps", groups_dropped, 0);
+        // Stalls of 10 to 33 cycles at varied places: a channel whose slot
+        // words they spread over more than 17 cycles is dropped, and only that.
+        valid_mode = 0;
+        for (int stall = 0; stall < 24; stall++) begin
+            gap_at     = cycle + 50 + 13 * stall;
+            gap_length = 10 + stall;
+            run(150 + 7 * stall, 1'b1);
+        end
         drain();
         expect_equal("slot words", sw_seen, slot_words_expected);
-        $display("random gaps: %0d channels dropped for a long spread", groups_dropped);
+        if (groups_dropped == 0) begin
+            errors++;
+            $display("ERROR no stall fell inside a channel");
+        end
+        $display("stalls: %0d channels dropped for a long spread", groups_dropped);
     endtask
 
     task automatic test_slip();
