@@ -6,8 +6,8 @@ it and worked from the requirements and the plan alone. Each row is a
 case that failed on the plan as it stood, the fix that the specification
 now carries, and the test or run that must show the fix. A second reading
 of the plan and the requirements (cases S1 to S5) was taken into the
-specification before the RTL was written. Status of each covering test is
-kept in the README and in ``tb/pending``.
+specification before the RTL was written. A covering run that does not
+pass yet stands in the pending list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -33,16 +33,16 @@ kept in the README and in ``tb/pending``.
        read-clear behind a word erased new errors.
      - serious
      - Every context field is written by one stage with its own forwarding
-       point; two one-cycle loops (update and decode).
-     - bench run ``multislot``; unit test of the pipeline
+       point, in two one-cycle loops (update and decode).
+     - bench run ``multislot``, context pipeline unit bench
    * - R3
      - A fixed stage list made FWD_DEPTH 3 lose updates and 5 or 6 add
        compare logic with no work. A same-cycle read and write depended on
        the macro model.
      - serious
-     - FWD_DEPTH sets the stage list; the window is exactly the stages in
-       flight; same-cycle read and write is forwarded.
-     - pipeline unit test at FWD_DEPTH 3, 4, 5 and 6
+     - FWD_DEPTH sets the stage list, the window is exactly the stages in
+       flight, and a same-cycle read and write is forwarded.
+     - context pipeline unit bench at FWD_DEPTH 3, 4, 5 and 6
    * - R4
      - Three channels in one trace SRAM with frames in phase needed more
        port cycles than one port gives, and a ring read could land on a
@@ -50,7 +50,7 @@ kept in the README and in ``tb/pending``.
      - moderate
      - One update queue per trace SRAM, one update per two cycles, ring
        accesses in the free cycles.
-     - bench run ``tti`` (channels 0, 4 and 8 in phase with ring reads)
+     - bench run ``trace`` (channels 0, 4 and 8 in phase with ring reads)
    * - R5
      - The throughput figure could not reach 916 at the ODU4 rate and had
        no margin at 11 valid words in 12.
@@ -61,7 +61,7 @@ kept in the README and in ``tb/pending``.
    * - R6
      - Stacked macro bands were taller than the core.
      - serious
-     - Context SRAMs moved into the north band beside the trace SRAMs;
+     - Context SRAMs moved into the north band beside the trace SRAMs, and
        core sized from the routed area.
      - floorplan check in CI
    * - R7
@@ -75,14 +75,14 @@ kept in the README and in ``tb/pending``.
      - The drop along the narrow partition M6 straps was counted by
        neither level.
      - serious
-     - M7 straps every 10 um over the partitions; the partition's IR check
+     - M7 straps every 10 um over the partitions, and the partition's IR check
        is fed only at those crossings.
      - IR check of both levels
    * - R9
      - Hold cells at about 2,100 SRAM inputs were in neither the cell nor
        the area budget.
      - moderate
-     - Hold cells budgeted; core sized for 52% routed.
+     - Hold cells budgeted, and the core sized for 52% routed.
      - routed utilization and fast-corner hold
    * - R10
      - The logic budget left out the 5% derate.
@@ -93,33 +93,33 @@ kept in the README and in ``tb/pending``.
      - Gate enables had no reset term, so gated flops kept random values
        after reset and BIST could not clock gated SRAMs.
      - serious
-     - Every gate enable includes the reset; SRAM branch gates include
+     - Every gate enable includes the reset, and SRAM branch gates include
        ``bist_en``.
-     - four-state reset run; bench run ``mbist`` with nothing provisioned
+     - four-state reset run, bench run ``mbist`` with nothing provisioned
    * - R12
      - An AHB reset during a write let the next access take the old
        acknowledge.
      - serious
-     - Synchronized busy level; a new request only while busy is low.
-     - bench run ``resets``
+     - Synchronized busy level, and a new request only while busy is low.
+     - bench run ``port_resets``
    * - R13
      - A synchronized AHB reset left the slave in reset after HRESETn rose,
        so the first access was lost.
      - serious
      - ``ahb_hresetn`` used directly as a synchronous reset.
-     - bench run ``resets``
+     - bench run ``port_resets``
    * - R14
      - With synchronous-reset TAP flops and TCK parked, TRST* could not
        stop BIST.
      - serious
      - TAP controller, IR and the BIST request flop on asynchronous-reset
        flops.
-     - bench run ``resets``; four-state run with TCK parked
+     - bench run ``port_resets``, four-state run with TCK parked
    * - R15
      - A full event queue dropped events, so a defect reported only on
        change stood wrong.
      - serious
-     - Per-channel pending bits and STATE events; a coalesce counter.
+     - Per-channel pending bits and STATE events, and a coalesce counter.
      - bench run ``events``
    * - R16
      - After BIST every context row read uncorrectable and gave false
@@ -131,14 +131,15 @@ kept in the README and in ``tb/pending``.
      - A core reset released in mid-frame shifted every slot for good, and
        a slip left stale flags.
      - moderate
-     - Nothing written before the first ``slot_sof``; slip check at
-       ``k mod 5``; slip handling as S5.
-     - bench run ``resets`` (core reset in mid-frame, slip)
+     - Nothing written before the first ``slot_sof``, a slip check at
+       ``k mod 5``, and slip handling as S5.
+     - bench runs ``core_reset`` (release in mid-frame) and ``defects``
+       (slip)
    * - R18
      - A double error was re-encoded clean, and an address fault could be
        miscorrected.
      - moderate
-     - Cleared context and an ECC event on an uncorrectable error; address
+     - Cleared context and an ECC event on an uncorrectable error, and address
        columns of even weight.
      - bench run ``ecc``
    * - R19
@@ -146,7 +147,7 @@ kept in the README and in ``tb/pending``.
        corrupted its neighbours.
      - moderate
      - Four byte enables in a 57-bit ring word.
-     - bench run ``tti``
+     - bench run ``trace``
    * - R20
      - The kit's macro models have the wrong ports and OR their writes.
      - minor
@@ -166,14 +167,14 @@ kept in the README and in ``tb/pending``.
      - serious
      - Busy synchronizer resets to 1, payload flops have no reset, and no
        request or payload load until an old request must show as busy.
-     - bench run ``resets`` (short AHB reset while busy)
+     - bench run ``port_resets`` (short AHB reset while busy)
    * - S3
      - A FAS hit in a middle word of an 8-slot group was overwritten by the
        next word's position add.
      - serious
-     - FAS search ahead of the update loop; the hit is an input of the
+     - FAS search ahead of the update loop, and the hit an input of the
        update loop, which alone writes the position.
-     - bench run ``multislot``; pipeline unit test
+     - bench run ``multislot``, context pipeline unit bench
    * - S4
      - An uncorrectable error or a slip was lost when the event queue was
        full, since the later STATE event no longer showed it.
@@ -186,4 +187,4 @@ kept in the README and in ``tb/pending``.
      - serious
      - On a slip the reader stops, the reorder stage is flushed, both
        buffers are discarded and the block counter restarts.
-     - bench run ``resets`` (slip in mid-block)
+     - bench run ``defects`` (slip in mid-block)

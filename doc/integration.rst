@@ -1,0 +1,172 @@
+Treherne-OHT integration notes
+==============================
+
+Treherne-OHT is handed to chip integration as one hard block, ``oht_top``,
+which holds eight placed copies of the partition ``oht_part`` and a strip
+of shared logic on its east edge. The block is 956.07 x 389.952 um, routes
+signals up to M7 and takes its supply on M9. The functional rules are in
+the Treherne-OHT specification and the ports and registers in the
+Treherne-OHT interface.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - state
+   * - GDS
+     - ``oht_top`` with the partitions merged
+     - not yet built, since neither level is routed
+   * - LEF abstract
+     - ``oht_top``
+     - not yet built
+   * - LEF abstract
+     - ``oht_part``
+     - built from the placed partition for the top's own flow
+   * - Liberty timing view
+     - ``oht_part``
+     - built from the placed partition at the slow corner only. The top's
+       sign-off needs slow, typical and fast views.
+   * - Liberty timing view
+     - ``oht_top``
+     - not yet built
+   * - Verilog netlist, SPEF
+     - both
+     - placed netlists exist, SPEF waits for routing
+   * - SDC
+     - both
+     - one file for each of ``func``, ``shift`` and ``mbist``
+
+The hand-off views are built by the repository's make flow, which has no
+single hand-off target yet. The design is not signed off. Every open
+sign-off item stands in the pending list of the sign-off configuration
+with its figure.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - what the chip provides
+   * - ``core_clk``
+     - 900 MHz, asynchronous to the other two. It enters on the east edge
+       at the central channel.
+   * - ``ahb_hclk``
+     - 500 MHz, the clock of the AHB-Lite fabric
+   * - ``jtag_tck``
+     - 50 MHz at most
+   * - ``core_rst_n``
+     - Asserted asynchronously. Release is synchronized inside the block,
+       which bounds the pin to its synchronizers by one core period.
+   * - ``ahb_hresetn``
+     - Released synchronously to ``ahb_hclk``, as AMBA requires. It is
+       timed as an AHB input.
+   * - ``jtag_trst_n``
+     - Asserted asynchronously, released with TMS high. It is bounded by
+       a quarter of the TCK period.
+
+In ``shift`` every scan clock runs at 10 ns from one tester source, in
+phase, and the three clocks are timed together. The AHB request hold-off
+after ``ahb_hresetn`` is sized for the 2.0 ns and 1.111 ns periods, so a
+slower ``core_clk`` in functional use would need a longer hold-off.
+
+Port budgets
+------------
+
+The block meets the input and output delays of the Treherne-OHT
+specification, section Budgets, with BUFx4_ASAP7_75t_R driving every input
+and 5 fF on every output. The chip must keep its own paths to the block
+within the rest of each period. The deframer buses of partition N enter
+on the north edge above partition N's column. ``core_clk``,
+``ahb_hclk``, their resets, ``scan_en`` and ``test_mode`` enter on the
+east edge at the central channel, the other AHB ports and the event ports
+above them, and the JTAG and scan ports below them.
+
+Partition abstract
+------------------
+
+The partition abstract is 226.368 x 188.192 um with all 358 signal pins on
+its south edge on M5. It blocks M1 to M6 except the M6 tracks that it
+leaves to the top (track 3k, one in three) and its own one-track M6
+supply straps, which are its VDD and VSS pins on a 1.92 um pitch. Its die
+height is 0.032 um over a multiple of 0.192 um, so a copy mirrored about x
+keeps its reserved tracks on the top's M6 grid. The top places the lower
+row mirrored and uses x positions on a 0.432 um grid.
+
+Power
+-----
+
+VDD and VSS enter on M9 straps 1.6 um wide on the 50 um bump pitch, with
+M8 below them on the same pitch. M8 and M9 carry no signals. M7 straps
+every 10 um feed each partition's M6 supply pins at every crossing. The
+static IR drop at full load is shared as 0.8% of the supply in a partition
+and 1.6% in the top, which is 3% at 1.25 times full-load power. The
+SRAM power in the block's power and IR figures is the budget per access of
+the specification, section SRAM power, and is an estimate.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops per chain
+     - clock domains
+   * - 0 to 63, chain ``c`` of partition ``p`` at ``8 p + c``
+     - about 2,040 (plan figure from the first synthesis, equal within
+       one flop)
+     - ``core_clk``
+   * - 64 to 67, the top's own flops
+     - about 390 (plan figure, equal within one flop)
+     - ``core_clk``, ``ahb_hclk`` and ``jtag_tck``, with a lockup latch at
+       each change
+
+``scan_en`` selects shift and ``test_mode`` bypasses the reset
+synchronizer and holds every SRAM access off, so a shift never writes a
+memory. Both are static in functional use. The TAP controller, its
+instruction register, the BIST request and TDO flops and the reset
+synchronizers are asynchronous-reset flops and are not in any chain.
+Until the top's chains are stitched in layout, ``scan_out[67:64]`` is tied
+low in the RTL.
+
+Memory BIST through the TAP
+---------------------------
+
+IR and DR scans shift their least significant bit first.
+
+#. Reset the TAP with TRST*, or with five TCK cycles with TMS high.
+#. Load instruction 0x8 (MBIST_START), shift a 1 into its one-bit data
+   register and pass Update-DR. ``bist_en`` rises on every partition two
+   core cycles later, which clears each partition's slot map.
+#. Wait at least 2,565 core cycles (2.9 us) and two TCK cycles.
+#. Load instruction 0x9 (MBIST_RESULT) and shift out 128 bits. Bit ``16 p +
+   15`` is partition ``p``'s done and bits ``16 p + 14`` to ``16 p`` its
+   fail bits, one per macro. A partition that is not done shows 0 in all
+   16 bits.
+#. Load MBIST_START again and shift a 0 to end the run, or use TRST*. The
+   SRAMs return to the functional ports and every channel must be
+   provisioned again.
+
+IDCODE (0x1) reads ``32'h10A70001``. Its manufacturer field is zero and
+must be assigned by integration.
+
+Known limits
+------------
+
+- ``jtag_tdo`` has no output enable. It is driven low outside Shift-IR and
+  Shift-DR, so it can't share a TDO line with another TAP.
+- A partition drops a multi-slot channel for one block when its slot words
+  hold two empty cycles, which a deframer that bunches its idle cycles can
+  cause (Treherne-OHT specification, section Known limits).
+- The synthesized reset synchronizer bypass leaves ``core_rst_n`` live
+  past the synchronizer with ``test_mode`` low, so the raw reset reaches
+  56 loads. The crossing check fails on it until the bypass is built from
+  a cell that synthesis keeps whole.
+- The cell counts differ from the plan (Treherne-OHT specification,
+  section Cells).
