@@ -119,8 +119,8 @@ Scan
      - flops per chain
      - clock domains
    * - 0 to 63, chain ``c`` of partition ``p`` at ``8 p + c``
-     - about 2,040 (plan figure from the first synthesis, equal within
-       one flop)
+     - 2,037 or 2,038 (floorplan check on the partition's detailed
+       placement)
      - ``core_clk``
    * - 64 to 67, the top's own flops
      - about 390 (plan figure, equal within one flop)
@@ -161,9 +161,9 @@ Known limits
 
 - ``jtag_tdo`` has no output enable. It is driven low outside Shift-IR and
   Shift-DR, so it can't share a TDO line with another TAP.
-- A partition drops a multi-slot channel for one block when its slot words
-  hold two empty cycles, which a deframer that bunches its idle cycles can
-  cause (Treherne-OHT specification, section Known limits).
+- A partition drops a multi-slot channel for one block when a deframer
+  stall spreads its slot words over more than 16 cycles (Treherne-OHT
+  specification, section Known limits).
 - The synthesized reset synchronizer bypass leaves ``core_rst_n`` live
   past the synchronizer with ``test_mode`` low, so the raw reset reaches
   56 loads. The crossing check fails on it until the bypass is built from

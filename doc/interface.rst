@@ -237,8 +237,8 @@ enables.
    * - 0x80008
      - TOP_STATUS
      - RO
-     - bit 0 is 1 while the ``core_rst_n`` pin, synchronized into
-       ``ahb_hclk``, is low
+     - bit 0 is 1 while the ``core_rst_n`` pin is low, two to three
+       ``ahb_hclk`` cycles late
 
 A write to TOP_ID or TOP_STATUS is ignored with OKAY. A read that follows a
 write to TOP_SCRATCH in its data phase returns the written value.
@@ -273,7 +273,7 @@ Region 0
    * - 0x002
      - FRAME_LEN
      - RW, 950
-     - HO frame length in words, bits 11:0, a multiple of 5
+     - HO frame length in words for the frame length check, bits 11:0
    * - 0x003
      - MF_LEN
      - RW, 256
@@ -426,8 +426,8 @@ access while ``bist_en`` is high give an ERROR response.
        in the same byte order
 
 Trace memory is cleared to zero only by a core reset. A channel clear
-leaves TTI_EXP as it was and TTI_ACC showing the old contents of buffer X
-until the next acceptance.
+leaves TTI_EXP as it was, and TTI_ACC is undefined until the channel's
+next acceptance.
 
 Event word
 ----------

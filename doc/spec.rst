@@ -251,17 +251,17 @@ consecutive channel bytes with their flags, in order. The last slot word
 of a channel is used straight from the input, so seven slot words are
 buffered at most.
 
-Every channel word, ``n = 1`` included, leaves the stage exactly nine
-cycles after the slot word whose place it takes. The output therefore has
-the input's valid pattern delayed, and register slots stay where they
-were. The first channel word of a channel is due nine cycles after the
-first slot word, so the channel is complete in time when its first and
-last slot words are at most eight cycles apart. For an 8-slot channel that
-allows one empty cycle among its slot words, which the deframer pattern
-of the workload (valid in exactly 11 of every 12 cycles at a fixed phase)
-always gives. A channel whose slot words spread further is dropped for
-that block. Its places leave empty and it loses ``16 n`` bytes (see Known
-limits).
+Every channel word, ``n = 1`` included, leaves the stage exactly 17
+cycles after the slot word whose place it takes, from an output ring of 16
+channel words. The output therefore has the input's valid pattern
+delayed, and register slots stay where they were. The first channel word
+of a channel is due 17 cycles after the first slot word, so the channel is
+complete in time when its first and last slot words are at most 16 cycles
+apart. An 8-slot channel thus survives up to nine empty input cycles
+among its slot words. A channel whose slot words spread further, which
+only a stall of the deframer can cause, is dropped for that block. Its
+places leave empty and it loses ``16 n`` bytes, and no counter records
+it.
 
 Low-order ODU processing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,8 +580,7 @@ change of the expected TTI on a stable channel shows. A change of
 A clear resets the channel's state (pointer 0, count at its start value,
 ``dTIM`` 0) and drops its queued byte, its staged update and its pending
 TIM event, including one offered in the cycle of the clear. It does not
-touch the SRAM, so the accepted TTI reads the old contents of buffer X
-until the next acceptance, and the expected TTI keeps its value.
+touch the SRAM.
 
 After a core reset the unit writes zeros to rows 0 to 239 (240 cycles),
 and updates and ring accesses wait for it. Ring reads of accepted TTI and
@@ -744,7 +743,7 @@ figures are one cycle longer.
      - cycles
    * - ``slot_valid`` at the port
      - the channel word at the pipeline input
-     - 15
+     - 23
    * - ``slot_valid``
      - ``HO_FERR_CNT`` increment
      - 2
@@ -753,7 +752,7 @@ figures are one cycle longer.
      - 2
    * - slot word out of the demultiplexer
      - channel word that takes its place
-     - 9
+     - 17
    * - channel word or operation at the pipeline input
      - its channel event, trace byte or operation result
      - 5
@@ -1205,8 +1204,8 @@ We take a core of 224.208 x 186.03 um (4,152 sites by 689 rows), 41,710
 um2, inside a die of 226.368 x 188.192 um. The die height is 0.032 um
 over 980 times 0.192 um, so that the mirrored copies keep their reserved
 M6 tracks on the top's tracks. At placement, before hold cells, tree and
-repair, we expect 45.6%. The first placement of the partition measured
-47.3%.
+repair, we expect 45.6%. The floorplan check on the partition's detailed
+placement measured 47.3%.
 
 .. list-table::
    :header-rows: 1
@@ -1292,11 +1291,10 @@ about a tenth of the M7 tracks.
 Known limits
 ------------
 
-- The reorder stage drops an 8-slot channel for a block when its slot
-  words hold two or more empty cycles, and a channel of ``n`` slots when
-  they span more than eight cycles. The input contract (at most 11 valid
-  words in any 12 cycles) allows such bunched gaps. No counter records a
-  dropped channel.
+- The reorder stage drops a channel for a block when its slot words span
+  more than 16 cycles, which a deframer stall inside the channel's slot
+  words causes. The input contract (at most 11 valid words in any 12
+  cycles) does not exclude such a stall.
 - ``CH_STATUS`` reads ``dTIM`` as 0, and no register shows ``dTIM``. It
   is seen only in events.
 - The partition's cell count is more than twice the plan, and the top's is

@@ -108,11 +108,14 @@ submodules are ``oht_ctx_pack``, ``oht_ctx_fas``, ``oht_ctx_prefix``,
 
 ``oht_ttu`` takes the TTI updates, ``clear_req`` with ``clear_chan``, and
 the ring access ``tr_valid``, ``tr_write``, ``tr_chan``, ``tr_word[4:0]``,
-``tr_be`` and ``tr_wdata``. It answers with a one-cycle ``tr_done`` beside
-``tr_rdata`` and ``tr_error``, and gives the TIM events ``tevt_valid``,
-``tevt_chan`` and ``tevt_dtim``. It holds the four ``sram_1p256x128``
-through ``oht_ttu_bank`` (one per SRAM, with ``oht_ttu_queue`` and
-``oht_ttu_state``).
+``tr_be`` and ``tr_wdata``, where ``tr_valid`` may be a pulse or a level
+held through the ``tr_done`` cycle. It answers with a one-cycle
+``tr_done`` beside ``tr_rdata`` and ``tr_error``, and gives the TIM events
+``tevt_valid``, ``tevt_chan`` and ``tevt_dtim``. It holds the four
+``sram_1p256x128`` through ``oht_ttu_bank`` (one per SRAM, with
+``oht_ttu_queue`` and ``oht_ttu_state``), and passes its BIST bus
+(``bist_sel``, ``bist_wen``, ``bist_waddr``, ``bist_wdata``, ``bist_ren``,
+``bist_raddr``, ``bist_rdata[511:0]``) to all four.
 
 ``oht_evq`` takes the channel events, the TIM events, the partition
 pulses ``pevt_loomfi``, ``pevt_msim`` and ``slip`` with the levels
@@ -142,15 +145,19 @@ takes ``core_busy``, ``core_ack``, ``resp_error`` and ``resp_rdata`` from
 the core domain and the ``core_rst_n`` pin, and synchronizes the three
 levels itself.
 
-``oht_ahb_cdc`` is the core side. It synchronizes ``req``, gives the ring
-master ``start`` and holds the ``busy`` and ``ack`` levels.
+``oht_ahb_cdc`` is the core side, with the ports ``clk``, ``rst``,
+``req``, ``start``, ``done``, ``busy`` and ``ack``. It synchronizes
+``req``, gives the ring master ``start``, takes its ``done`` and holds the
+``busy`` and ``ack`` levels.
 
 ``oht_ring_master`` sends one request at a time around the ring and holds
 ``done``, ``result_error`` and ``result_rdata``.
 
-``oht_evt_merge`` takes the eight event streams through one
-``oht_top_event_buffer`` each (two entries, registered ready), arbitrates
-round robin into the 16-entry FIFO and drives the ``evt_*`` ports.
+``oht_evt_merge`` takes the eight event streams on ``part_valid[7:0]``,
+``part_data[255:0]`` (partition ``p`` in bits ``32 p + 31`` to ``32 p``)
+and ``part_ready[7:0]``, through one ``oht_top_event_buffer`` each (two
+entries, registered ready). It arbitrates round robin into the 16-entry
+FIFO and drives the ``evt_*`` ports.
 
 ``oht_tap`` holds the TAP controller, the IR and the IDCODE, BYPASS,
 MBIST_START and MBIST_RESULT registers. It gives ``bist_req`` in the
