@@ -57,7 +57,10 @@ foreach inst $parts {
 # EAST STRIP
 # The top's own cells are held to the strip east of the partitions. Repair
 # buffers added later belong to no group, so repeaters can still stand in
-# the channels.
+# the channels. The event merger's input buffer of each partition is left
+# free: held in the strip, its ready went back to the far partitions in the
+# same cycle and missed by 148 ps, while beside its partition it cuts the
+# route in two.
 set strip_x0 [expr {$x0 + 4 * ($width + $channel) - $channel / 2.0}]
 set region [odb::dbRegion_create $block east_strip]
 odb::dbBox_create $region [ord::microns_to_dbu $strip_x0] [$core yMin] [$core xMax] [$core yMax]
@@ -65,7 +68,7 @@ set group [odb::dbGroup_create $region east_strip]
 set members 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && ![string match u_evt_merge.g_input* [$inst getName]]} {
     $group addInst $inst
     incr members
   }
