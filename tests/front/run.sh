@@ -26,6 +26,7 @@ yosys -q -p "read_verilog -sv $rtl $lib; hierarchy -top oht_sdm; proc" > "$work/
 
 # BUILD
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SYNCASYNCNET \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module tb_front -Mdir "$work/obj" -o tb_front \
     tests/front/tb_front.sv $rtl $lib $models > "$work/build.log" 2>&1 || {
     tail -40 "$work/build.log"
