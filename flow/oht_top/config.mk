@@ -22,8 +22,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 # Two rows of four partitions with 8.64 um channels, the top's own logic in
 # a 16 um strip along the east edge. The sizes follow from the partition's
 # outline, as floorplan.rst derives them.
-export DIE_AREA            = 0 0 956.070 389.952
-export CORE_AREA           = 2.160 2.160 953.910 387.720
+export DIE_AREA            = 0 0 1032.102 389.952
+export CORE_AREA           = 2.160 2.160 1029.942 387.720
 export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PARTITION_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2
