@@ -40,7 +40,6 @@ module oht_evq (
     localparam [5:0] CODE_SLIP   = 6'h11;
     localparam [5:0] CODE_LOOMFI = 6'h12;
     localparam [6:0] PART_CHAN   = 7'd127;
-    localparam [6:0] PART_INDEX  = 7'd80;
 
     integer chan;
 
@@ -127,6 +126,36 @@ module oht_evq (
     reg        slip_sticky;
     reg [80:0] pending;
 
+    // CHANNEL DECODE
+    // Table reads are AND-OR trees over one-hot selects, which are shallower than
+    // multiplexers on the encoded channel.
+    wire [79:0] cevt_hit;
+    wire [79:0] tevt_hit;
+    wire [79:0] clear_hit;
+
+    assign cevt_hit  = in_cevt ? (80'd1 << in_cevt_chan) : 80'd0;
+    assign tevt_hit  = in_tevt ? (80'd1 << in_tevt_chan) : 80'd0;
+    assign clear_hit = in_clear ? (80'd1 << in_clear_chan) : 80'd0;
+
+    // TABLE READS
+    reg [5:0] cevt_old;
+    reg       cevt_old_ecc;
+    reg [5:0] tevt_old;
+    reg       tevt_old_ecc;
+
+    always @(*) begin
+        cevt_old     = 6'd0;
+        cevt_old_ecc = 1'b0;
+        tevt_old     = 6'd0;
+        tevt_old_ecc = 1'b0;
+        for (chan = 0; chan < 80; chan = chan + 1) begin
+            cevt_old     = cevt_old | ({6{cevt_hit[chan]}} & chan_state[chan]);
+            cevt_old_ecc = cevt_old_ecc | (cevt_hit[chan] & ecc_sticky[chan]);
+            tevt_old     = tevt_old | ({6{tevt_hit[chan]}} & chan_state[chan]);
+            tevt_old_ecc = tevt_old_ecc | (tevt_hit[chan] & ecc_sticky[chan]);
+        end
+    end
+
     // MERGED VALUES
     wire       same_ct;
     wire       cevt_cleared;
@@ -144,8 +173,8 @@ module oht_evq (
     assign cevt_cleared = in_clear & (in_clear_chan == in_cevt_chan);
     assign tevt_cleared = in_clear & (in_clear_chan == in_tevt_chan);
 
-    assign cevt_ecc_now  = (ecc_sticky[in_cevt_chan] & ~cevt_cleared) | in_cevt_ecc;
-    assign cevt_dtim_now = same_ct ? in_tevt_dtim : (chan_state[in_cevt_chan][5] & ~cevt_cleared);
+    assign cevt_ecc_now  = (cevt_old_ecc & ~cevt_cleared) | in_cevt_ecc;
+    assign cevt_dtim_now = same_ct ? in_tevt_dtim : (cevt_old[5] & ~cevt_cleared);
     assign cevt_value    = {cevt_ecc_now, cevt_dtim_now, in_cevt_state};
 
     reg       tevt_ecc_now;
@@ -159,8 +188,8 @@ module oht_evq (
             tevt_ecc_now = 1'b0;
             tevt_low     = 5'b00001;
         end else begin
-            tevt_ecc_now = ecc_sticky[in_tevt_chan];
-            tevt_low     = chan_state[in_tevt_chan][4:0];
+            tevt_ecc_now = tevt_old_ecc;
+            tevt_low     = tevt_old[4:0];
         end
     end
 
@@ -173,35 +202,43 @@ module oht_evq (
     assign part_count = {1'b0, in_loomfi} + {1'b0, in_msim} + {1'b0, in_slip};
 
     // SERVICE CANDIDATE
-    reg  [6:0] serve_index;
-    reg        serve_valid;
-    wire [6:0] serve_next;
-    wire       serve_live;
-    reg  [6:0] serve_value;
+    // The candidate is kept as the mask of entries at or above it, so the round-robin
+    // loop starts from a register without decoding an index.
+    reg  [80:0] serve_mask;
+    reg  [6:0]  serve_index;
+    reg         serve_valid;
+    wire [80:0] serve_next;
+    wire [6:0]  serve_grant;
+    wire [80:0] serve_hot;
+    wire        serve_live;
+    reg  [6:0]  serve_value;
 
     oht_evq_rr u_rr (
-        .request (pending),
-        .last    (serve_index),
-        .grant   (serve_next)
+        .request   (pending),
+        .last_mask (serve_mask[79:0]),
+        .next_mask (serve_next),
+        .grant     (serve_grant)
     );
 
     always @(posedge gclk) begin
         if (rst) begin
-            serve_index <= PART_INDEX;
+            serve_mask  <= 81'd0;
+            serve_index <= 7'd0;
             serve_valid <= 1'b0;
         end else begin
-            serve_index <= serve_next;
+            serve_mask  <= serve_next;
+            serve_index <= serve_grant;
             serve_valid <= |pending;
         end
     end
 
-    assign serve_live = serve_valid & pending[serve_index];
+    assign serve_hot  = serve_mask & ~{serve_mask[79:0], 1'b0};
+    assign serve_live = serve_valid & (|(pending & serve_hot));
 
     always @(*) begin
-        if (serve_index == PART_INDEX)
-            serve_value = {4'd0, part_value};
-        else
-            serve_value = {ecc_sticky[serve_index], chan_state[serve_index]};
+        serve_value = {4'd0, {3{serve_hot[80]}} & part_value};
+        for (chan = 0; chan < 80; chan = chan + 1)
+            serve_value = serve_value | ({7{serve_hot[chan]}} & {ecc_sticky[chan], chan_state[chan]});
     end
 
     // FIFO WRITE ARBITRATION
@@ -244,7 +281,7 @@ module oht_evq (
             push_code  = part_code;
             push_value = {4'd0, part_value};
         end else begin
-            push_chan  = (serve_index == PART_INDEX) ? PART_CHAN : serve_index;
+            push_chan  = serve_hot[80] ? PART_CHAN : serve_index;
             push_code  = CODE_STATE;
             push_value = serve_value;
         end
@@ -257,16 +294,9 @@ module oht_evq (
             coal_inc <= {2'd0, lost_cevt} + {2'd0, lost_tevt} + {1'b0, part_count} - {2'd0, write_part};
     end
 
-    // CHANNEL DECODE
-    wire [79:0] cevt_hit;
-    wire [79:0] tevt_hit;
-    wire [79:0] clear_hit;
     wire [80:0] serve_hit;
 
-    assign cevt_hit  = in_cevt ? (80'd1 << in_cevt_chan) : 80'd0;
-    assign tevt_hit  = in_tevt ? (80'd1 << in_tevt_chan) : 80'd0;
-    assign clear_hit = in_clear ? (80'd1 << in_clear_chan) : 80'd0;
-    assign serve_hit = write_serve ? (81'd1 << serve_index) : 81'd0;
+    assign serve_hit = {81{write_serve}} & serve_hot;
 
     // CHANNEL STATE UPDATE
     // A clear and an event of the same channel in one cycle apply the clear first,

@@ -1,42 +1,44 @@
-// Round-robin pick of the next pending channel after the last one picked.
+// Round-robin pick of the next pending entry after the last pick, as a thermometer mask.
 module oht_evq_rr (
     input  wire [80:0] request,
-    input  wire [6:0]  last,
-    output wire [6:0]  grant
+    input  wire [79:0] last_mask,     // entries at or above the last pick, bit 80 unused
+    output wire [80:0] next_mask,     // entries at or above the new pick
+    output reg  [6:0]  grant
 );
 
     integer index;
 
     // REQUESTS AFTER THE LAST PICK
-    reg [87:0] after;
-    reg [87:0] all;
+    wire [80:0] after;
+
+    assign after = request & {last_mask, 1'b0};
+
+    // PREFIX OR OF BOTH REQUEST SETS
+    wire [80:0] after_mask;
+    wire [80:0] all_mask;
+
+    oht_evq_prefix u_prefix_after (
+        .bits   (after),
+        .prefix (after_mask)
+    );
+
+    oht_evq_prefix u_prefix_all (
+        .bits   (request),
+        .prefix (all_mask)
+    );
+
+    // With nothing pending after the last pick, the search wraps to the lowest request.
+    assign next_mask = after_mask[80] ? after_mask : all_mask;
+
+    // INDEX OF THE PICK
+    wire [80:0] pick;
+
+    assign pick = next_mask & ~{next_mask[79:0], 1'b0};
 
     always @(*) begin
-        after = 88'd0;
-        all   = 88'd0;
-        for (index = 0; index < 81; index = index + 1) begin
-            all[index]   = request[index];
-            after[index] = request[index] & (index > {25'd0, last});
-        end
+        grant = 7'd0;
+        for (index = 0; index < 81; index = index + 1)
+            grant = grant | ({7{pick[index]}} & index[6:0]);
     end
-
-    // FIRST SET BIT IN GROUPS OF EIGHT
-    wire [6:0] first_after;
-    wire [6:0] first_all;
-    wire       any_after;
-
-    oht_evq_ffs u_ffs_after (
-        .bits  (after),
-        .index (first_after)
-    );
-
-    oht_evq_ffs u_ffs_all (
-        .bits  (all),
-        .index (first_all)
-    );
-
-    assign any_after = |after;
-
-    assign grant = any_after ? first_after : first_all;
 
 endmodule

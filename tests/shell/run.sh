@@ -54,7 +54,7 @@ else
 fi
 
 run_bench evq_tb "$root/tests/shell/evq_tb.sv" \
-    "$rtl/part/oht_evq.v" "$rtl/part/oht_evq_rr.v" "$rtl/part/oht_evq_ffs.v" \
+    "$rtl/part/oht_evq.v" "$rtl/part/oht_evq_rr.v" "$rtl/part/oht_evq_prefix.v" \
     "$rtl/lib/oht_icg.v" $cells
 
 run_bench ring_tb "$root/tests/shell/ring_tb.sv" \
