@@ -229,7 +229,9 @@ images: runs/images/oht_part_place.png runs/images/oht_top_place.png
 # CONTINUOUS INTEGRATION
 # Bench and lock at both levels, the partition through global placement
 # with its checks, the equivalence proof of that netlist, early sign-off of
-# both levels and the floorplan check of the placed partition.
+# both levels and the floorplan check of the placed partition. The last two
+# take the legalized placement: before it, cells still stand in the macro
+# halos.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 
@@ -242,11 +244,11 @@ ci-bench:
 
 ci-flow: $(BUILD)/oht_part/equiv/proved
 
-ci-early: $(BUILD)/oht_part/gp/oht_part.def $(BUILD)/oht_top/synth/oht_top.v
-	$(SIGNOFF) run signoff/oht_part.toml --early $(BUILD)/oht_part/gp/oht_part.def --out $(CI)/oht_part.early
+ci-early: $(BUILD)/oht_part/place/oht_part.def $(BUILD)/oht_top/synth/oht_top.v
+	$(SIGNOFF) run signoff/oht_part.toml --early $(BUILD)/oht_part/place/oht_part.def --out $(CI)/oht_part.early
 	$(SIGNOFF) run signoff/oht_top.toml --early $(BUILD)/oht_top/synth/oht_top.v --out $(CI)/oht_top.early
 
-ci-floorplan: $(BUILD)/oht_part/gp/oht_part.def
+ci-floorplan: $(BUILD)/oht_part/place/oht_part.def
 	FLOORPLAN_DEF=$< FLOORPLAN_STAGE=place $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl
 
 all: place timing images

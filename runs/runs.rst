@@ -1,0 +1,106 @@
+Runs
+====
+
+One row for each level of each run that decided something. Times are at
+the slow corner with estimated wires and ideal clocks; hold, overflow and
+DRC figures wait for the clock tree and routing. Area is the placed design
+area and its utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS func (ps)
+     - TNS func (ps)
+     - hold
+     - placement overflow
+     - DRC
+     - area (um2)
+   * - 01
+     - bring-up netlist
+     - oht_part
+     - grid
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 02
+     - 275dcd5
+     - oht_part
+     - detailed placement
+     - -46.4
+     - -3,494
+     - not timed
+     - 0.099
+     - not routed
+     - 19,734 (47%)
+   * - 02
+     - 275dcd5
+     - oht_top
+     - detailed placement
+     - -775.1
+     - -23,205
+     - not timed
+     - 0.096
+     - not routed
+     - 342,817 (93%)
+   * - 03
+     - e50a5cd
+     - oht_top
+     - detailed placement
+     - -179.1
+     - -911
+     - not timed
+     - 0.096
+     - not routed
+     - 342,616 (93%)
+   * - 04
+     - 586b8de
+     - oht_top
+     - detailed placement
+     - -439.6
+     - -4,177
+     - not timed
+     - 0.099
+     - not routed
+     - 342,678 (93%)
+   * - 04
+     - 586b8de
+     - oht_part
+     - detailed placement
+     - not timed
+     -
+     -
+     -
+     -
+     - 20,484 (49.1%)
+   * - 05
+     - f197049
+     - oht_part
+     - detailed placement
+     - -114.7
+     - -22,872
+     - not timed
+     - 0.099
+     - not routed
+     - 20,520 (45.4%)
+   * - 05
+     - f197049
+     - oht_top
+     - detailed placement
+     - -642.1
+     - -11,603
+     - not timed
+     - 0.097
+     - not routed
+     - 371,337 (94%)
+
+Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
+``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
+``05-grown-outline.rst``. The pictures in ``images/`` are written by
+``make images`` from run 05's DEFs.
