@@ -102,5 +102,6 @@ area and its utilization.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
-``05-grown-outline.rst``. The pictures in ``images/`` are written by
+``05-grown-outline.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
+flow's own checks. The pictures in ``images/`` are written by
 ``make images`` from run 05's DEFs.
