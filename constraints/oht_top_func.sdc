@@ -67,6 +67,12 @@ set_input_delay {*}$core -max 334 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 334 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan data moves only with scan_en high, which this mode holds low: every
+# chain flop is a mux flop whose SI input is deselected then, so no value on
+# scan_in or a chain's last flop reaches a functional register. The shift
+# mode times these paths at 10 ns; here only their hold check is kept.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
 # Both resets get a nominal input delay so that every input is clocked, and the
