@@ -4,6 +4,7 @@ module oht_evq (
     input  wire        rst,
     input  wire        scan_en,
     input  wire [2:0]  part_id,
+    input  wire        bist_en,
 
     // CHANNEL EVENTS
     input  wire        cevt_valid,
@@ -57,6 +58,8 @@ module oht_evq (
     );
 
     // INPUT STAGE
+    // Channel and TIM events are dropped while bist_en is high, because every context
+    // and trace read in that time returns BIST data.
     reg       in_cevt;
     reg [6:0] in_cevt_chan;
     reg [5:0] in_cevt_code;
@@ -82,8 +85,8 @@ module oht_evq (
             in_slip   <= 1'b0;
             in_clear  <= 1'b0;
         end else begin
-            in_cevt   <= cevt_valid;
-            in_tevt   <= tevt_valid;
+            in_cevt   <= cevt_valid & ~bist_en;
+            in_tevt   <= tevt_valid & ~bist_en;
             in_loomfi <= pevt_loomfi;
             in_msim   <= pevt_msim;
             in_slip   <= slip;

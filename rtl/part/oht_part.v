@@ -500,6 +500,7 @@ module oht_part (
         .rst         (rst),
         .scan_en     (scan_en),
         .part_id     (part_id),
+        .bist_en     (bist_en),
         .cevt_valid  (cevt_valid),
         .cevt_chan   (cevt_chan),
         .cevt_code   (cevt_code),

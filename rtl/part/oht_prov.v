@@ -243,6 +243,7 @@ module oht_prov (
     end
 
     // READ-CLEAR COUNTERS
+    // Context errors are not counted during BIST, since the pipeline then reads BIST data.
     wire [15:0] ecc_corr_cnt;
     wire [15:0] ecc_unc_cnt;
     wire [15:0] slip_cnt;
@@ -253,7 +254,7 @@ module oht_prov (
         .clk   (gclk),
         .rst   (rst),
         .clear (do_read & sel_ecc_corr),
-        .inc   ({2'd0, ecc_corr_inc}),
+        .inc   ({2'd0, ecc_corr_inc & ~bist_en}),
         .count (ecc_corr_cnt)
     );
 
@@ -261,7 +262,7 @@ module oht_prov (
         .clk   (gclk),
         .rst   (rst),
         .clear (do_read & sel_ecc_unc),
-        .inc   ({2'd0, ecc_uncorr_inc}),
+        .inc   ({2'd0, ecc_uncorr_inc & ~bist_en}),
         .count (ecc_unc_cnt)
     );
 

@@ -20,6 +20,7 @@ module evq_tb;
     logic        clear_req = 1'b0;
     logic [6:0]  clear_chan = '0;
     logic        evt_ready = 1'b0;
+    logic        bist_en = 1'b0;
     logic        evt_valid;
     logic [31:0] evt_data;
     logic [2:0]  coal_inc;
@@ -32,6 +33,7 @@ module evq_tb;
         .rst         (rst),
         .scan_en     (1'b0),
         .part_id     (3'd5),
+        .bist_en     (bist_en),
         .cevt_valid  (cevt_valid),
         .cevt_chan   (cevt_chan),
         .cevt_code   (cevt_code),
@@ -265,6 +267,39 @@ module evq_tb;
         step();
         drain(100);
         check_final("merge");
+
+        // CHANNEL AND TIM EVENTS ARE DROPPED DURING BIST
+        begin
+            int outputs_before;
+            int coalesced_before;
+            outputs_before = outputs;
+            coalesced_before = coalesced;
+            bist_en = 1'b1;
+            evt_ready = 1'b1;
+            for (int chan = 0; chan < 8; chan++) begin
+                cevt_valid = 1'b1;
+                cevt_chan  = 7'(chan);
+                cevt_code  = 6'h05;
+                cevt_state = 16'h0041;
+                tevt_valid = 1'b1;
+                tevt_chan  = 7'(chan + 20);
+                tevt_dtim  = ~model_state[chan + 20][5];
+                step();
+            end
+            repeat (10) step();
+            if (outputs != outputs_before || coalesced != coalesced_before)
+                fail("events taken while bist_en was high");
+            slip = 1'b1;
+            slip_owed = 1'b1;
+            slip_reported = 1'b0;
+            inputs++;
+            step();
+            drain(100);
+            if (!slip_reported)
+                fail("partition event lost during BIST");
+            bist_en = 1'b0;
+            check_final("bist");
+        end
 
         // OPEN OUTPUT: EVERY EVENT GETS ITS OWN WORD
         begin

@@ -537,6 +537,14 @@ module ring_tb;
         expect_error(1'b1, 14'h0100);
         write_ok(14'h0002, 4'h3, 32'd950);
         @(negedge clk);
+        ecc_corr_inc = 1'b1;
+        ecc_uncorr_inc = 1'b1;
+        @(negedge clk);
+        ecc_corr_inc = 1'b0;
+        ecc_uncorr_inc = 1'b0;
+        read_expect(14'h0006, 32'd0);
+        read_expect(14'h0007, 32'd0);
+        @(negedge clk);
         bist_en = 1'b0;
 
         // CONTEXT OPERATIONS
