@@ -143,10 +143,29 @@ module oht_top (
     wire         bist_req;
     wire         bist_en;
 
+    // PARTITION RESET AND BIST STAGE
+    // One flop per partition, placed beside it, so each leg from the east strip is
+    // one repeated route. Partitions leave reset a cycle after the top's own core
+    // logic. That is safe because a first request still has to pass the two-flop
+    // request synchronizer, so the ring master sends two cycles after its release.
+    reg [7:0] part_reset_n;
+    reg [7:0] part_bist_en;
+
+    always @(posedge core_clk) begin
+        part_reset_n <= {8{core_reset_n}};
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst)
+            part_bist_en <= 8'd0;
+        else
+            part_bist_en <= {8{bist_en}};
+    end
+
     // PARTITIONS
     oht_part u_part0 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[0]),
         .part_id        (3'd0),
         .slot_valid     (slot0_valid),
         .slot_sof       (slot0_sof),
@@ -174,7 +193,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[0]),
         .evt_data       (part_evt_data[31:0]),
         .evt_ready      (part_evt_ready[0]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[0]),
         .bist_done      (part_bist_done[0]),
         .bist_fail      (part_bist_fail[14:0]),
         .scan_en        (scan_en),
@@ -185,7 +204,7 @@ module oht_top (
 
     oht_part u_part1 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[1]),
         .part_id        (3'd1),
         .slot_valid     (slot1_valid),
         .slot_sof       (slot1_sof),
@@ -213,7 +232,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[1]),
         .evt_data       (part_evt_data[63:32]),
         .evt_ready      (part_evt_ready[1]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[1]),
         .bist_done      (part_bist_done[1]),
         .bist_fail      (part_bist_fail[29:15]),
         .scan_en        (scan_en),
@@ -224,7 +243,7 @@ module oht_top (
 
     oht_part u_part2 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[2]),
         .part_id        (3'd2),
         .slot_valid     (slot2_valid),
         .slot_sof       (slot2_sof),
@@ -252,7 +271,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[2]),
         .evt_data       (part_evt_data[95:64]),
         .evt_ready      (part_evt_ready[2]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[2]),
         .bist_done      (part_bist_done[2]),
         .bist_fail      (part_bist_fail[44:30]),
         .scan_en        (scan_en),
@@ -263,7 +282,7 @@ module oht_top (
 
     oht_part u_part3 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[3]),
         .part_id        (3'd3),
         .slot_valid     (slot3_valid),
         .slot_sof       (slot3_sof),
@@ -291,7 +310,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[3]),
         .evt_data       (part_evt_data[127:96]),
         .evt_ready      (part_evt_ready[3]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[3]),
         .bist_done      (part_bist_done[3]),
         .bist_fail      (part_bist_fail[59:45]),
         .scan_en        (scan_en),
@@ -302,7 +321,7 @@ module oht_top (
 
     oht_part u_part4 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[4]),
         .part_id        (3'd4),
         .slot_valid     (slot4_valid),
         .slot_sof       (slot4_sof),
@@ -330,7 +349,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[4]),
         .evt_data       (part_evt_data[159:128]),
         .evt_ready      (part_evt_ready[4]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[4]),
         .bist_done      (part_bist_done[4]),
         .bist_fail      (part_bist_fail[74:60]),
         .scan_en        (scan_en),
@@ -341,7 +360,7 @@ module oht_top (
 
     oht_part u_part5 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[5]),
         .part_id        (3'd5),
         .slot_valid     (slot5_valid),
         .slot_sof       (slot5_sof),
@@ -369,7 +388,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[5]),
         .evt_data       (part_evt_data[191:160]),
         .evt_ready      (part_evt_ready[5]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[5]),
         .bist_done      (part_bist_done[5]),
         .bist_fail      (part_bist_fail[89:75]),
         .scan_en        (scan_en),
@@ -380,7 +399,7 @@ module oht_top (
 
     oht_part u_part6 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[6]),
         .part_id        (3'd6),
         .slot_valid     (slot6_valid),
         .slot_sof       (slot6_sof),
@@ -408,7 +427,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[6]),
         .evt_data       (part_evt_data[223:192]),
         .evt_ready      (part_evt_ready[6]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[6]),
         .bist_done      (part_bist_done[6]),
         .bist_fail      (part_bist_fail[104:90]),
         .scan_en        (scan_en),
@@ -419,7 +438,7 @@ module oht_top (
 
     oht_part u_part7 (
         .core_clk       (core_clk),
-        .core_rst_n     (core_reset_n),
+        .core_rst_n     (part_reset_n[7]),
         .part_id        (3'd7),
         .slot_valid     (slot7_valid),
         .slot_sof       (slot7_sof),
@@ -447,7 +466,7 @@ module oht_top (
         .evt_valid      (part_evt_valid[7]),
         .evt_data       (part_evt_data[255:224]),
         .evt_ready      (part_evt_ready[7]),
-        .bist_en        (bist_en),
+        .bist_en        (part_bist_en[7]),
         .bist_done      (part_bist_done[7]),
         .bist_fail      (part_bist_fail[119:105]),
         .scan_en        (scan_en),
