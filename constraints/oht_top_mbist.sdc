@@ -78,14 +78,17 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
-# Both resets get a nominal input delay so that every input is clocked, and the
-# maximum delay below takes its place.
+# Both resets get a nominal input delay so that every input is clocked. The
+# maximum delays below take its place at the asynchronous endpoints.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$jtag 0 [get_ports jtag_trst_n]
 
-# core_rst_n reaches only the core reset synchronizer and the AHB side's copy of it.
-# Its arrival is bounded to one core period, and the synchronizers time its release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n enters the core reset synchronizer and the AHB side's copy of it.
+# Its arrival there is bounded to one core period, and the synchronizers time its
+# release. The assertion that passes on through the synchronizer's clear keeps the
+# nominal input delay, which holds it to one cycle like any other core input.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_pins {u_core_reset.u_stage*.g_clear.u_flop/RESETN u_ahb_slave.u_core_reset_sync.stage1*/D}]
 set_false_path -hold -from [get_ports core_rst_n]
 # TRST* clears the TAP controller, instruction register, BIST request and TDO flops
 # asynchronously. It is released while TMS is high, so the release needs no hold check.
