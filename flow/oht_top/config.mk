@@ -48,3 +48,5 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
+export PRE_RESIZE_TCL      = $(DESIGN_DIR)/repeaters.tcl
+export POST_RESIZE_TCL     = $(DESIGN_DIR)/repair.tcl
