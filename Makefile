@@ -253,3 +253,7 @@ ci-floorplan: $(BUILD)/oht_part/place/oht_part.def
 	FLOORPLAN_DEF=$< FLOORPLAN_STAGE=place $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl
 
 all: place timing images
+
+# PROJECT CHECKS
+# Their make file is optional, so that a checkout without it still builds.
+-include checks/checks.mk
