@@ -130,8 +130,8 @@ module oht_evq (
     reg [80:0] pending;
 
     // CHANNEL DECODE
-    // Table reads are AND-OR trees over one-hot selects, which are shallower than
-    // multiplexers on the encoded channel.
+    // Table reads are AND-OR trees over one-hot selects, so that no read can index past
+    // the 80 entries.
     wire [79:0] cevt_hit;
     wire [79:0] tevt_hit;
     wire [79:0] clear_hit;
