@@ -122,6 +122,7 @@ oht_part-global-place: $(BUILD)/oht_part/synth/oht_part.v
 	$(call stage_key,oht_part,2_4_floorplan_pdn,$(PART_FLOW)/pdn.tcl $(PART_FLOW)/grid.tcl $(PART_FLOW)/pdn_check.tcl,TAPS AND GRID)
 	$(call stage_key,oht_part,3_1_place_gp_skip_io,$(PART_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_part,3_3_place_gp,$(PART_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl,PLACE)
+	$(call stage_key,oht_part,3_4_place_resized,$(PART_FLOW)/repair.tcl,PLACE)
 	$(call flow_start,oht_part)
 	@$(call orfs,oht_part) $(PART_RESULTS)/3_3_place_gp.odb
 
@@ -137,6 +138,18 @@ define export_layout
   DB=$(1) ODB_FILE=$(2) OUT_DIR=$(abspath $(3)) $(PNR_RUN) flow/oht_part/export.tcl > $(3)/export.log 2>&1 \
   || { tail -20 $(3)/export.log; exit 1; }; fi
 endef
+
+# Clock tree, routing and the GDS. The stages after the tree rerun by date.
+.PHONY: oht_part-cts oht_part-route oht_part-final
+oht_part-cts: oht_part-place
+	$(call stage_key,oht_part,4_1_cts,$(PART_FLOW)/cts.tcl constraints/oht_part_func.sdc,CLOCK TREE)
+	@$(call orfs,oht_part) $(PART_RESULTS)/4_cts.odb
+
+oht_part-route: oht_part-cts
+	@$(call orfs,oht_part) $(PART_RESULTS)/5_route.odb
+
+oht_part-final: oht_part-route
+	@$(call orfs,oht_part) $(PART_RESULTS)/6_final.gds
 
 $(BUILD)/oht_part/gp/oht_part.def: oht_part-global-place
 	$(call export_layout,oht_part,$(PART_RESULTS)/3_3_place_gp.odb,$(@D))
@@ -191,14 +204,26 @@ $(eval $(call placed_timing,oht_top,$(abspath $(PART_ABSTRACT))/oht_part.lib,$(a
 timing: $(BUILD)/oht_part/place/timing.txt $(BUILD)/oht_top/place/timing.txt
 
 # PARTITION ABSTRACT
-# LEF and slow-corner timing view of the placed partition, for the top.
+# LEF and timing views of the placed partition, for the top. Each corner's
+# view is written in a session of its own: with several corners loaded, the
+# fast view takes the slow clock-to-output and hides hold misses at the top.
+# The slow view keeps the plain name that the top's flow reads.
+CORNER_LIBS_slow    := $(SYNTH_LIBS)
+CORNER_LIBS_typical := $(subst _SS_,_TT_,$(STD_LIBS)) $(MACRO_LIBS)
+CORNER_LIBS_fast    := $(subst _SS_,_FF_,$(STD_LIBS)) $(MACRO_LIBS)
+VIEW_NAME_slow      := oht_part.lib
+VIEW_NAME_typical   := oht_part_typical.lib
+VIEW_NAME_fast      := oht_part_fast.lib
 
 $(PART_ABSTRACT)/oht_part.lef: $(BUILD)/oht_part/place/oht_part.def constraints/oht_part_func.sdc flow/oht_part/abstract.tcl
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell constraints/oht_part_func.sdc > $(@D)/view.sdc
-	@ODB_FILE=$(PART_RESULTS)/3_place.odb OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
-	  LIB_FILES='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM) \
-	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
+	@$(foreach corner,slow typical fast,\
+	  ODB_FILE=$(PART_RESULTS)/3_place.odb OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
+	  VIEW_LIB=$(VIEW_NAME_$(corner)) $(if $(filter slow,$(corner)),VIEW_LEF=oht_part.lef) \
+	  LIB_FILES='$(CORNER_LIBS_$(corner))' PLATFORM_DIR=$(PLATFORM) \
+	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
 
 # EQUIVALENCE
 # The globally placed netlist, with scan chains and the scan_en tree, against
@@ -245,7 +270,7 @@ ci-bench:
 
 ci-flow: $(BUILD)/oht_part/equiv/proved
 
-ci-early: $(BUILD)/oht_part/place/oht_part.def $(BUILD)/oht_top/synth/oht_top.v
+ci-early: $(BUILD)/oht_part/place/oht_part.def $(PART_ABSTRACT)/oht_part.lef $(BUILD)/oht_top/synth/oht_top.v
 	$(SIGNOFF) run signoff/oht_part.toml --early $(BUILD)/oht_part/place/oht_part.def --out $(CI)/oht_part.early
 	$(SIGNOFF) run signoff/oht_top.toml --early $(BUILD)/oht_top/synth/oht_top.v --out $(CI)/oht_top.early
 

@@ -11,7 +11,10 @@ set out $::env(OUT_DIR)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name oht_part $out/oht_part.lib
+write_timing_model -library_name oht_part $out/$::env(VIEW_LIB)
+if {![info exists ::env(VIEW_LEF)]} {
+  exit
+}
 
 # LEF ABSTRACT
 # Every layer up to M5 is closed. On M6 only the signal tracks between the
@@ -49,7 +52,7 @@ set pattern "    LAYER M6 ;\n     RECT  0 0 \[0-9.\]+ \[0-9.\]+ ;\n"
 if {![regsub $pattern $text "    LAYER M6 ;\n$stripes" text]} {
   utl::error FLW 921 "The abstract has no closed M6 layer to open."
 }
-set handle [open $out/oht_part.lef w]
+set handle [open $out/$::env(VIEW_LEF) w]
 puts -nonewline $handle $text
 close $handle
 file delete $out/oht_part.full.lef

@@ -8,7 +8,12 @@ export SDC_FILE           ?= $(DESIGN_DIR)/../../constraints/oht_part.sdc
 export CONSTRAINTS_FILE    = $(SDC_FILE)
 
 # LIBRARIES
+# Repair after the tree works at the slow and fast corners at once. The
+# macros have a typical view only, which serves both.
 export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT        = RVT LVT SLVT
 
 MACRO_NAMES                = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128
@@ -49,3 +54,12 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
+export POST_RESIZE_TCL     = $(DESIGN_DIR)/repair.tcl
+
+# CLOCK TREE
+# The SRAM inputs need 50 ps of hold and carry the 10% derate of their
+# typical view, so hold is repaired with 20 ps in hand at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
+export BUDGET_SDC          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN   = 20
