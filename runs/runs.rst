@@ -99,9 +99,29 @@ area and its utilization.
      - 0.097
      - not routed
      - 371,337 (94%)
+   * - 07
+     - 19dbf3a
+     - oht_top
+     - detailed placement
+     - met
+     - 0
+     - not timed
+     - 0.084
+     - not routed
+     - 371,270 (94%)
+   * - 07
+     - 6b6a51e
+     - oht_part
+     - detailed placement
+     - -26.2
+     - -384
+     - not timed
+     - 0.100
+     - not routed
+     - 20,454 (45.2%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
-``05-grown-outline.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
-flow's own checks. The pictures in ``images/`` are written by
-``make images`` from run 05's DEFs.
+``05-grown-outline.rst``, ``07-broadcast-stage.rst``, and
+``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The pictures
+in ``images/`` are written by ``make images`` from run 07's DEFs.
