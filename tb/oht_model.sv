@@ -71,6 +71,11 @@ package oht_model;
     logic [31:0] bits;
     int left;
 
+    function new();
+      bits = 32'd0;
+      left = 0;
+    endfunction
+
     function logic [7:0] next();
       logic [7:0] value;
       if (left == 0) begin
@@ -123,7 +128,11 @@ package oht_model;
     function new(byte_pool random);
       this.random = random;
       row_len = 3824;
+      stuff_permille = 0;
+      tti_changes = 0;
       stat = 1;
+      bdi = 0;
+      bei = 0;
       for (int i = 0; i < 64; i++)
         tti[i] = 8'h00;
       restart();
@@ -237,6 +246,7 @@ package oht_model;
     logic [511:0] accepted_seen [$];
 
     function new();
+      swap_cycle = 0;
       zero();
       clear();
     endfunction
@@ -384,6 +394,7 @@ package oht_model;
 
     function new();
       row_len = 3824;
+      expected_unsure = 0;
       trace[0] = new();
       trace[1] = new();
       zero_trace();
@@ -701,6 +712,14 @@ package oht_model;
       end
       tx_frame_len = 950;
       tx_mf_len = 256;
+      word_in_frame = 0;
+      current_len = 0;
+      block_word = 0;
+      cycle = 0;
+      mf_next = 0;
+      mf_changed = 0;
+      for (int s = 0; s < 80; s++)
+        msi_tx[s] = 8'h00;
       tx_mfas = 8'(part * 29);
       tx_omfi = 8'(part * 7);
       reset();
