@@ -1,5 +1,7 @@
 // Partition top: clock entry, reset, units, ring node, event queue and BIST wiring.
-module oht_part (
+module oht_part #(
+    parameter FWD_DEPTH = 4             // context pipeline depth, 3 to 6
+) (
     input  wire         core_clk,
     input  wire         core_rst_n,
     input  wire [2:0]   part_id,
@@ -269,7 +271,9 @@ module oht_part (
     wire         ecc_corr_inc;
     wire         ecc_uncorr_inc;
 
-    oht_ctx u_ctx (
+    oht_ctx #(
+        .FWD_DEPTH (FWD_DEPTH)
+    ) u_ctx (
         .clk            (clk),
         .rst            (rst),
         .scan_en        (scan_en),
