@@ -702,6 +702,7 @@ package oht_model;
     int mf_next;
     bit dmsim;
     bit seen_part [4];
+    int loomfi_rises;
 
     function new(int part);
       this.part = part;
@@ -772,6 +773,7 @@ package oht_model;
       mf_open = 0;
       dmsim = 0;
       seen_part[1] = 1;
+      loomfi_rises = 0;
     endfunction
 
     function logic [7:0] map_byte(int slot);
@@ -886,8 +888,10 @@ package oht_model;
       end else begin
         error_run++;
         good_run = 0;
-        if (error_run >= 3)
+        if (error_run >= 3 && !dloomfi) begin
           dloomfi = 1;
+          loomfi_rises++;
+        end
       end
       seen_sof = 1;
       prev_mfas = mfas;

@@ -200,6 +200,7 @@ module oht_tb;
   bit ecc_allowed [8];
   int ecc_unreported [8];
   int slip_unreported [8];
+  int loomfi_rises [8];
 
   // CHECKS
   function automatic void fail(string message);
@@ -250,6 +251,7 @@ module oht_tb;
       ecc_allowed[p] = 0;
       ecc_unreported[p] = 0;
       slip_unreported[p] = 0;
+      loomfi_rises[p] = 0;
       for (int c = 0; c < 128; c++)
         last_value[p][c] = 16'h0001;
       for (int c = 0; c < 80; c++) begin
@@ -335,6 +337,8 @@ module oht_tb;
         if (slip_unreported[p] > 0)
           slip_unreported[p]--;
       end
+      if (value[0] && !last_value[p][c][0])
+        loomfi_rises[p]++;
       last_value[p][c] = value;
       return;
     end
@@ -1318,6 +1322,13 @@ module oht_tb;
       check_partition(p);
     check_msi(2, 0, 20);
     check_msi(3, 0, 1);
+
+    // with evt_ready high every dLOOMFI rise has its own event
+    for (int p = 0; p < 8; p++)
+      if (loomfi_rises[p] != part[p].loomfi_rises)
+        fail($sformatf("P%0d: %0d dLOOMFI rises reported, model %0d", p, loomfi_rises[p], part[p].loomfi_rises));
+    if (part[3].loomfi_rises == 0)
+      fail("model: the MFAS errors on P3 raised no dLOOMFI");
     drain_events();
     check_final_states();
   endtask
