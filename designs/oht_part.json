@@ -11,7 +11,8 @@
     "files": ["rtl/top/*.v", "tb/cells/*.v", "tb/*.sv"],
     "inc": ["tb"],
     "data": [],
-    "seconds": 40,
+    "seconds": 36,
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=idle", "+test=partial", "+test=workload", "+test=multislot",
                  "+test=msi", "+test=trace", "+test=defects", "+test=ecc",
                  "+test=events", "+test=core_reset", "+test=port_resets", "+test=mbist"],

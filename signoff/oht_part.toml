@@ -105,6 +105,9 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 #   fakeram_256x128:    one read-modify-write per channel and LO frame, plus at most one
 #                       ring access in 20 cycles: 0.05 accesses a cycle x 1.5 mW
 [power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 macro_mw.fakeregfile_64x64 = 0.83
 macro_mw.fakeregfile_128x64 = 1.47
 macro_mw.fakeram_256x128 = 0.08

@@ -105,3 +105,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's four chains are stitched after global placement with lockup latches where a chain changes clock"
+
+# POWER
+# The full-load window of the workload run. Each partition's power is its own run's.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
