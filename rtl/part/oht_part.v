@@ -50,10 +50,16 @@ module oht_part #(
     output wire [7:0]   scan_out
 );
 
-    // RESET
-    wire rst;
+    // RESET AND BIST INPUTS
+    // Both ports arrive late from the top's route and fan out to every unit, so they are
+    // registered here on the ungated clock and nothing inside uses the ports themselves.
+    reg rst;
+    reg bist_en_q;
 
-    assign rst = ~core_rst_n;
+    always @(posedge core_clk) begin
+        rst       <= ~core_rst_n;
+        bist_en_q <= bist_en;
+    end
 
     // ACTIVITY DETECTOR
     // Any slot word, ring operation, reset or BIST run keeps the root gate open for
@@ -64,19 +70,22 @@ module oht_part #(
     wire       prov_any;
 
     always @(posedge core_clk) begin
-        if (rst | slot_valid | ring_busy | bist_en)
+        if (rst | slot_valid | ring_busy | bist_en_q)
             activity_count <= 8'd255;
         else if (activity_count != 8'd0)
             activity_count <= activity_count - 8'd1;
     end
 
     // ROOT CLOCK GATE
-    // slot_valid enters the enable directly, so the edge that captures the first word
-    // after an idle stretch is not gated off.
+    // The gate latches its enable in the low phase, so the registered reset opens it for
+    // the very edges at which the gated flops see that reset. slot_valid is the only port
+    // term and enters last, so that the first word after an idle stretch is captured.
     wire clk;
+    wire root_hold;
     wire root_en;
 
-    assign root_en = rst | bist_en | prov_any | slot_valid | ring_busy | evq_busy | (activity_count != 8'd0);
+    assign root_hold = rst | bist_en_q | prov_any | ring_busy | evq_busy | (activity_count != 8'd0);
+    assign root_en   = root_hold | slot_valid;
 
     oht_icg u_root_gate (
         .clk     (core_clk),
@@ -197,7 +206,7 @@ module oht_part #(
         .rst            (rst),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .bist_en        (bist_en),
+        .bist_en        (bist_en_q),
         .in_valid       (in_valid),
         .in_sof         (in_sof),
         .in_data        (in_data),
@@ -278,7 +287,7 @@ module oht_part #(
         .rst            (rst),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .bist_en        (bist_en),
+        .bist_en        (bist_en_q),
         .cw_valid       (cw_valid),
         .cw_chan        (cw_chan),
         .cw_data        (cw_data),
@@ -333,7 +342,7 @@ module oht_part #(
         .rst        (rst),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .bist_en    (bist_en),
+        .bist_en    (bist_en_q),
         .tti_valid  (tti_valid),
         .tti_chan   (tti_chan),
         .tti_idx    (tti_idx),
@@ -368,7 +377,7 @@ module oht_part #(
         .clk            (core_clk),
         .rst            (rst),
         .scan_en        (scan_en),
-        .bist_en        (bist_en),
+        .bist_en        (bist_en_q),
         .sdm_bist_sel   (sdm_bist_sel),
         .sdm_bist_wen   (sdm_bist_wen),
         .sdm_bist_waddr (sdm_bist_waddr),
@@ -419,7 +428,7 @@ module oht_part #(
         .reg_rdata      (reg_rdata),
         .reg_error      (reg_error),
         .reg_clear      (reg_clear),
-        .bist_en        (bist_en),
+        .bist_en        (bist_en_q),
         .bist_start     (bist_start),
         .dloomfi        (dloomfi),
         .dmsim          (dmsim),
@@ -452,7 +461,7 @@ module oht_part #(
         .clk            (core_clk),
         .rst            (rst),
         .part_id        (part_id),
-        .bist_en        (bist_en),
+        .bist_en        (bist_en_q),
         .ring_in_valid  (ring_in_valid),
         .ring_in_write  (ring_in_write),
         .ring_in_done   (ring_in_done),
@@ -504,7 +513,7 @@ module oht_part #(
         .rst         (rst),
         .scan_en     (scan_en),
         .part_id     (part_id),
-        .bist_en     (bist_en),
+        .bist_en     (bist_en_q),
         .cevt_valid  (cevt_valid),
         .cevt_chan   (cevt_chan),
         .cevt_code   (cevt_code),
