@@ -151,6 +151,26 @@ oht_part-route: oht_part-cts
 oht_part-final: oht_part-route
 	@$(call orfs,oht_part) $(PART_RESULTS)/6_final.gds
 
+# The routed layout, its netlist and extracted wires for sign-off. The DEF
+# is written from the final database, because the flow's own final DEF
+# drops the routing blockages that keep the top's M6 tracks.
+PART_FINAL := $(BUILD)/oht_part/final
+
+$(PART_FINAL)/oht_part.def: oht_part-final
+	$(call export_layout,oht_part,$(PART_RESULTS)/6_final.odb,$(@D))
+	$(call copy_if_changed,$(PART_RESULTS)/6_final.gds,$(PART_FINAL)/oht_part.gds)
+	$(call copy_if_changed,$(PART_RESULTS)/6_final.spef,$(PART_FINAL)/oht_part.spef)
+
+# Each mode at the slow and fast corners, on the extracted wires.
+$(PART_FINAL)/timing.txt: $(PART_FINAL)/oht_part.def flow/oht_part/routed_timing.tcl $(wildcard constraints/oht_part_*.sdc)
+	@$(foreach mode,$(MODES),$(foreach corner,slow fast,\
+	  MODE=$(mode) CORNER_NAME=$(corner) MODE_SDC=$(abspath constraints)/oht_part_$(mode).sdc \
+	  ODB_FILE=$(PART_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(PART_FINAL))/oht_part.spef \
+	  OUT_DIR=$(abspath $(PART_FINAL)) LIB_FILES='$(CORNER_LIBS_$(corner))' \
+	  $(PNR_RUN) flow/oht_part/routed_timing.tcl > $(PART_FINAL)/timing_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(PART_FINAL)/timing_$(mode)_$(corner).log; exit 1; };))
+	@cat $(foreach mode,$(MODES),$(foreach corner,slow fast,$(PART_FINAL)/timing_$(mode)_$(corner).txt)) | tee $@
+
 $(BUILD)/oht_part/gp/oht_part.def: oht_part-global-place
 	$(call export_layout,oht_part,$(PART_RESULTS)/3_3_place_gp.odb,$(@D))
 

@@ -22,5 +22,7 @@ set trace_channel $::env(TRACE_CHANNEL)
 set ctx_channel $::env(CTX_CHANNEL)
 set lower_y [expr {$core_y0 + $::env(SOUTH_BAND)}]
 set north_y [expr {$core_y1 - $trace_h}]
-set bank_pair_w [expr {2 * $bank_w + $bank_channel}]
+# Pairs stand 0.1 um apart, so that after the snap to the M5 tracks the
+# banks of neighbouring pairs keep their obstructions 0.024 um or more apart.
+set bank_pair_w [expr {2 * $bank_w + $bank_channel + 0.1}]
 set bank_x1 [expr {$core_x0 + 4 * $bank_pair_w}]

@@ -65,7 +65,21 @@ set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set ctx_top [expr {$core_y1 - $ctx_h}]
 put_macro [lindex $contexts 0] [expr {$middle - $ctx_channel / 2.0 - $ctx_w}] $ctx_top MY
 put_macro [lindex $contexts 1] [expr {$middle + $ctx_channel / 2.0}] $ctx_top R0
-put_macro [lindex $contexts 2] [expr {$middle + $ctx_channel / 2.0}] [expr {$ctx_top - $ctx_h}] R0
+# The stacked pair stands 0.192 um apart. Abutted, the lowest pin of the
+# upper SRAM left its access wire no room and shorted to the supply strip.
+put_macro [lindex $contexts 2] [expr {$middle + $ctx_channel / 2.0}] [expr {$ctx_top - $ctx_h - 0.192}] R0
+
+# REGISTER FILE ABSTRACTS
+# The register files' M4 obstruction starts 0.1 um in from the pin edge,
+# while their supply strips start 0.048 um in, next to the pins. The router
+# used that gap for pin access and broke the wide-metal spacing to the
+# strips (1,209 markers at the context SRAMs). The design's copy of each
+# abstract is closed on M4 over the gap, as the 256x128 abstract already is.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+foreach name {fakeregfile_64x64 fakeregfile_128x64} {
+  set master [[ord::get_db] findMaster $name]
+  odb::dbBox_create $master $m4 0 0 [ord::microns_to_dbu 0.1] [$master getHeight]
+}
 
 # LEGALITY
 # Every macro must lie inside the core, on the manufacturing grid, and apart
