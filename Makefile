@@ -269,8 +269,14 @@ runs/images/oht_top_place.png: $(BUILD)/oht_top/place/oht_top.def flow/oht_part/
 	@LEF_FILES='$(LEF_VIEWS) $(abspath $(PART_ABSTRACT))/oht_part.lef' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
 	  klayout -zz -r flow/oht_part/image.py
 
-.PHONY: images
+runs/images/oht_part_route.png: $(PART_FINAL)/oht_part.def flow/oht_part/image.py
+	@mkdir -p $(@D)
+	@LEF_FILES='$(LEF_VIEWS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/oht_part/image.py
+
+# The routed picture is left out of images, since it routes the partition.
+.PHONY: images images-route
 images: runs/images/oht_part_place.png runs/images/oht_top_place.png
+images-route: runs/images/oht_part_route.png
 
 # CONTINUOUS INTEGRATION
 # Bench and lock at both levels, the partition through global placement

@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each level of each run that decided something. Times are at
-the slow corner with estimated wires and ideal clocks; hold, overflow and
-DRC figures wait for the clock tree and routing. Area is the placed design
-area and its utilization.
+the slow corner, with estimated wires and ideal clocks up to placement and
+with the tree and extracted wires after routing. The overflow is that of
+global placement up to placement, and of global routing after it. Area is
+the design area and its utilization at the stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +120,21 @@ area and its utilization.
      - 0.100
      - not routed
      - 20,454 (45.2%)
+   * - 08
+     - 4d8551c
+     - oht_part
+     - GDS
+     - -163.1
+     - -21,768
+     - met at SS and FF
+     - 34 gcell edges
+     - 0 (router)
+     - 21,934 (48.5%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
-``05-grown-outline.rst``, ``07-broadcast-stage.rst``, and
-``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The pictures
-in ``images/`` are written by ``make images`` from run 07's DEFs.
+``05-grown-outline.rst``, ``07-broadcast-stage.rst``,
+``08-partition-route.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
+flow's own checks. The placed pictures
+in ``images/`` are written by ``make images`` from run 07's DEFs, and
+``oht_part_route.png`` from run 08's final DEF.
