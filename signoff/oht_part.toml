@@ -3,7 +3,7 @@ design = "designs/oht_part.json"
 
 [files]
 synth = "build/oht_part/synth/oht_part.v"
-def = "build/oht_part/place/oht_part.def"
+def = "build/oht_part/final/oht_part.def"
 gds = "build/oht_part/final/oht_part.gds"
 
 # MODES
