@@ -192,6 +192,7 @@ oht_top-place: $(BUILD)/oht_top/synth/oht_top.v $(PART_ABSTRACT)/oht_part.lef
 	$(call stage_key,oht_top,3_1_place_gp_skip_io,$(TOP_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_top,3_3_place_gp,$(TOP_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl $(PART_ABSTRACT)/oht_part.lib,PLACE)
 	$(call stage_key,oht_top,3_4_place_resized,$(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/repair.tcl,PLACE)
+	$(call stage_key,oht_top,3_5_place_dp,$(TOP_FLOW)/legalized.tcl,PLACE)
 	$(call flow_start,oht_top)
 	@$(call orfs,oht_top) $(TOP_RESULTS)/3_place.odb
 

@@ -50,3 +50,4 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
 export PRE_RESIZE_TCL      = $(DESIGN_DIR)/repeaters.tcl
 export POST_RESIZE_TCL     = $(DESIGN_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/legalized.tcl
