@@ -130,11 +130,31 @@ the design area and its utilization at the stage reached.
      - 34 gcell edges
      - 0 (router)
      - 21,934 (48.5%)
+   * - 09
+     - 486e335
+     - oht_part
+     - GDS
+     - -91.1
+     - -91
+     - met at SS and FF
+     - 42 gcell edges
+     - 0 (router)
+     - 21,941 (48.5%)
+   * - 09
+     - cc5bc57
+     - oht_top
+     - detailed placement
+     - met
+     - 0
+     - not timed
+     - 0.072
+     - not routed
+     - 371,143 (94%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
 ``05-grown-outline.rst``, ``07-broadcast-stage.rst``,
-``08-partition-route.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
-flow's own checks. The placed pictures
-in ``images/`` are written by ``make images`` from run 07's DEFs, and
-``oht_part_route.png`` from run 08's final DEF.
+``08-partition-route.rst``, ``09-edge-registers.rst``, and
+``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The pictures
+in ``images/`` are those of run 09, written by ``make images`` and
+``make images-route``.
