@@ -78,14 +78,17 @@ module oht_part #(
 
     // ROOT CLOCK GATE
     // The gate latches its enable in the low phase, so the registered reset opens it for
-    // the very edges at which the gated flops see that reset. slot_valid is the only port
-    // term and enters last, so that the first word after an idle stretch is captured.
+    // the very edges at which the gated flops see that reset. The slot input registers sit
+    // ahead of the gate on the ungated clock, and the gate opens from their valid flag:
+    // the root gate is clocked near the tree's root, about 400 ps before the registers
+    // that the slot inputs' budget counts from, so the raw slot_valid missed its enable.
     wire clk;
     wire root_hold;
     wire root_en;
+    wire in_valid;
 
     assign root_hold = rst | bist_en_q | prov_any | ring_busy | evq_busy | (activity_count != 8'd0);
-    assign root_en   = root_hold | slot_valid;
+    assign root_en   = root_hold | in_valid;
 
     oht_icg u_root_gate (
         .clk     (core_clk),
@@ -99,7 +102,6 @@ module oht_part #(
     assign scan_out = 8'd0;
 
     // SLOT INPUT
-    wire         in_valid;
     wire         in_sof;
     wire [127:0] in_data;
     wire [15:0]  in_dflag;
@@ -110,9 +112,8 @@ module oht_part #(
     wire         ferr_inc;
 
     oht_slot_in u_slot_in (
-        .clk        (clk),
+        .clk        (core_clk),
         .rst        (rst),
-        .scan_en    (scan_en),
         .slot_valid (slot_valid),
         .slot_sof   (slot_sof),
         .slot_data  (slot_data),

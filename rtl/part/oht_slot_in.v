@@ -2,7 +2,6 @@
 module oht_slot_in (
     input  wire         clk,
     input  wire         rst,
-    input  wire         scan_en,
 
     // DEFRAMER WORD
     input  wire         slot_valid,
@@ -27,21 +26,12 @@ module oht_slot_in (
     output reg          ferr_inc
 );
 
-    wire        gclk;
     reg         counting;     // a slot_sof has been seen since reset
     reg  [11:0] word_count;   // words of the current frame, including the word with slot_sof
     wire        frame_full;
 
-    // BRANCH GATE
-    oht_icg u_branch_gate (
-        .clk     (clk),
-        .en      (rst | slot_valid | in_valid | ferr_inc),
-        .test_en (scan_en),
-        .gclk    (gclk)
-    );
-
     // INPUT REGISTERS
-    always @(posedge gclk) begin
+    always @(posedge clk) begin
         if (rst) begin
             in_valid <= 1'b0;
             in_sof   <= 1'b0;
@@ -51,14 +41,14 @@ module oht_slot_in (
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge clk) begin
         if (slot_valid) begin
             in_data  <= slot_data;
             in_dflag <= slot_dflag;
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge clk) begin
         if (slot_valid & slot_sof) begin
             in_mfas <= slot_mfas;
             in_omfi <= slot_omfi;
@@ -71,7 +61,7 @@ module oht_slot_in (
     // there, so a single missing slot_sof costs one error and not two.
     assign frame_full = (word_count == frame_len);
 
-    always @(posedge gclk) begin
+    always @(posedge clk) begin
         if (rst) begin
             counting   <= 1'b0;
             word_count <= 12'd0;

@@ -71,7 +71,6 @@ module tb_front;
     oht_slot_in u_slot_in (
         .clk        (clk),
         .rst        (rst),
-        .scan_en    (1'b0),
         .slot_valid (slot_valid),
         .slot_sof   (slot_sof),
         .slot_data  (slot_data),
