@@ -268,7 +268,7 @@ check-flat:
 	    FLAT_PART_NETLIST=$(FINAL_PART_DIR)/oht_part.v FLAT_PART_SPEF=$(FINAL_PART_DIR)/oht_part.spef \
 	    FLAT_LIBS="$$libs $(CHECKS_SRAM_LIBS)" FLAT_OUT=$(CHECKS_FLAT)/$${mode}_$$corner.txt \
 	    $(call check_timer,checks/flat.tcl,$(CHECKS_FLAT)/$${mode}_$$corner.log) || failed=1; \
-	    tail -n 1 $(CHECKS_FLAT)/$${mode}_$$corner.log | sed 's/^/$@: /'; \
+	    grep -h 'setup WNS\|^flat timing:' $(CHECKS_FLAT)/$${mode}_$$corner.log | sed 's/^/$@: /'; \
 	  done; \
 	done; \
 	exit $$failed
