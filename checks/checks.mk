@@ -80,7 +80,7 @@ CHECKS_XRESET := $(CHECKS_BUILD)/xreset
 check-xreset: $(CHECKS_CELLS)
 	$(call checks_need,build/oht_top/synth/oht_top.v build/oht_part/synth/oht_part.v \
 	  $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_PART_DIR)/oht_part.v)
-	@rm -rf $(CHECKS_XRESET)/*.log
+	@rm -rf $(CHECKS_XRESET)/*.log $(CHECKS_XRESET)/cache
 	@mkdir -p $(CHECKS_XRESET)
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_RTL) tests/xreset/tb_xreset.sv > $(CHECKS_XRESET)/rtl.f
 	@printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MODELS) build/oht_top/synth/oht_top.v build/oht_part/synth/oht_part.v \
@@ -102,7 +102,7 @@ CHECKS_SCAN := $(CHECKS_BUILD)/scan
 check-scan: $(CHECKS_CELLS)
 	$(call checks_need,$(CHECKS_PART_DIR)/oht_part.v $(CHECKS_PART_DIR)/oht_part.def \
 	  $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def $(CHECKS_PART_LEF))
-	@rm -rf $(CHECKS_SCAN)/*.log $(CHECKS_SCAN)/in
+	@rm -rf $(CHECKS_SCAN)/*.log $(CHECKS_SCAN)/in $(CHECKS_SCAN)/cache
 	@mkdir -p $(CHECKS_SCAN)/in
 	@cp $(CHECKS_PART_DIR)/oht_part.v $(CHECKS_PART_DIR)/oht_part.def \
 	  $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def $(CHECKS_PART_LEF) $(CHECKS_SCAN)/in/
@@ -134,7 +134,7 @@ MBIST_FAULTS := u_part3.u_sdm.g_bank[5].u_bank.u_macro:53 \
 
 check-mbist: $(CHECKS_CELLS)
 	$(call checks_need,$(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_PART_DIR)/oht_part.v)
-	@rm -rf $(CHECKS_MBIST)/*.log $(CHECKS_MBIST)/in
+	@rm -rf $(CHECKS_MBIST)/*.log $(CHECKS_MBIST)/in $(CHECKS_MBIST)/cache
 	@mkdir -p $(CHECKS_MBIST)/in
 	@cp $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_PART_DIR)/oht_part.v $(CHECKS_MBIST)/in/
 	@printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MODELS) $(CHECKS_MBIST)/in/oht_top.v $(CHECKS_MBIST)/in/oht_part.v \
@@ -162,7 +162,7 @@ POWER_PERIOD_NS := 1.111
 check-power: $(CHECKS_CELLS)
 	$(call checks_need,designs/oht_top.json $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def \
 	  $(CHECKS_PART_DIR)/oht_part.v $(CHECKS_PART_DIR)/oht_part.def $(CHECKS_PART_LEF) $(CHECKS_PART_LIB))
-	@rm -rf $(CHECKS_POWER)/in $(CHECKS_POWER)/summary.txt $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
+	@rm -rf $(CHECKS_POWER)/in $(CHECKS_POWER)/cache $(CHECKS_POWER)/summary.txt $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
 	@mkdir -p $(CHECKS_POWER)/in $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
 	@cp $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def $(CHECKS_PART_DIR)/oht_part.v \
 	  $(CHECKS_PART_DIR)/oht_part.def $(CHECKS_PART_LEF) $(CHECKS_PART_LIB) $(CHECKS_POWER)/in/
