@@ -30,11 +30,13 @@ SYNTH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # CELLS
 # DFFHQx4 and DFFLQx4 have Q outputs and no scan twin. Only ICGx1 is
 # inferred as a clock gate; the asynchronous flops and latches belong to the
-# wrappers and to the scan lockups alone.
+# wrappers and to the scan lockups alone. Repair keeps off the clock
+# inverters: sized into the reset tree that carries a scan chain, a
+# CKINVDCx20 hid the chain from the floorplan check.
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN* \
                    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*
+FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN* CKINVDC*
 
 # SOURCES
 LIB_RTL  := $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/sram/*.v))
