@@ -201,6 +201,7 @@ module oht_tb;
   int ecc_unreported [8];
   int slip_unreported [8];
   int loomfi_rises [8];
+  int traces_done = 0;
 
   // CHECKS
   function automatic void fail(string message);
@@ -995,6 +996,24 @@ module oht_tb;
       end
       parts.push_back(p);
     end
+
+    // SLOT_MAP writes without byte 0 change nothing. The entry holds a channel with the valid bit
+    // clear, so that any change of its channel field shows.
+    for (int p = 0; p < 8; p++) begin
+      int resp;
+      int slot;
+      slot = 58 - 3 * p;
+      reg_write(p, REG_SLOT_MAP + slot, 32'h0000_0025);
+      part[p].write_map(slot, 8'h25);
+      ahb_write(part_address(p, REG_SLOT_MAP + slot) | 20'd1, 32'h5A5A_5A5A, 3'd0, resp);
+      if (resp != OKAY)
+        fail($sformatf("P%0d byte 1 write to SLOT_MAP refused", p));
+      ahb_write(part_address(p, REG_SLOT_MAP + slot) | 20'd2, 32'h5A5A_5A5A, 3'd1, resp);
+      if (resp != OKAY)
+        fail($sformatf("P%0d halfword 1 write to SLOT_MAP refused", p));
+      expect_reg(p, REG_SLOT_MAP + slot, 32'h25, 32'hFFFF_FFFF, "SLOT_MAP after byte 1 and halfword 1 writes");
+    end
+
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle_all();
@@ -1004,6 +1023,24 @@ module oht_tb;
     while (frame_of(0, 0) < 12)
       random_reads(4, parts, channels);
     $display("FIGURE partial_end_ns %0d", longint'($realtime));
+
+    // every channel changes STAT twice with evt_ready low, so that every event queue holds many
+    ready_mode = READY_LOW;
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < 20; c++) begin
+        plan_stat(p, c, frame_of(p, c) + 1, 3, 3);
+        part[p].source[c].stat = 6;
+      end
+    wait_frames(0, 0, 7);
+    ready_mode = READY_RANDOM;
+    wait_cycles(400);
+    drain_events();
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] data;
+      reg_read(p, REG_EVT_COAL_CNT, data);
+      if (data == 0)
+        fail($sformatf("P%0d EVT_COAL_CNT 0 after a burst with evt_ready low", p));
+    end
 
     quiesce();
     for (int c = 0; c < 20; c += 2)
@@ -1229,6 +1266,11 @@ module oht_tb;
   task automatic run_msi();
     logic [31:0] data;
     bit early_dmsim;
+    int first_accepted [4];
+    bit early_read [8];
+    int early_left;
+    first_accepted = '{0, 1, 2, 6};
+    early_read = '{default: 0};
     start_run(120.0);
 
     // Five-word frames keep multiframes short, and P5 keeps ten words for its frame length case.
@@ -1254,6 +1296,11 @@ module oht_tb;
     for (int s = 0; s < 80; s++)
       part[2].msi_tx[s] = part[2].map_byte(s);
 
+    // P6: every slot differs from the one before it
+    part[6].msi_auto = 0;
+    for (int s = 0; s < 80; s++)
+      part[6].msi_tx[s] = (s % 2 == 1) ? 8'h00 : 8'h80 | 8'(s / 2 + 1);
+
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     for (int p = 0; p < 8; p++)
@@ -1265,15 +1312,31 @@ module oht_tb;
     part[6].drop_next_sof = 1;
     part[4].bad_omfi = 1;
 
-    // no acceptance after two identical multiframes
-    while (!(part[7].tx_mfas == 40 && part[7].msi_persist == 1))
+    // No acceptance after two identical multiframes. The first multiframe starts at MFAS 77 and is
+    // incomplete, so every partition must still read the reset MSI in its second complete one.
+    early_left = 8;
+    while (early_left > 0) begin
+      for (int p = 0; p < 8; p++) begin
+        if (early_read[p])
+          continue;
+        if (part[p].msi_accepted) begin
+          fail($sformatf("P%0d MSI accepted before the bench could read it in the second multiframe", p));
+        end else if (part[p].msi_persist == 1 && part[p].tx_mfas >= 20 && part[p].tx_mfas <= 60) begin
+          if (p == 7) begin
+            early_dmsim = part[7].dmsim;
+            reg_read(7, REG_STATUS, data);
+            if (early_dmsim == part[7].dmsim && data[1] != early_dmsim)
+              fail($sformatf("P7 dMSIM %0d one multiframe before acceptance, model %0d", data[1], early_dmsim));
+          end
+          check_msi(p, p / 4, 1);
+        end else begin
+          continue;
+        end
+        early_read[p] = 1;
+        early_left--;
+      end
       @(negedge core_clk);
-    early_dmsim = part[7].dmsim;
-    reg_read(7, REG_STATUS, data);
-    if (early_dmsim == part[7].dmsim && data[1] != early_dmsim)
-      fail($sformatf("P7 dMSIM %0d one multiframe before acceptance, model %0d", data[1], early_dmsim));
-    if (early_dmsim)
-      fail("model accepted the MSI after two multiframes");
+    end
     while (!part[7].msi_accepted)
       @(negedge core_clk);
     wait_cycles(200);
@@ -1281,9 +1344,9 @@ module oht_tb;
     if (data[1] != part[7].dmsim)
       fail($sformatf("P7 dMSIM %0d after the third multiframe, model %0d", data[1], part[7].dmsim));
 
-    // first check once P0, P1 and P2 accepted
-    for (int p = 0; p < 3; p++)
-      while (!part[p].msi_accepted)
+    // first check once P0, P1, P2 and P6 accepted
+    foreach (first_accepted[i])
+      while (!part[first_accepted[i]].msi_accepted)
         @(negedge core_clk);
     wait_cycles(200);
     check_partition(0);
@@ -1307,6 +1370,7 @@ module oht_tb;
     part[2].msi_tx[10] = 8'h80 | 8'd66;
     part[2].msi_tx[11] = 8'h00;
     part[3].bad_mfas = 3;
+    part[6].bad_mfas = 3;
     wait_cycles(20);
     check_status(1);
 
@@ -1322,6 +1386,7 @@ module oht_tb;
       check_partition(p);
     check_msi(2, 0, 20);
     check_msi(3, 0, 1);
+    check_msi(6, 0, 20);
 
     // with evt_ready high every dLOOMFI rise has its own event
     for (int p = 0; p < 8; p++)
@@ -1349,14 +1414,53 @@ module oht_tb;
     end
   endtask
 
+  typedef logic [7:0] tti_value [64];
+
+  // Expected TTI stays at its reset value of zero on P1 to P7. Bytes 0 to 31 are zero on channels 59
+  // and 68 apart from one early mismatch on 68, and random on the others, so only 59 matches.
+  function automatic tti_value other_tti(int index, int p);
+    tti_value value;
+    make_tti(10 * p + index, value);
+    if (index == 0 || index == 4) begin
+      for (int k = 0; k < 32; k++)
+        value[k] = 8'h00;
+      if (index == 0)
+        value[5] = 8'h5A;
+    end
+    return value;
+  endfunction
+
+  // A partition is done once every trace there is accepted and its dTIM settled. A STAT change then
+  // shows that channel events carry dTIM too, and the bus falls silent, which keeps every channel
+  // state and makes the rest of the run cheaper to simulate.
+  task automatic finish_trace(int p, int channels [5]);
+    foreach (channels[i])
+      while (!part[p].receiver[channels[i]].accepted_known() || !part[p].receiver[channels[i]].dtim_certain())
+        @(negedge core_clk);
+    foreach (channels[i])
+      part[p].source[channels[i]].stat = 5;
+    wait_frames(p, channels[4], 5);
+    part[p].hold(1);
+    wait_cycles(420);
+    traffic[p] = 0;
+    part[p].hold(0);
+    traces_done++;
+  endtask
+
   task automatic run_trace();
     int channels [4];
+    int other_channels [5];
+    int reads;
     logic [7:0] tti [64];
     logic [7:0] expected [32];
     int resp;
     odu_receiver rx4;
     channels = '{0, 4, 8, 1};
+    other_channels = '{68, 26, 63, 2, 59};
+    reads = 0;
     start_run(300.0);
+
+    // P0: four channels in trace SRAMs 0 and 1
     configure(0, 950, 256, 16);
     for (int i = 0; i < 4; i++) begin
       int slots [$];
@@ -1389,15 +1493,37 @@ module oht_tb;
     start_traffic(0);
     settle(0);
 
+    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM
+    traces_done = 0;
+    for (int p = 1; p < 8; p++) begin
+      configure(p, 950, 256, 16);
+      foreach (other_channels[i]) begin
+        int slots [$];
+        for (int s = 0; s < 8; s++)
+          slots.push_back(8 * i + s);
+        oduflex(p, other_channels[i], slots, i == 4 ? 30 : 0);
+        part[p].source[other_channels[i]].tti = other_tti(i, p);
+      end
+      start_traffic(p);
+      settle(p);
+      fork
+        automatic int q = p;
+        finish_trace(q, other_channels);
+      join_none
+    end
+
     // accepted TTI read while the queue updates channels 0, 4 and 8
     rx4 = part[0].receiver[4];
     while (!(rx4.accepted_known() && cycle > rx4.accepted_cycle() + 1000)) begin
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
+      check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
+      reads++;
     end
     check_status_live(0, 4);
     check_status_live(0, 8);
+
 
     // channel 4 corrected by a halfword write
     make_tti(7, tti);
@@ -1408,7 +1534,11 @@ module oht_tb;
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
+      check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
+      reads++;
     end
+    while (traces_done < 7)
+      @(negedge core_clk);
 
     quiesce();
     for (int i = 0; i < 4; i++)
@@ -1424,8 +1554,26 @@ module oht_tb;
           fail($sformatf("P0 ch%0d TTI_ACC[%0d] not settled in the model at the end of the run", channels[i], w));
       end
     end
+    // word 1 holds the early mismatch of 68 and random bytes on 26, 63 and 2, word 10 random bytes on 59
+    for (int p = 1; p < 8; p++)
+      foreach (other_channels[i]) begin
+        odu_receiver rx;
+        int w;
+        rx = part[p].receiver[other_channels[i]];
+        w = i == 4 ? 10 : 1;
+        if (rx.acc_word_certain(w))
+          expect_reg(p, trace_word(other_channels[i], TTI_ACC + w), rx.acc_word(w), 32'hFFFF_FFFF,
+                     $sformatf("ch%0d TTI_ACC[%0d]", other_channels[i], w));
+        else
+          fail($sformatf("P%0d ch%0d TTI_ACC[%0d] not settled in the model at the end of the run", p,
+                         other_channels[i], w));
+      end
     check_partition(0);
     drain_events();
+    for (int p = 1; p < 8; p++)
+      foreach (other_channels[i])
+        if (!part[p].receiver[other_channels[i]].dtim_certain())
+          fail($sformatf("P%0d ch%0d dTIM not settled in the model at the end of the run", p, other_channels[i]));
     check_final_states();
   endtask
 
@@ -1455,6 +1603,15 @@ module oht_tb;
     configure(2, 950, 256, 16);
     odu0(2, 5, 50, 44);
 
+    // P6 as P3, P7 7-slot with seven bytes in every word
+    configure(6, 950, 256, 16);
+    oduflex(6, 70, '{10, 30, 50, 70}, 20);
+    configure(7, 950, 256, 16);
+    slots.delete();
+    for (int s = 16; s < 23; s++)
+      slots.push_back(s);
+    oduflex(7, 9, slots, 0);
+
     // P1: slip in mid-block under multi-slot channels
     configure(1, 950, 256, 16);
     slots.delete();
@@ -1464,8 +1621,9 @@ module oht_tb;
     oduflex(1, 2, '{9, 40, 79}, 20);
     oduflex(1, 3, '{20, 21}, 20);
 
-    for (int p = 0; p < 4; p++)
-      start_traffic(p);
+    for (int p = 0; p < 8; p++)
+      if (p < 4 || p > 5)
+        start_traffic(p);
     settle_all();
     wait_frames(0, 0, 4);
     parts = '{0, 3, 2, 1, 1, 1};
@@ -1485,6 +1643,25 @@ module oht_tb;
     plan_stat(0, 0, first + 46, 2, 2);
     plan_fas(0, 0, first + 56, 4);
     plan_fas(0, 0, first + 61, 5);
+    for (int p = 6; p < 8; p++) begin
+      int c;
+      int f3;
+      c = p == 6 ? 70 : 9;
+      f3 = frame_of(p, c) + 2;
+      for (int f = f3; f < f3 + 60; f++) begin
+        part[p].source[c].plan_bip[f] = int'($urandom & 8'h0F);
+        part[p].source[c].plan_bei[f] = int'($urandom_range(15));
+      end
+      plan_bdi(p, c, f3 + 3, 6, 1);
+      plan_stat(p, c, f3 + 5, 4, 6);
+    end
+    plan_fas(6, 70, frame_of(6, 70) + 14, 4);
+    plan_fas(6, 70, frame_of(6, 70) + 22, 5);
+
+    // P7: a search every eight frames. Frames are 64 bytes and words 7, so the FAS that ends each
+    // search falls at a new byte of the word every time.
+    for (int k = 0; k < 7; k++)
+      plan_fas(7, 9, frame_of(7, 9) + 8 + 8 * k, 5);
     begin
       int f3;
       int f2;
@@ -1546,6 +1723,8 @@ module oht_tb;
     quiesce();
     for (int i = 0; i < parts.size(); i++)
       check_channel(parts[i], chans[i]);
+    check_channel(6, 70);
+    check_channel(7, 9);
     for (int p = 0; p < 4; p++)
       check_partition(p);
     drain_events();
@@ -1617,11 +1796,11 @@ module oht_tb;
     round2[1] = address_mask(8'h40, 0);
     round2[2] = flips(55, -1, 1);
     round2[3] = flips(63, -1, 1);
-    round2[4] = address_mask(8'h18, 1);
+    round2[4] = flips(47, -1, 0);
     round2[5] = flips(20, 21, 0);
-    round2[6] = flips(9, -1, 2);
+    round2[6] = address_mask(8'h18, 1);
     round2[7] = flips(62, -1, 0);
-    bad2 = '{1, 1, 0, 0, 1, 1, 0, 0};
+    bad2 = '{1, 1, 0, 0, 0, 1, 1, 0};
 
     for (int round = 0; round < 2; round++) begin
       for (int p = 0; p < 8; p++) begin
@@ -1650,6 +1829,7 @@ module oht_tb;
   endtask
 
   // EVENTS
+
   task automatic run_events();
     int first;
     logic [31:0] data;
