@@ -150,11 +150,31 @@ the design area and its utilization at the stage reached.
      - 0.072
      - not routed
      - 371,143 (94%)
+   * - 10
+     - d42197f
+     - oht_part
+     - GDS
+     - +5.4
+     - 0
+     - -0.2 in shift at SS, else met
+     - 31 gcell edges
+     - 0 (router)
+     - 21,865 (48.3%)
+   * - 10
+     - d42197f
+     - oht_top
+     - detailed placement
+     - +36.1
+     - 0
+     - not timed
+     - 0.070
+     - not routed
+     - 371,130 (94%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
 ``05-grown-outline.rst``, ``07-broadcast-stage.rst``,
-``08-partition-route.rst``, ``09-edge-registers.rst``, and
-``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The pictures
-in ``images/`` are those of run 09, written by ``make images`` and
-``make images-route``.
+``08-partition-route.rst``, ``09-edge-registers.rst``,
+``10-routed-closure.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
+flow's own checks. The pictures in ``images/`` are those of run 10, written
+by ``make images`` and ``make images-route``.
