@@ -154,7 +154,8 @@ check-mbist: $(CHECKS_CELLS)
 # The bench's idle, partial and workload runs, first on RTL for the window
 # that each prints, then on the netlists of both levels for the activity in
 # that window. Standard-cell power is taken at TT from the layouts, for every
-# partition and for the top's own cells.
+# partition and for the top's own cells, with extracted parasitics where a
+# SPEF lies beside the layout.
 CHECKS_POWER    := $(CHECKS_BUILD)/power
 POWER_RUNS      := idle partial workload
 POWER_PERIOD_NS := 1.111
@@ -166,6 +167,9 @@ check-power: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_POWER)/in $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
 	@cp $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def $(CHECKS_PART_DIR)/oht_part.v \
 	  $(CHECKS_PART_DIR)/oht_part.def $(CHECKS_PART_LEF) $(CHECKS_PART_LIB) $(CHECKS_POWER)/in/
+	@for spef in $(CHECKS_TOP_DIR)/oht_top.spef $(CHECKS_PART_DIR)/oht_part.spef; do \
+	  [ ! -r $$spef ] || cp $$spef $(CHECKS_POWER)/in/; \
+	done
 	@tclsh checks/bench_files.tcl designs/oht_top.json $(CHECKS_POWER) $(CHECKS_CELLS) \
 	  $(CHECKS_POWER)/in/oht_top.v $(CHECKS_POWER)/in/oht_part.v 'tb/models/*.v' $(POWER_RUNS)
 
@@ -199,7 +203,8 @@ check-power: $(CHECKS_CELLS)
 	    else \
 	      scopes=$$top/dut; block_lef=$(CHECKS_POWER)/in/oht_part.lef; block_lib=$(CHECKS_POWER)/in/oht_part.lib; \
 	    fi; \
-	    POWER_LEVEL=$$level POWER_DEF=$(CHECKS_POWER)/in/$$level.def POWER_SDC=constraints/$${level}_func.sdc \
+	    spef=$(CHECKS_POWER)/in/$$level.spef; [ -r $$spef ] || spef=; \
+	    POWER_LEVEL=$$level POWER_DEF=$(CHECKS_POWER)/in/$$level.def POWER_SPEF=$$spef POWER_SDC=constraints/$${level}_func.sdc \
 	    POWER_SAIF=$(CHECKS_POWER)/$$run/activity.saif POWER_SCOPES="$$scopes" \
 	    POWER_WINDOW_PS=$$(cat $(CHECKS_POWER)/$$run/window) POWER_OUT=$(CHECKS_POWER)/$$run/$$level.power \
 	    POWER_LEFS="$(CHECKS_LEFS) $$block_lef" POWER_LIBS="$(call checks_libs,TT) $(CHECKS_SRAM_LIBS) $$block_lib" \
@@ -229,25 +234,29 @@ check-ratios:
 
 # CLOCK TREES
 # Insertion delay and the spread of arrivals at the register and SRAM clock
-# pins, at SS with propagated clocks. The spec sets no limit on either, so
-# the check fails only when it cannot measure, as before a tree exists.
+# pins, at SS with propagated clocks, the partition first. The spec sets no
+# limit on either, so the check fails only when it cannot measure, as before
+# a tree exists.
 CHECKS_CLOCK := $(CHECKS_BUILD)/clock
 
 check-clock:
-	$(call checks_need,$(FINAL_PART_DIR)/oht_part.def $(FINAL_PART_DIR)/oht_part.spef $(FINAL_PART_DIR)/oht_part.lef \
-	  $(FINAL_PART_DIR)/oht_part_slow.lib $(FINAL_TOP_DIR)/oht_top.def $(FINAL_TOP_DIR)/oht_top.spef)
+	$(call checks_need,$(FINAL_PART_DIR)/oht_part.def $(FINAL_PART_DIR)/oht_part.spef)
 	@rm -rf $(CHECKS_CLOCK)
 	@mkdir -p $(CHECKS_CLOCK)
 	$(call checks_script,checks/clock.tcl,$(CHECKS_CLOCK)/oht_part.log,\
 	  CLOCK_DEF=$(FINAL_PART_DIR)/oht_part.def CLOCK_SPEF=$(FINAL_PART_DIR)/oht_part.spef \
 	  CLOCK_SDC=constraints/oht_part_func.sdc CLOCK_OUT=$(CHECKS_CLOCK)/oht_part.txt CLOCK_LEFS='$(CHECKS_LEFS)' \
 	  CLOCK_LIBS='$(call checks_libs,SS) $(CHECKS_SRAM_LIBS)')
+	@sed 's/^/$@: /' $(CHECKS_CLOCK)/oht_part.txt
+
+	$(call checks_need,$(FINAL_TOP_DIR)/oht_top.def $(FINAL_TOP_DIR)/oht_top.spef \
+	  $(FINAL_PART_DIR)/oht_part.lef $(FINAL_PART_DIR)/oht_part_slow.lib)
 	$(call checks_script,checks/clock.tcl,$(CHECKS_CLOCK)/oht_top.log,\
 	  CLOCK_DEF=$(FINAL_TOP_DIR)/oht_top.def CLOCK_SPEF=$(FINAL_TOP_DIR)/oht_top.spef \
 	  CLOCK_SDC=constraints/oht_top_func.sdc CLOCK_OUT=$(CHECKS_CLOCK)/oht_top.txt \
 	  CLOCK_LEFS='$(CHECKS_LEFS) $(FINAL_PART_DIR)/oht_part.lef' \
 	  CLOCK_LIBS='$(call checks_libs,SS) $(CHECKS_SRAM_LIBS) $(FINAL_PART_DIR)/oht_part_slow.lib')
-	@cat $(CHECKS_CLOCK)/oht_part.txt $(CHECKS_CLOCK)/oht_top.txt
+	@sed 's/^/$@: /' $(CHECKS_CLOCK)/oht_top.txt
 
 # FLAT TIMING
 # Both routed and extracted levels in one design, each partition with its own

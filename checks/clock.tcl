@@ -57,7 +57,7 @@ proc tree_buffers {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 incr count
                 lappend queue [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -105,7 +105,7 @@ foreach clock [all_clocks] {
         }
     }
     set mean [expr {$sum / [llength $pins]}]
-    puts $out [format "%s %s sinks %d buffers %d insertion_ps %.1f mean_ps %.1f skew_ps %.1f" \
+    puts $out [format "%s %s sinks %d buffers %d insertion_ps %.1f mean_ps %.1f spread_ps %.1f" \
         $level $name [llength $pins] $buffers $late $mean [expr {$late - $early}]]
     puts [format "%s %-9s %6d sinks, %5d tree cells, insertion %.1f ps (mean %.1f), arrivals spread over %.1f ps" \
         $level $name [llength $pins] $buffers $late $mean [expr {$late - $early}]]

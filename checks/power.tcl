@@ -35,8 +35,17 @@ foreach lib [setting POWER_LIBS] {
 }
 read_def $def_file
 read_sdc $sdc_file
-source [setting POWER_RC]
-estimate_parasitics -placement
+
+# Extracted parasitics where the layout is routed, else estimates from placement.
+set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    set parasitics extracted
+} else {
+    source [setting POWER_RC]
+    estimate_parasitics -placement
+    set parasitics estimated
+}
 
 # MACRO CLOCK PINS
 # Each SRAM clock pin sits behind its own gate, which opens only for an access
@@ -61,6 +70,7 @@ if {[llength $macro_clocks] == 0 && $level eq "oht_part"} {
 # Standard-cell power leaves out the macros' own Liberty figures, which are
 # placeholders. Macro power is estimated later from the access counts.
 set out [open $out_file w]
+puts $out "parasitics $parasitics"
 file delete $out_file.annotation
 foreach scope $scopes {
     read_saif -scope $scope $saif_file

@@ -62,7 +62,9 @@ foreach run {idle partial workload} {
     set scopes 0
     foreach level {oht_part oht_top} {
         foreach line [read_lines [file join $folder $run $level.power]] {
-            if {[regexp {^scope (\S+) cells_mw (\S+)} $line -> scope cells_mw]} {
+            if {[regexp {^parasitics (\S+)} $line -> kind]} {
+                dict set parasitics $level $kind
+            } elseif {[regexp {^scope (\S+) cells_mw (\S+)} $line -> scope cells_mw]} {
                 incr scopes
                 if {$level eq "oht_part"} {
                     set part_mw [expr {$part_mw + $cells_mw}]
@@ -125,8 +127,9 @@ lappend report ""
 lappend report [format "idle / full    %6.2f%%  (limit %.0f%%)" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}]]
 lappend report [format "partial / full %6.2f%%  (limit %.0f%%)" [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}]]
 lappend report "SRAM accesses in the idle window: [dict get $access_count idle]"
-lappend report "Standard cells at TT with placement parasitics. SRAM power is an estimate:\
-the budget per access times the simulated accesses."
+lappend report "Standard cells at TT, parasitics of oht_part [dict get $parasitics oht_part],\
+of oht_top [dict get $parasitics oht_top]. SRAM power is an estimate: the budget per access\
+times the simulated accesses."
 
 set handle [open [file join $folder summary.txt] w]
 puts $handle [join $report "\n"]

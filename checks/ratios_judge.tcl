@@ -10,11 +10,11 @@ lassign $argv part_file top_file stage
 
 # LIMITS
 # Utilization is the routed partition's, so it is judged only on the final
-# layout, within a point of the planned 52%.
+# layout, within three points of the planned 52%, as the floorplan check allows.
 set gated_floor 0.90
 set slvt_ceiling 0.25
 set utilization_plan 52.0
-set utilization_tolerance 1.0
+set utilization_tolerance 3.0
 
 proc figures {file} {
     if {![file readable $file]} {
@@ -67,7 +67,7 @@ if {$slvt > $slvt_ceiling} {
     lappend failures [format "%.1f%% of cells are SLVT, ceiling %.0f%%" [expr {100 * $slvt}] [expr {100 * $slvt_ceiling}]]
 }
 if {$stage eq "final" && abs($utilization - $utilization_plan) > $utilization_tolerance} {
-    lappend failures [format "partition utilization %.1f%%, planned %.0f%% within %.0f point" \
+    lappend failures [format "partition utilization %.1f%%, planned %.0f%% within %.0f points" \
         $utilization $utilization_plan $utilization_tolerance]
 }
 

@@ -68,7 +68,7 @@ proc role {master} {
         set kind scan_flop
     } elseif {[regexp {^(BUF|HB)} $name] && [has_pins $master {A Y}]} {
         set kind buffer
-    } elseif {[regexp {^INV} $name] && [has_pins $master {A Y}]} {
+    } elseif {[regexp {^(INV|CKINV)} $name] && [has_pins $master {A Y}]} {
         set kind inverter
     } elseif {[regexp {^(DLL|DHL)} $name] && [has_pins $master {D Q}]} {
         set kind latch
@@ -168,7 +168,12 @@ foreach index [lsort -integer [dict keys $inputs]] {
             foreach load $loads {
                 lappend names "[lindex $load 0] [[lindex $load 1] getName]"
             }
-            give_up "chain $index has [llength $loads] successors after $length flops: $names"
+            if {[llength $loads] == 0} {
+                foreach iterm [$net getITerms] {
+                    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            give_up "chain $index has [llength $loads] successors after $length flops, on net [$net getName]: $names"
         }
         lassign [lindex $loads 0] kind object detail parity
         switch $kind {
