@@ -142,9 +142,9 @@ IR and DR scans shift their least significant bit first.
 
 #. Reset the TAP with TRST*, or with five TCK cycles with TMS high.
 #. Load instruction 0x8 (MBIST_START), shift a 1 into its one-bit data
-   register and pass Update-DR. ``bist_en`` rises on every partition two
-   core cycles later, which clears each partition's slot map.
-#. Wait at least 2,565 core cycles (2.9 us) and two TCK cycles.
+   register and pass Update-DR. ``bist_en`` rises at every partition's pin
+   three core cycles later, which clears each partition's slot map.
+#. Wait at least 2,570 core cycles (2.9 us) and two TCK cycles.
 #. Load instruction 0x9 (MBIST_RESULT) and shift out 128 bits. Bit ``16 p +
    15`` is partition ``p``'s done and bits ``16 p + 14`` to ``16 p`` its
    fail bits, one per macro. A partition that is not done shows 0 in all

@@ -64,8 +64,8 @@ transfer while the logic behind it is in reset.
    * - ``jtag_trst_n``
      - asynchronous, on the TAP controller, instruction register, BIST
        request flop and TDO flop
-     - The TAP goes to Test-Logic-Reset, ``bist_en`` falls two core cycles
-       later even with TCK stopped, and every SRAM returns to its
+     - The TAP goes to Test-Logic-Reset, ``bist_en`` falls at the
+       partitions' pins three core cycles later even with TCK stopped, and every SRAM returns to its
        functional port.
 
 Every flop has a synchronous reset or none, except the TAP flops named
@@ -695,8 +695,9 @@ from the contexts that BIST overwrites, and one cycle later starts March
 C- on all 15 macros at once: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0)
 ⇕(r0), with all-zero and all-one words and one operation per cycle. The
 read data of every macro is compared one cycle after each read, and a
-failure is sticky. ``bist_done`` rises 2,565 cycles after ``bist_en``,
-which is the trace SRAMs' 2,560 operations plus the pipeline. ``bist_fail``
+failure is sticky. ``bist_done`` rises 2,566 cycles after ``bist_en``
+rises at the partition's pin, which is the trace SRAMs' 2,560 operations,
+the pipeline and the partition's edge register. ``bist_fail``
 has one bit per macro (banks 0 to 7 in bits 0 to 7, context SRAMs 0 to 2
 in bits 8 to 10, trace SRAMs 0 to 3 in bits 11 to 14). Both stay static
 until ``bist_en`` falls, and are cleared one cycle later, when the SRAMs
@@ -862,8 +863,12 @@ Update-IR and Update-DR, and TDO changes on the falling edge.
      - 0xF and every other code
      - 1 bit
 
-The request flop drives ``bist_en`` through a synchronizer on
-``core_clk`` to every partition. It is cleared by TRST* at once and in
+The request flop drives ``bist_en`` through a two-flop synchronizer on
+``core_clk`` and one more flop beside each partition, so it reaches the
+partitions' pins three core cycles after the request and acts inside them
+one cycle later, after their edge register. The synchronized core reset
+takes one flop beside each partition too, and partitions leave reset two
+cycles after the top's own core logic. It is cleared by TRST* at once and in
 Test-Logic-Reset at the falling edge. Each partition's done is
 synchronized into ``jtag_tck``, and its fail bits are captured only when
 the synchronized done is 1, otherwise as 0, so the result never shows
