@@ -88,6 +88,12 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["evt_data[7]", "evt_data[8]", "evt_data[9]", "evt_data[10]", "evt_data[11]", "evt_data[12]", "evt_data[13]", "evt_data[14]", "evt_data[15]"]
+reason = "event value bits 15 to 7 are reserved and read 0; the state values use bits 6 to 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
