@@ -175,6 +175,7 @@ Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
 ``05-grown-outline.rst``, ``07-broadcast-stage.rst``,
 ``08-partition-route.rst``, ``09-edge-registers.rst``,
-``10-routed-closure.rst``, and ``06-flow-checks-on-bad-inputs.rst`` for the
+``10-routed-closure.rst``, ``11-signoff-checks.rst`` (sign-off checks of
+the routed partition and the mutant draws), and ``06-flow-checks-on-bad-inputs.rst`` for the
 flow's own checks. The pictures in ``images/`` are those of run 10, written
 by ``make images`` and ``make images-route``.
