@@ -74,6 +74,24 @@ Open, each with its figure in `signoff/pending`:
   52%, and the top's clock tree, route and GDS.
 - Power, IR drop, DRC and LVS have not run through `signoff` on any level.
 
+## Known weaknesses
+
+- The channel reorder stage drops a channel's words for a block when its
+  slot words span more than 16 cycles, which the deframer contract rules
+  out; nothing counts such a drop.
+- `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
+- Reading the context of a channel that was never provisioned since power-up
+  or BIST can raise an ECC event.
+- The bench's twelve runs take 33 s on a quiet machine and up to 48 s on a
+  loaded one, against an aim of 40 s.
+- The kit's register-file abstracts leave M4 open between the pin column and
+  the obstruction; the flow closes it in the design's copy of the abstract,
+  and the files on disk are unchanged.
+- Equivalence in CI covers the globally placed netlist only; the netlists
+  after repair are left to the sign-off equivalence check, which has not run.
+- The fast library has no A-to-Y arcs for XOR and XNOR cells, so those arcs
+  are untimed at FF.
+
 ## Building and testing
 
 The test command is
