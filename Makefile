@@ -79,7 +79,8 @@ synth: $(BUILD)/oht_part/synth/oht_part.v $(BUILD)/oht_top/synth/oht_top.v
 # copied only when they change, and a stage whose scripts or settings
 # changed loses its database so that it and the stages after it run again.
 flow_results = $(abspath $(BUILD)/$(1))/results/asap7/$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A lock keeps two make calls from running one level's flow at once.
+orfs = mkdir -p $(BUILD)/$(1) && flock $(BUILD)/$(1)/flow.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath constraints/$(1)_func.sdc) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -228,6 +229,33 @@ $(PART_ABSTRACT)/oht_part.lef: $(BUILD)/oht_part/place/oht_part.def constraints/
 	  LIB_FILES='$(CORNER_LIBS_$(corner))' PLATFORM_DIR=$(PLATFORM) \
 	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
+
+# ROUTED PARTITION VIEWS
+# The same views from the routed partition, on its extracted wires and built
+# tree, each corner again in a session of its own. These are what the top's
+# tree, routing and sign-off take.
+PART_VIEW_NAME_slow    := oht_part_slow.lib
+PART_VIEW_NAME_typical := oht_part_typical.lib
+PART_VIEW_NAME_fast    := oht_part_fast.lib
+
+$(PART_FINAL)/oht_part_slow.lib: $(PART_FINAL)/oht_part.def constraints/oht_part_func.sdc flow/oht_part/abstract.tcl
+	@grep -v set_driving_cell constraints/oht_part_func.sdc > $(@D)/view.sdc
+	@$(foreach corner,slow typical fast,\
+	  ODB_FILE=$(PART_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(PART_FINAL))/oht_part.spef \
+	  OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
+	  VIEW_LIB=$(PART_VIEW_NAME_$(corner)) $(if $(filter slow,$(corner)),VIEW_LEF=oht_part.lef) \
+	  LIB_FILES='$(CORNER_LIBS_$(corner))' PLATFORM_DIR=$(PLATFORM) \
+	  $(PNR_RUN) flow/oht_part/abstract.tcl > $(@D)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/views_$(corner).log; exit 1; };)
+
+.PHONY: oht_part-views
+oht_part-views: $(PART_FINAL)/oht_part_slow.lib
+
+# PARTITION FEED POINTS
+# The partition's grid is fed only where the top's M7 straps cross its M6
+# straps. The generated list is committed beside the sign-off configuration.
+signoff/oht_part_feeds.toml: $(PART_FINAL)/oht_part.def scripts/partition_feeds.tcl
+	FEEDS_DEF=$< FEEDS_TOML=$@ PLATFORM_DIR=$(PLATFORM) $(VIEWER) -no_splash -exit scripts/partition_feeds.tcl
 
 # EQUIVALENCE
 # The globally placed netlist, with scan chains and the scan_en tree, against

@@ -8,9 +8,18 @@ set out $::env(OUT_DIR)
 # TIMING VIEW
 # Read from the functional constraints less their driving cells, which would
 # otherwise be counted into every arc of the view.
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The routed partition's views take its extracted wires and built tree, and
+# the port budgets then count from the tree's mean arrival, as at sign-off.
+if {[info exists ::env(SPEF_FILE)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name oht_part $out/$::env(VIEW_LIB)
 if {![info exists ::env(VIEW_LEF)]} {
   exit

@@ -25,8 +25,8 @@ export GDS_ALLOW_EMPTY     = fake.*
 # Die and core are derived in floorplan.rst: 52% routed utilization, and a
 # die height of 0.032 um over a multiple of 0.192 um, so that the reserved
 # M6 tracks land on the top's tracks in the mirrored copies too.
-export DIE_AREA            = 0 0 245.376 188.192
-export CORE_AREA           = 1.080 1.080 244.296 187.110
+export DIE_AREA            = 0 0 228.096 188.192
+export CORE_AREA           = 1.080 1.080 227.016 187.110
 export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2

@@ -53,7 +53,7 @@ proc scan_en_node {sinks parent_net level} {
   incr ::scan_en_count
   set block [ord::get_db_block]
   set leaf [expr {[llength $sinks] <= $::scan_en_leaf}]
-  set master [[ord::get_db] findMaster [expr {$leaf ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master "scan_en_buf_${level}_$::scan_en_count"]
   set net [odb::dbNet_create $block "scan_en_net_${level}_$::scan_en_count"]
   [$buffer findITerm A] connect $parent_net
@@ -93,7 +93,11 @@ proc scan_en_node {sinks parent_net level} {
   return [list $x $y]
 }
 
-set ::scan_en_leaf 32
+# Repair never sees this net's slew, since the functional mode holds it
+# constant. Groups of up to 32 on a BUFx2 gave 0.44 ns at the clock gates' SE
+# pins at SS, against the 0.32 ns limit, so every buffer is a BUFx4. A limit
+# of 16 split the tree once more, into 5,461 buffers for groups of about five.
+set ::scan_en_leaf 24
 set ::scan_en_count 0
 scan_en_node $sinks $root 0
 utl::info FLW 911 "scan_en tree: $::scan_en_count buffers for [llength $sinks] sinks."
