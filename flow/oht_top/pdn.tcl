@@ -24,6 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Each partition's one-track M6 supply pins are joined from the M7 straps at
-# every crossing.
+# every crossing. Default via arrays there stand 34 nm apart, against the
+# deck's 45 nm on V6.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells oht_part -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M7}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
