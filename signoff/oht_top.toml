@@ -1,9 +1,9 @@
-include = "signoff/oht_top.limits.toml"
+include = ["signoff/oht_top.limits.toml", "signoff/oht_top_bumps.toml"]
 design = "designs/oht_top.json"
 
 [files]
 synth = "build/oht_top/synth/oht_top.v"
-def = "build/oht_top/place/oht_top.def"
+def = "build/oht_top/final/oht_top.def"
 gds = "build/oht_top/final/oht_top.gds"
 
 # MODES
@@ -22,9 +22,9 @@ sdc = ["constraints/oht_top_mbist.sdc"]
 # MACROS
 [[macro]]
 name = "oht_part"
-lef = "build/oht_part/abstract/oht_part.lef"
+lef = "build/oht_top/views/oht_part.lef"
 gds = "build/oht_part/final/oht_part.gds"
-lib = { slow = "build/oht_part/abstract/oht_part.lib", typical = "build/oht_part/abstract/oht_part_typical.lib", fast = "build/oht_part/abstract/oht_part_fast.lib" }
+lib = { slow = "build/oht_part/final/oht_part_slow.lib", typical = "build/oht_part/final/oht_part_typical.lib", fast = "build/oht_part/final/oht_part_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
