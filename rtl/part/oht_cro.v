@@ -63,12 +63,24 @@ module oht_cro (
     wire [8*16-1:0]   rotated_flags;
     wire [RING-1:0]   ring_write;
 
-    // BRANCH GATE
+    // BRANCH GATES
+    // The collect buffer and the ring are written only by an arriving slot
+    // word, so they sit behind a gate of their own that stays shut while
+    // the ring drains.
+    wire           store_clk;
+
     oht_icg u_branch_gate (
         .clk     (clk),
         .en      (rst | sw_valid | sw_flush | (|due) | cw_valid),
         .test_en (scan_en),
         .gclk    (gclk)
+    );
+
+    oht_icg u_store_gate (
+        .clk     (clk),
+        .en      (rst | sw_valid),
+        .test_en (scan_en),
+        .gclk    (store_clk)
     );
 
     // GROUP TRACKING
@@ -111,7 +123,7 @@ module oht_cro (
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge store_clk) begin
         for (integer slot = 0; slot < 7; slot = slot + 1) begin
             if (sw_valid & ~last & (sw_idx == slot[2:0])) begin
                 collect_data[128*slot +: 128] <= sw_data;
@@ -166,7 +178,7 @@ module oht_cro (
         end
     endgenerate
 
-    always @(posedge gclk) begin
+    always @(posedge store_clk) begin
         for (integer slot = 0; slot < RING; slot = slot + 1) begin
             if (ring_write[slot]) begin
                 ring_data[128*slot +: 128] <= rotated[128*(slot % 8) +: 128];

@@ -39,6 +39,7 @@ module oht_sdm (
 
     output reg             slip,
     output wire            sched_pend,
+    output wire            next_wanted,   // the next input word may carry a provisioned slot
     output wire [31:0]     perf_words,
     output wire [31:0]     perf_periods
 );
@@ -100,12 +101,52 @@ module oht_sdm (
     wire            flag_buf;
     wire [15:0]     flag_data;
 
-    // BRANCH GATE
+    // BRANCH GATES
+    // The counter, the word stage and the banks take every input word. The
+    // schedule, the flag arrays, the write rotator and the read side hold most
+    // of the flops and have gates of their own, which open only for a
+    // provisioned slot, a read or a schedule build.
+    wire sched_clk;
+    wire flags_clk;
+    wire wrot_clk;
+    wire read_clk;
+    wire word_write;
+
+    assign word_write = word_valid & (|word_mask);
+
     oht_icg u_branch_gate (
         .clk     (clk),
-        .en      (rst | in_valid | map_change | sched_pend | bist_mode | halted | slip | word_valid | (|bank_wen) | read_busy),
+        .en      (rst | in_valid | bist_mode | halted | slip | word_valid | (|bank_wen) | bank_ren),
         .test_en (scan_en),
         .gclk    (gclk)
+    );
+
+    oht_icg u_sched_gate (
+        .clk     (clk),
+        .en      (rst | map_change | sched_pend),
+        .test_en (scan_en),
+        .gclk    (sched_clk)
+    );
+
+    oht_icg u_flags_gate (
+        .clk     (clk),
+        .en      (rst | word_write | flag_valid),
+        .test_en (scan_en),
+        .gclk    (flags_clk)
+    );
+
+    oht_icg u_wrot_gate (
+        .clk     (clk),
+        .en      (rst | word_write | (|bank_wen)),
+        .test_en (scan_en),
+        .gclk    (wrot_clk)
+    );
+
+    oht_icg u_read_gate (
+        .clk     (clk),
+        .en      (rst | fire | flush_now | read_busy),
+        .test_en (scan_en),
+        .gclk    (read_clk)
     );
 
     // BLOCK COUNTER
@@ -154,6 +195,25 @@ module oht_sdm (
         end
     end
 
+    // NEXT WORD
+    // The input registers load a word only when it may carry a provisioned
+    // slot. The group of the next word follows from the counter. Before the
+    // first slot_sof, in BIST and while a new schedule is handed over, every
+    // word is taken.
+    wire [2:0] next_group;
+    wire [4:0] group_any;
+
+    assign next_group = write_now ? ((group_now == 3'd4) ? 3'd0 : group_now + 3'd1) : group;
+
+    genvar g;
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : g_any
+            assign group_any[g] = |write_mask[16*g +: 16];
+        end
+    endgenerate
+
+    assign next_wanted = ~started | bist_mode | sched_pend | group_any[next_group];
+
     // READER
     assign fire = accept & reader_on & ~slip_now & (entry < read_count);
 
@@ -178,7 +238,7 @@ module oht_sdm (
 
     // SCHEDULE
     oht_sdm_sched u_sched (
-        .clk          (gclk),
+        .clk          (sched_clk),
         .rst          (rst),
         .map_chan     (map_chan),
         .map_valid    (map_valid),
@@ -231,7 +291,7 @@ module oht_sdm (
     end
 
     oht_sdm_wrot u_wrot (
-        .clk        (gclk),
+        .clk        (wrot_clk),
         .rst        (rst),
         .word_valid (word_valid),
         .word_data  (word_data),
@@ -247,7 +307,9 @@ module oht_sdm (
 
     // FLAG ARRAYS
     oht_sdm_flags u_flags (
-        .clk         (gclk),
+        .clk         (flags_clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
         .write_valid (word_valid),
         .write_group (word_group),
         .write_byte  (word_byte),
@@ -262,7 +324,7 @@ module oht_sdm (
 
     // READ SIDE
     oht_sdm_read u_read (
-        .clk        (gclk),
+        .clk        (read_clk),
         .rst        (rst),
         .fire       (fire),
         .fire_first (entry == 7'd0),

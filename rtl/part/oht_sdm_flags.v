@@ -1,6 +1,8 @@
 // GMP data flag arrays of the two corner-turn buffers, 80 slots of 16 flags each.
 module oht_sdm_flags (
     input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
 
     // WRITE FROM THE INPUT WORD
     input  wire        write_valid,
@@ -23,13 +25,31 @@ module oht_sdm_flags (
     wire          write_buf1;
     reg  [15:0]   slot_flags;
 
+    wire          buf0_clk;
+    wire          buf1_clk;
+
     // WRITE
     // A write clocks only the 16 flops of one buffer, group and byte, which
-    // share an enable.
+    // share an enable. Each buffer also has a gate of its own, so that the
+    // buffer being read sees no clock at all.
     assign write_buf0 = write_valid & write_any & ~write_buf;
     assign write_buf1 = write_valid & write_any &  write_buf;
 
-    always @(posedge clk) begin
+    oht_icg u_buf0_gate (
+        .clk     (clk),
+        .en      (rst | write_buf0),
+        .test_en (scan_en),
+        .gclk    (buf0_clk)
+    );
+
+    oht_icg u_buf1_gate (
+        .clk     (clk),
+        .en      (rst | write_buf1),
+        .test_en (scan_en),
+        .gclk    (buf1_clk)
+    );
+
+    always @(posedge buf0_clk) begin
         for (integer slot = 0; slot < 80; slot = slot + 1) begin
             for (integer index = 0; index < 16; index = index + 1) begin
                 if (write_buf0 & (write_group == slot[6:4]) & (write_byte == index[3:0]))
@@ -38,7 +58,7 @@ module oht_sdm_flags (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge buf1_clk) begin
         for (integer slot = 0; slot < 80; slot = slot + 1) begin
             for (integer index = 0; index < 16; index = index + 1) begin
                 if (write_buf1 & (write_group == slot[6:4]) & (write_byte == index[3:0]))

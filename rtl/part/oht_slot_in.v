@@ -13,6 +13,7 @@ module oht_slot_in (
     input  wire [7:0]   slot_psi,
 
     input  wire [11:0]  frame_len,
+    input  wire         next_wanted,
 
     // REGISTERED WORD
     output reg          in_valid,
@@ -41,8 +42,10 @@ module oht_slot_in (
         end
     end
 
+    // A word with no provisioned slot is not loaded. A slot_sof can restart
+    // the block count at group 0, so its word is always taken.
     always @(posedge clk) begin
-        if (slot_valid) begin
+        if (slot_valid & (slot_sof | next_wanted)) begin
             in_data  <= slot_data;
             in_dflag <= slot_dflag;
         end

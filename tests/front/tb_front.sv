@@ -59,6 +59,7 @@ module tb_front;
     wire          sw_flush;
     wire          slip;
     wire          sched_pend;
+    wire          next_wanted;
     wire [31:0]   perf_words;
     wire [31:0]   perf_periods;
     wire [511:0]  bist_rdata;
@@ -79,6 +80,7 @@ module tb_front;
         .slot_omfi  (slot_omfi),
         .slot_psi   (slot_psi),
         .frame_len  (frame_len),
+        .next_wanted (next_wanted),
         .in_valid   (in_valid),
         .in_sof     (in_sof),
         .in_data    (in_data),
@@ -139,6 +141,7 @@ module tb_front;
         .sw_flush     (sw_flush),
         .slip         (slip),
         .sched_pend   (sched_pend),
+        .next_wanted  (next_wanted),
         .perf_words   (perf_words),
         .perf_periods (perf_periods)
     );
