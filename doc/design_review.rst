@@ -69,7 +69,9 @@ pass yet stands in the pending list of the sign-off configuration.
        rate, so partial load was over half of full load.
      - serious
      - Quad write enables and byte masks from the map, only provisioned
-       slots read, only provisioned words loaded.
+       slots read, only provisioned words loaded. The schedule, the flag
+       arrays, the rotators and the reorder ring have gates of their own,
+       so that their clock trees stop between provisioned words.
      - power ratio of the ``partial`` and ``workload`` runs
    * - R8
      - The drop along the narrow partition M6 straps was counted by

@@ -191,7 +191,11 @@ when channels are not in slot order, which the read ports can't serve.
 
 Only provisioned slots are written. Quad write enables and byte masks come
 from the write mask of the schedule in force, and an input word with no
-provisioned slot loads no data at all.
+provisioned slot loads no data at all. The slot input registers already
+skip such a word. The demultiplexer tells them whether the next word's
+group holds a provisioned slot, and they take every word before the first
+``slot_sof``, during BIST, while a schedule is pending, and whenever
+``slot_sof`` is set, since that word may restart the count at group 0.
 
 The read side works one block behind the write side. For each valid input
 word it emits at most one slot word, taken from the read schedule of the
@@ -729,6 +733,36 @@ unit, leaf gates each register bank with an enable, and one gate serves
 each SRAM clock pin, enabled only by an access on that port. Every gate
 has ``scan_en`` as its test enable, every enable includes the reset, and
 the branch gates above the SRAM wrappers include ``bist_en``.
+
+The demultiplexer's own branch gate opens for every input word, because
+its block counter must count them all, so the bulk of its flops sit
+behind gates of their own, each fed from the root-gated clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - flops behind it
+     - enable besides the reset
+   * - schedule
+     - builder, staged and read schedules, write mask
+     - map change or a schedule pending
+   * - flag array, one per buffer
+     - 1,280 flags of that buffer
+     - a write of a word with a provisioned slot into that buffer
+   * - write rotator
+     - bank write registers
+     - a word with a provisioned slot, or a bank write in flight
+   * - read side
+     - stages from schedule entry to slot word
+     - a schedule entry read, a flush or a read in flight
+
+In the reorder stage the collect buffer and the 16-entry ring sit behind a
+gate that opens only for an arriving slot word, while the ring's output
+side keeps the branch gate. With 20 of 80 slots provisioned the schedule
+gate stays shut, each flag array opens in 18% of the cycles, the read
+side in 30%, the ring in 23% and the write rotator in 57%, and the input
+registers load 40% of the words.
 
 Latencies
 ~~~~~~~~~

@@ -55,7 +55,8 @@ Wrappers
 Partition units
 ---------------
 
-``oht_slot_in`` takes the ``slot_*`` ports and ``frame_len[11:0]``. It
+``oht_slot_in`` takes the ``slot_*`` ports, ``frame_len[11:0]`` and
+``next_wanted``. It
 gives ``in_valid``, ``in_sof``, ``in_data[127:0]``, ``in_dflag[15:0]``,
 ``in_mfas``, ``in_omfi`` and ``in_psi`` one register stage later, and the
 ``ferr_inc`` pulse.
@@ -86,10 +87,16 @@ bit set) in the same cycle. It also takes ``bist_en``, ``bist_start``
 ``sram_2p64x64`` and the flag arrays, and its submodules are
 ``oht_sdm_wrot`` (write rotator), ``oht_sdm_flags``, ``oht_sdm_sched``
 (schedule builder and copies), ``oht_sdm_read`` (bank read and read
-rotator) and ``oht_sdm_perf``. Its BIST bus comes from ``oht_bist``.
+rotator) and ``oht_sdm_perf``. It also gives ``next_wanted``, set when
+the next input word may carry a provisioned slot, which ``oht_slot_in``
+takes as the load enable of its data registers. The schedule, the flag
+arrays (one gate per buffer), the write rotator and the read side each
+have a gate of their own beside the branch gate. Its BIST bus comes from
+``oht_bist``.
 
 ``oht_cro`` takes the slot word stream and gives ``cw_valid``,
-``cw_chan[6:0]``, ``cw_data[127:0]`` and ``cw_dflag[15:0]``.
+``cw_chan[6:0]``, ``cw_data[127:0]`` and ``cw_dflag[15:0]``. Its collect
+buffer and ring have a gate of their own, open only for a slot word.
 
 ``oht_ctx`` has the parameter ``FWD_DEPTH`` (3 to 6, default 4). It takes
 the channel word stream, ``row_len``, ``err_inj`` and the register
