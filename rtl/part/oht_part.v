@@ -110,7 +110,7 @@ module oht_part #(
     wire [7:0]   in_psi;
     wire [11:0]  frame_len;
     wire         ferr_inc;
-    wire         next_wanted;
+    wire [15:0]  next_mask;
 
     oht_slot_in u_slot_in (
         .clk        (core_clk),
@@ -123,7 +123,7 @@ module oht_part #(
         .slot_omfi  (slot_omfi),
         .slot_psi   (slot_psi),
         .frame_len  (frame_len),
-        .next_wanted (next_wanted),
+        .next_mask  (next_mask),
         .in_valid   (in_valid),
         .in_sof     (in_sof),
         .in_data    (in_data),
@@ -226,7 +226,7 @@ module oht_part #(
         .sw_flush       (sw_flush),
         .slip           (slip),
         .sched_pend     (sched_pend),
-        .next_wanted    (next_wanted),
+        .next_mask      (next_mask),
         .perf_snap      (perf_snap),
         .perf_words     (perf_words),
         .perf_periods   (perf_periods),

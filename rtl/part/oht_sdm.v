@@ -39,7 +39,7 @@ module oht_sdm (
 
     output reg             slip,
     output wire            sched_pend,
-    output wire            next_wanted,   // the next input word may carry a provisioned slot
+    output wire [15:0]     next_mask,     // slots of the next input word that may be provisioned
     output wire [31:0]     perf_words,
     output wire [31:0]     perf_periods
 );
@@ -196,23 +196,28 @@ module oht_sdm (
     end
 
     // NEXT WORD
-    // The input registers load a word only when it may carry a provisioned
-    // slot. The group of the next word follows from the counter. Before the
-    // first slot_sof, in BIST and while a new schedule is handed over, every
-    // word is taken.
-    wire [2:0] next_group;
-    wire [4:0] group_any;
+    // The input registers keep only the bytes of provisioned slots. The group
+    // of the next word follows from the counter. Before the first slot_sof,
+    // in BIST and while a new schedule is handed over, every byte is kept.
+    wire [2:0]  next_group;
+    wire        next_all;
+    reg  [15:0] next_group_mask;
 
     assign next_group = write_now ? ((group_now == 3'd4) ? 3'd0 : group_now + 3'd1) : group;
+    assign next_all   = ~started | bist_mode | sched_pend;
 
-    genvar g;
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : g_any
-            assign group_any[g] = |write_mask[16*g +: 16];
-        end
-    endgenerate
+    always @(*) begin
+        case (next_group)
+            3'd0:    next_group_mask = write_mask[15:0];
+            3'd1:    next_group_mask = write_mask[31:16];
+            3'd2:    next_group_mask = write_mask[47:32];
+            3'd3:    next_group_mask = write_mask[63:48];
+            3'd4:    next_group_mask = write_mask[79:64];
+            default: next_group_mask = 16'd0;
+        endcase
+    end
 
-    assign next_wanted = ~started | bist_mode | sched_pend | group_any[next_group];
+    assign next_mask = next_group_mask | {16{next_all}};
 
     // READER
     assign fire = accept & reader_on & ~slip_now & (entry < read_count);

@@ -13,7 +13,7 @@ module oht_slot_in (
     input  wire [7:0]   slot_psi,
 
     input  wire [11:0]  frame_len,
-    input  wire         next_wanted,
+    input  wire [15:0]  next_mask,
 
     // REGISTERED WORD
     output reg          in_valid,
@@ -42,12 +42,31 @@ module oht_slot_in (
         end
     end
 
-    // A word with no provisioned slot is not loaded. A slot_sof can restart
-    // the block count at group 0, so its word is always taken.
+    // Bytes of slots that are not provisioned are zeroed ahead of the
+    // registers, and a word with none is not loaded, so that neither the
+    // registers nor the hold buffers on their inputs follow the unused
+    // payload. A slot_sof can restart the block count at group 0, so its
+    // word is kept whole.
+    wire [15:0]  keep;
+    wire         wanted;
+    wire [127:0] kept_data;
+    wire [15:0]  kept_flags;
+
+    assign keep       = next_mask | {16{slot_sof}};
+    assign wanted     = |keep;
+    assign kept_flags = slot_dflag & keep;
+
+    genvar b;
+    generate
+        for (b = 0; b < 16; b = b + 1) begin : g_keep
+            assign kept_data[8*b +: 8] = slot_data[8*b +: 8] & {8{keep[b]}};
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (slot_valid & (slot_sof | next_wanted)) begin
-            in_data  <= slot_data;
-            in_dflag <= slot_dflag;
+        if (slot_valid & wanted) begin
+            in_data  <= kept_data;
+            in_dflag <= kept_flags;
         end
     end
 

@@ -59,7 +59,7 @@ module tb_front;
     wire          sw_flush;
     wire          slip;
     wire          sched_pend;
-    wire          next_wanted;
+    wire [15:0]   next_mask;
     wire [31:0]   perf_words;
     wire [31:0]   perf_periods;
     wire [511:0]  bist_rdata;
@@ -80,7 +80,7 @@ module tb_front;
         .slot_omfi  (slot_omfi),
         .slot_psi   (slot_psi),
         .frame_len  (frame_len),
-        .next_wanted (next_wanted),
+        .next_mask  (next_mask),
         .in_valid   (in_valid),
         .in_sof     (in_sof),
         .in_data    (in_data),
@@ -141,7 +141,7 @@ module tb_front;
         .sw_flush     (sw_flush),
         .slip         (slip),
         .sched_pend   (sched_pend),
-        .next_wanted  (next_wanted),
+        .next_mask    (next_mask),
         .perf_words   (perf_words),
         .perf_periods (perf_periods)
     );
@@ -566,14 +566,70 @@ module tb_front;
         expect_equal("slot words", sw_seen, slot_words_expected);
     endtask
 
+    // GATE ACTIVITY
+    // Counted in the second half of the partial test, with slots 0 to 19
+    // provisioned: words of groups 0 and 1 are loaded, group 1 with its
+    // bytes 4 to 15 zeroed, and the gates of the schedule, the flag
+    // buffers, the read side and the reorder ring stay shut between them.
+    logic         watch = 1'b0;
+    logic [127:0] last_in_data;
+    int watch_cycles;
+    int watch_words;
+    int watch_loads;
+    int watch_upper_zero;
+    int watch_sched;
+    int watch_flags [2];
+    int watch_read;
+    int watch_store;
+
+    always @(posedge clk) begin
+        if (watch) begin
+            watch_cycles++;
+            watch_words += int'(slot_valid);
+            watch_sched += int'(u_sdm.u_sched_gate.en);
+            watch_flags[0] += int'(u_sdm.u_flags.u_buf0_gate.en);
+            watch_flags[1] += int'(u_sdm.u_flags.u_buf1_gate.en);
+            watch_read += int'(u_sdm.u_read_gate.en);
+            watch_store += int'(u_cro.u_store_gate.en);
+        end
+    end
+
+    always @(negedge clk) begin
+        if (watch && in_valid && in_data != last_in_data) begin
+            watch_loads++;
+            watch_upper_zero += int'(in_data[127:32] == 96'd0);
+        end
+        last_in_data = in_data;
+    end
+
+    task automatic expect_range(string what, int seen, int low, int high);
+        if (seen < low || seen > high) begin
+            errors++;
+            $display("ERROR %s: %0d, expected %0d to %0d", what, seen, low, high);
+        end
+    endtask
+
     task automatic test_partial();
         map_clear();
         for (int slot = 0; slot < 20; slot++)
             map_slot(slot, slot);
         set_map();
-        run(20 * 88, 1'b1);
+        run(10 * 88, 1'b1);
+        watch = 1'b1;
+        run(10 * 88, 1'b1);
+        watch = 1'b0;
         drain();
         expect_equal("slot words", sw_seen, slot_words_expected);
+        expect_range("input words loaded", watch_loads, watch_words * 35 / 100, watch_words * 45 / 100);
+        expect_range("loaded words with bytes 4 to 15 zero", watch_upper_zero, watch_loads * 4 / 10, watch_loads * 6 / 10);
+        expect_equal("cycles with the schedule gate open", watch_sched, 0);
+        expect_range("cycles with flag buffer 0 open", watch_flags[0], 1, watch_cycles / 4);
+        expect_range("cycles with flag buffer 1 open", watch_flags[1], 1, watch_cycles / 4);
+        expect_range("cycles with the read gate open", watch_read, 1, watch_cycles * 4 / 10);
+        expect_range("cycles with the ring gate open", watch_store, 1, watch_cycles * 3 / 10);
+        $display("gates: %0d cycles, %0d words, %0d loaded (%0d with bytes 4 to 15 zero), schedule %0d, flags %0d and %0d, read %0d, ring %0d",
+                 watch_cycles, watch_words, watch_loads, watch_upper_zero, watch_sched, watch_flags[0], watch_flags[1],
+                 watch_read, watch_store);
     endtask
 
     task automatic test_gaps();
