@@ -192,8 +192,10 @@ when channels are not in slot order, which the read ports can't serve.
 Only provisioned slots are written. Quad write enables and byte masks come
 from the write mask of the schedule in force, and an input word with no
 provisioned slot loads no data at all. The slot input registers already
-skip such a word. The demultiplexer tells them whether the next word's
-group holds a provisioned slot, and they take every word before the first
+skip such a word and zero the bytes and flags of slots that are not
+provisioned, so that neither they nor the hold buffers ahead of them
+follow the unused payload. The demultiplexer gives them the provisioned
+slots of the next word's group. They keep every byte before the first
 ``slot_sof``, during BIST, while a schedule is pending, and whenever
 ``slot_sof`` is set, since that word may restart the count at group 0.
 
@@ -762,7 +764,8 @@ gate that opens only for an arriving slot word, while the ring's output
 side keeps the branch gate. With 20 of 80 slots provisioned the schedule
 gate stays shut, each flag array opens in 18% of the cycles, the read
 side in 30%, the ring in 23% and the write rotator in 57%, and the input
-registers load 40% of the words.
+registers load 40% of the words, half of them with 12 of their 16 bytes
+zeroed.
 
 Latencies
 ~~~~~~~~~

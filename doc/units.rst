@@ -56,10 +56,9 @@ Partition units
 ---------------
 
 ``oht_slot_in`` takes the ``slot_*`` ports, ``frame_len[11:0]`` and
-``next_wanted``. It
-gives ``in_valid``, ``in_sof``, ``in_data[127:0]``, ``in_dflag[15:0]``,
-``in_mfas``, ``in_omfi`` and ``in_psi`` one register stage later, and the
-``ferr_inc`` pulse.
+``next_mask[15:0]``. It gives ``in_valid``, ``in_sof``,
+``in_data[127:0]``, ``in_dflag[15:0]``, ``in_mfas``, ``in_omfi`` and
+``in_psi`` one register stage later, and the ``ferr_inc`` pulse.
 
 ``oht_mfu`` takes ``in_valid``, ``in_sof``, ``in_mfas``, ``in_omfi``,
 ``in_psi``, ``mf_len[8:0]``, ``map_chan[80*7-1:0]`` and
@@ -87,12 +86,12 @@ bit set) in the same cycle. It also takes ``bist_en``, ``bist_start``
 ``sram_2p64x64`` and the flag arrays, and its submodules are
 ``oht_sdm_wrot`` (write rotator), ``oht_sdm_flags``, ``oht_sdm_sched``
 (schedule builder and copies), ``oht_sdm_read`` (bank read and read
-rotator) and ``oht_sdm_perf``. It also gives ``next_wanted``, set when
-the next input word may carry a provisioned slot, which ``oht_slot_in``
-takes as the load enable of its data registers. The schedule, the flag
-arrays (one gate per buffer), the write rotator and the read side each
-have a gate of their own beside the branch gate. Its BIST bus comes from
-``oht_bist``.
+rotator) and ``oht_sdm_perf``. It also gives ``next_mask[15:0]``, the
+slots of the next input word that may be provisioned, from which
+``oht_slot_in`` zeroes the other bytes and skips a word with none. The
+schedule, the flag arrays (one gate per buffer), the write rotator and the
+read side each have a gate of their own beside the branch gate. Its BIST
+bus comes from ``oht_bist``.
 
 ``oht_cro`` takes the slot word stream and gives ``cw_valid``,
 ``cw_chan[6:0]``, ``cw_data[127:0]`` and ``cw_dflag[15:0]``. Its collect
