@@ -110,9 +110,6 @@ module oht_sdm (
     wire flags_clk;
     wire wrot_clk;
     wire read_clk;
-    wire word_write;
-
-    assign word_write = word_valid & (|word_mask);
 
     oht_icg u_branch_gate (
         .clk     (clk),
@@ -130,14 +127,14 @@ module oht_sdm (
 
     oht_icg u_flags_gate (
         .clk     (clk),
-        .en      (rst | word_write | flag_valid),
+        .en      (rst | word_valid | flag_valid),
         .test_en (scan_en),
         .gclk    (flags_clk)
     );
 
     oht_icg u_wrot_gate (
         .clk     (clk),
-        .en      (rst | word_write | (|bank_wen)),
+        .en      (rst | word_valid | (|bank_wen)),
         .test_en (scan_en),
         .gclk    (wrot_clk)
     );
@@ -271,23 +268,22 @@ module oht_sdm (
         endcase
     end
 
+    // Only a word that carries a provisioned slot enters the write stage.
+    wire word_load;
+
+    assign word_load = write_now & (|group_mask);
+
     always @(posedge gclk) begin
         if (rst)
             word_valid <= 1'b0;
         else
-            word_valid <= write_now;
+            word_valid <= word_load;
     end
 
-    // The data is loaded only when the word carries a provisioned slot.
     always @(posedge gclk) begin
-        if (write_now & (|group_mask)) begin
+        if (word_load) begin
             word_data  <= in_data;
             word_flags <= in_dflag;
-        end
-    end
-
-    always @(posedge gclk) begin
-        if (write_now) begin
             word_group <= group_now;
             word_byte  <= byte_now;
             word_buf   <= write_buf;
@@ -319,7 +315,6 @@ module oht_sdm (
         .write_group (word_group),
         .write_byte  (word_byte),
         .write_buf   (word_buf),
-        .write_any   (|word_mask),
         .write_flags (word_flags),
         .read_valid  (flag_valid),
         .read_slot   (flag_slot),

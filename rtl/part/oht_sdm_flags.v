@@ -9,7 +9,6 @@ module oht_sdm_flags (
     input  wire [2:0]  write_group,    // k mod 5
     input  wire [3:0]  write_byte,     // k div 5
     input  wire        write_buf,
-    input  wire        write_any,      // some slot of the word is provisioned
     input  wire [15:0] write_flags,
 
     // READ BESIDE THE SLOT WORD
@@ -32,8 +31,8 @@ module oht_sdm_flags (
     // A write clocks only the 16 flops of one buffer, group and byte, which
     // share an enable. Each buffer also has a gate of its own, so that the
     // buffer being read sees no clock at all.
-    assign write_buf0 = write_valid & write_any & ~write_buf;
-    assign write_buf1 = write_valid & write_any &  write_buf;
+    assign write_buf0 = write_valid & ~write_buf;
+    assign write_buf1 = write_valid &  write_buf;
 
     oht_icg u_buf0_gate (
         .clk     (clk),
