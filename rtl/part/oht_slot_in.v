@@ -45,8 +45,10 @@ module oht_slot_in (
     // Bytes of slots that are not provisioned are zeroed ahead of the
     // registers, and a word with none is not loaded, so that neither the
     // registers nor the hold buffers on their inputs follow the unused
-    // payload. A slot_sof can restart the block count at group 0, so its
-    // word is kept whole.
+    // payload. Their flags are set instead, the usual value of a GMP data
+    // flag, because a zero there toggled the flag arrays' data inputs on
+    // every other word. A slot_sof can restart the block count at group 0,
+    // so its word is kept whole.
     wire [15:0]  keep;
     wire         wanted;
     wire [127:0] kept_data;
@@ -54,7 +56,7 @@ module oht_slot_in (
 
     assign keep       = next_mask | {16{slot_sof}};
     assign wanted     = |keep;
-    assign kept_flags = slot_dflag & keep;
+    assign kept_flags = slot_dflag | ~keep;
 
     genvar b;
     generate
