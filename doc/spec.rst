@@ -192,9 +192,10 @@ when channels are not in slot order, which the read ports can't serve.
 Only provisioned slots are written. Quad write enables and byte masks come
 from the write mask of the schedule in force, and an input word with no
 provisioned slot loads no data at all. The slot input registers already
-skip such a word and zero the bytes and flags of slots that are not
-provisioned, so that neither they nor the hold buffers ahead of them
-follow the unused payload. The demultiplexer gives them the provisioned
+skip such a word and zero the bytes of slots that are not provisioned,
+so that neither they nor the hold buffers ahead of them follow the unused
+payload. The flags of those slots are set, the usual value of a GMP data
+flag, so that the flag arrays' inputs keep still between words. The demultiplexer gives them the provisioned
 slots of the next word's group. They keep every byte before the first
 ``slot_sof``, during BIST, while a schedule is pending, and whenever
 ``slot_sof`` is set, since that word may restart the count at group 0.

@@ -88,7 +88,8 @@ bit set) in the same cycle. It also takes ``bist_en``, ``bist_start``
 (schedule builder and copies), ``oht_sdm_read`` (bank read and read
 rotator) and ``oht_sdm_perf``. It also gives ``next_mask[15:0]``, the
 slots of the next input word that may be provisioned, from which
-``oht_slot_in`` zeroes the other bytes and skips a word with none. The
+``oht_slot_in`` zeroes the other bytes, sets their flags and skips a
+word with none. The
 schedule, the flag arrays (one gate per buffer), the write rotator and the
 read side each have a gate of their own beside the branch gate. Its BIST
 bus comes from ``oht_bist``.
