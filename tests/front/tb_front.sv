@@ -569,14 +569,16 @@ module tb_front;
     // GATE ACTIVITY
     // Counted in the second half of the partial test, with slots 0 to 19
     // provisioned: words of groups 0 and 1 are loaded, group 1 with its
-    // bytes 4 to 15 zeroed, and the gates of the schedule, the flag
-    // buffers, the read side and the reorder ring stay shut between them.
+    // bytes 4 to 15 zeroed and their flags set, and the gates of the
+    // schedule, the flag buffers, the read side and the reorder ring stay
+    // shut between them.
     logic         watch = 1'b0;
     logic [127:0] last_in_data;
     int watch_cycles;
     int watch_words;
     int watch_loads;
     int watch_upper_zero;
+    int watch_flags_clear;
     int watch_sched;
     int watch_flags [2];
     int watch_read;
@@ -598,6 +600,7 @@ module tb_front;
         if (watch && in_valid && in_data != last_in_data) begin
             watch_loads++;
             watch_upper_zero += int'(in_data[127:32] == 96'd0);
+            watch_flags_clear += int'(in_data[127:32] == 96'd0 && in_dflag[15:4] != 12'hFFF);
         end
         last_in_data = in_data;
     end
@@ -622,6 +625,7 @@ module tb_front;
         expect_equal("slot words", sw_seen, slot_words_expected);
         expect_range("input words loaded", watch_loads, watch_words * 35 / 100, watch_words * 45 / 100);
         expect_range("loaded words with bytes 4 to 15 zero", watch_upper_zero, watch_loads * 4 / 10, watch_loads * 6 / 10);
+        expect_equal("zeroed words with a flag of bytes 4 to 15 clear", watch_flags_clear, 0);
         expect_equal("cycles with the schedule gate open", watch_sched, 0);
         expect_range("cycles with flag buffer 0 open", watch_flags[0], 1, watch_cycles / 4);
         expect_range("cycles with flag buffer 1 open", watch_flags[1], 1, watch_cycles / 4);
