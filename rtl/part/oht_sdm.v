@@ -39,6 +39,7 @@ module oht_sdm (
 
     output reg             slip,
     output wire            sched_pend,
+    output wire [15:0]     next_mask,     // slots of the next input word that may be provisioned
     output wire [31:0]     perf_words,
     output wire [31:0]     perf_periods
 );
@@ -100,12 +101,49 @@ module oht_sdm (
     wire            flag_buf;
     wire [15:0]     flag_data;
 
-    // BRANCH GATE
+    // BRANCH GATES
+    // The counter, the word stage and the banks take every input word. The
+    // schedule, the flag arrays, the write rotator and the read side hold most
+    // of the flops and have gates of their own, which open only for a
+    // provisioned slot, a read or a schedule build.
+    wire sched_clk;
+    wire flags_clk;
+    wire wrot_clk;
+    wire read_clk;
+
     oht_icg u_branch_gate (
         .clk     (clk),
-        .en      (rst | in_valid | map_change | sched_pend | bist_mode | halted | slip | word_valid | (|bank_wen) | read_busy),
+        .en      (rst | in_valid | bist_mode | halted | slip | word_valid | (|bank_wen) | bank_ren),
         .test_en (scan_en),
         .gclk    (gclk)
+    );
+
+    oht_icg u_sched_gate (
+        .clk     (clk),
+        .en      (rst | map_change | sched_pend),
+        .test_en (scan_en),
+        .gclk    (sched_clk)
+    );
+
+    oht_icg u_flags_gate (
+        .clk     (clk),
+        .en      (rst | word_valid | flag_valid),
+        .test_en (scan_en),
+        .gclk    (flags_clk)
+    );
+
+    oht_icg u_wrot_gate (
+        .clk     (clk),
+        .en      (rst | word_valid | (|bank_wen)),
+        .test_en (scan_en),
+        .gclk    (wrot_clk)
+    );
+
+    oht_icg u_read_gate (
+        .clk     (clk),
+        .en      (rst | fire | flush_now | read_busy),
+        .test_en (scan_en),
+        .gclk    (read_clk)
     );
 
     // BLOCK COUNTER
@@ -154,6 +192,30 @@ module oht_sdm (
         end
     end
 
+    // NEXT WORD
+    // The input registers keep only the bytes of provisioned slots. The group
+    // of the next word follows from the counter. Before the first slot_sof,
+    // in BIST and while a new schedule is handed over, every byte is kept.
+    wire [2:0]  next_group;
+    wire        next_all;
+    reg  [15:0] next_group_mask;
+
+    assign next_group = write_now ? ((group_now == 3'd4) ? 3'd0 : group_now + 3'd1) : group;
+    assign next_all   = ~started | bist_mode | sched_pend;
+
+    always @(*) begin
+        case (next_group)
+            3'd0:    next_group_mask = write_mask[15:0];
+            3'd1:    next_group_mask = write_mask[31:16];
+            3'd2:    next_group_mask = write_mask[47:32];
+            3'd3:    next_group_mask = write_mask[63:48];
+            3'd4:    next_group_mask = write_mask[79:64];
+            default: next_group_mask = 16'd0;
+        endcase
+    end
+
+    assign next_mask = next_group_mask | {16{next_all}};
+
     // READER
     assign fire = accept & reader_on & ~slip_now & (entry < read_count);
 
@@ -178,7 +240,7 @@ module oht_sdm (
 
     // SCHEDULE
     oht_sdm_sched u_sched (
-        .clk          (gclk),
+        .clk          (sched_clk),
         .rst          (rst),
         .map_chan     (map_chan),
         .map_valid    (map_valid),
@@ -206,23 +268,22 @@ module oht_sdm (
         endcase
     end
 
+    // Only a word that carries a provisioned slot enters the write stage.
+    wire word_load;
+
+    assign word_load = write_now & (|group_mask);
+
     always @(posedge gclk) begin
         if (rst)
             word_valid <= 1'b0;
         else
-            word_valid <= write_now;
+            word_valid <= word_load;
     end
 
-    // The data is loaded only when the word carries a provisioned slot.
     always @(posedge gclk) begin
-        if (write_now & (|group_mask)) begin
+        if (word_load) begin
             word_data  <= in_data;
             word_flags <= in_dflag;
-        end
-    end
-
-    always @(posedge gclk) begin
-        if (write_now) begin
             word_group <= group_now;
             word_byte  <= byte_now;
             word_buf   <= write_buf;
@@ -231,7 +292,7 @@ module oht_sdm (
     end
 
     oht_sdm_wrot u_wrot (
-        .clk        (gclk),
+        .clk        (wrot_clk),
         .rst        (rst),
         .word_valid (word_valid),
         .word_data  (word_data),
@@ -247,12 +308,13 @@ module oht_sdm (
 
     // FLAG ARRAYS
     oht_sdm_flags u_flags (
-        .clk         (gclk),
+        .clk         (flags_clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
         .write_valid (word_valid),
         .write_group (word_group),
         .write_byte  (word_byte),
         .write_buf   (word_buf),
-        .write_any   (|word_mask),
         .write_flags (word_flags),
         .read_valid  (flag_valid),
         .read_slot   (flag_slot),
@@ -262,7 +324,7 @@ module oht_sdm (
 
     // READ SIDE
     oht_sdm_read u_read (
-        .clk        (gclk),
+        .clk        (read_clk),
         .rst        (rst),
         .fire       (fire),
         .fire_first (entry == 7'd0),
