@@ -192,6 +192,7 @@ module oht_tb;
   bit monitor_on = 0;
   bit core_in_reset = 1;
   longint core_reset_cycle = 0;
+  longint core_release_cycle = 0;
   longint events_taken = 0;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
@@ -517,6 +518,7 @@ module oht_tb;
     ahb_hresetn = 1'b1;
     #0.3;
     core_rst_n = 1'b1;
+    core_release_cycle = cycle;
     wait_cycles(4);
     core_in_reset = 0;
     for (int p = 0; p < 8; p++)
@@ -892,7 +894,11 @@ module oht_tb;
     int resp;
     int parts [$];
     start_run(80.0);
-    wait_cycles(200);
+
+    // The trace unit writes zeros to its 240 rows after reset, so the measured window opens
+    // well after that sweep to leave no SRAM access in it.
+    while (cycle < core_release_cycle + 400)
+      @(negedge core_clk);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(5000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
