@@ -944,6 +944,12 @@ module oht_tb;
     reg_write(6, REG_SLOT_MAP + 17, 32'h0);
     reg_write(4, REG_ERR_INJ, 32'h0001_0203);
     expect_reg(4, REG_ERR_INJ, 32'h0001_0203, 32'hFFFF_FFFF, "ERR_INJ unarmed");
+    ahb_write(part_address(4, REG_ERR_INJ) | 20'd1, 32'h0000_4500, 3'd0, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0001_4503, 32'hFFFF_FFFF, "ERR_INJ after a byte 1 write");
+    ahb_write(part_address(4, REG_ERR_INJ) | 20'd2, 32'h0203_0000, 3'd1, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0203_4503, 32'hFFFF_FFFF, "ERR_INJ after a halfword 1 write");
+    ahb_write(part_address(4, REG_ERR_INJ), 32'h0000_0011, 3'd0, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0203_4511, 32'hFFFF_FFFF, "ERR_INJ after a byte 0 write");
     reg_write(4, REG_ERR_INJ, 32'h0);
 
     // refused accesses
@@ -2106,6 +2112,16 @@ module oht_tb;
     tap_start();
     tap_idcode();
     tap_bypass();
+    begin
+      logic [3:0] captured;
+      logic [127:0] out;
+      u_jtag.ir_scan_paused(IR_IDCODE, captured);
+      if (captured != 4'b0101)
+        fail($sformatf("TAP IR capture 0x%0x through Pause-IR, expected 0x5", captured));
+      u_jtag.dr_scan_paused(32, '0, out);
+      if (out[31:0] != 32'h10A7_0001)
+        fail($sformatf("IDCODE 0x%08x through Pause-DR", out[31:0]));
+    end
     drain_events();
     bist_begin();
     wait_cycles(300);

@@ -78,4 +78,46 @@ module oht_tb_jtag (
     step(1'b0, 1'b0, out);
   endtask
 
+  // The same scans through Pause and Exit2, entered straight from Capture, so that no bit
+  // shifts before the pause.
+  task automatic ir_scan_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    bit out;
+    step(1'b1, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic dr_scan_paused(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
+    bit out;
+    data_out = '0;
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    step(1'b0, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b1, 1'b0, out);
+    step(1'b0, 1'b0, out);
+  endtask
+
 endmodule
