@@ -17,6 +17,9 @@ module oht_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
 
+  localparam int GATE_HOLD_CYCLES = 256;
+  localparam int RING_CYCLES = 24;          // ring latency ahead of a snapshot and behind a read
+
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic ahb_hclk = 1'b0;
@@ -813,8 +816,14 @@ module oht_tb;
     end
   endtask
 
-  // The run takes 2,565 core cycles, so the first result scan waits for it.
   task automatic bist_wait_pass();
+    logic [14:0] expected [8];
+    expected = '{default: '0};
+    bist_wait_result(expected);
+  endtask
+
+  // The run takes 2,565 core cycles, so the first result scan waits for it.
+  task automatic bist_wait_result(logic [14:0] expected [8]);
     logic [127:0] result;
     bit done;
     wait_cycles(2600);
@@ -828,8 +837,8 @@ module oht_tb;
     if (!done)
       fail($sformatf("MBIST not done on every partition: result 0x%032x", result));
     for (int p = 0; p < 8; p++)
-      if (result[16 * p +: 15] != 0)
-        fail($sformatf("MBIST P%0d fail bits 0x%04x", p, result[16 * p +: 15]));
+      if (result[16 * p +: 15] != expected[p])
+        fail($sformatf("MBIST P%0d fail bits 0x%04x, expected 0x%04x", p, result[16 * p +: 15], expected[p]));
     note($sformatf("MBIST result 0x%032x", result));
   endtask
 
@@ -1119,6 +1128,7 @@ module oht_tb;
       reg_write(p, REG_PERF_SNAP, 32'h1);
       reg_read(p, REG_PERF_WORDS, words);
       reg_read(p, REG_PERF_PERIODS, periods);
+      expect_reg(p, REG_STATUS, 32'h0, 32'h4, "SCHED_PEND after writes that leave the map alone");
       if (periods == 0) begin
         fail($sformatf("P%0d PERF_PERIODS is 0 under traffic", p));
         figure = 0;
@@ -1159,6 +1169,10 @@ module oht_tb;
     oduflex(0, 10, '{0, 1, 2, 3, 4, 5, 6, 7}, 20);
     oduflex(0, 11, '{8, 9}, 20);
     oduflex(0, 12, '{20, 45, 71}, 20);
+
+    // P0 channel 13: 16 bytes in every word and every FAS ending at byte 14 of its word
+    odu0(0, 13, 10, 0);
+    part[0].source[13].lead_bytes = 9;
 
     // P1: the same kinds on scattered slots
     configure(1, 950, 256, 24);
@@ -1257,6 +1271,7 @@ module oht_tb;
     check_channel(0, 10);
     check_channel(0, 11);
     check_channel(0, 12);
+    check_channel(0, 13);
     for (int c = 77; c < 80; c++)
       check_channel(1, c);
     for (int c = 0; c < 5; c++)
@@ -1460,29 +1475,29 @@ module oht_tb;
   endtask
 
   task automatic run_trace();
-    int channels [4];
+    int channels [5];
     int other_channels [5];
     int reads;
     logic [7:0] tti [64];
     logic [7:0] expected [32];
     int resp;
     odu_receiver rx4;
-    channels = '{0, 4, 8, 1};
+    channels = '{0, 4, 8, 1, 2};
     other_channels = '{68, 26, 63, 2, 59};
     reads = 0;
     start_run(300.0);
 
-    // P0: four channels in trace SRAMs 0 and 1
+    // P0: five channels in trace SRAMs 0, 1 and 2
     configure(0, 950, 256, 16);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       int slots [$];
       for (int s = 0; s < 8; s++)
         slots.push_back(8 * i + s);
-      oduflex(0, channels[i], slots, i < 3 ? 0 : 30);
+      oduflex(0, channels[i], slots, i == 3 ? 30 : 0);
     end
 
     // matching traces, one mismatch on channel 4
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       channel_tti(0, channels[i], channels[i] + 3);
     make_tti(7, tti);
     reg_write(0, trace_word(4, TTI_EXP + 1), {tti[7], tti[6], tti[5] ^ 8'h01, tti[4]});
@@ -1549,11 +1564,11 @@ module oht_tb;
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
-    while (traces_done < 7)
+    while (traces_done < 7 || !part[0].receiver[2].accepted_known())
       @(negedge core_clk);
 
     quiesce();
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       check_channel(0, channels[i]);
     for (int i = 0; i < 3; i++) begin
       for (int w = 0; w < 16; w++) begin
@@ -1780,6 +1795,33 @@ module oht_tb;
     return {6'd0, 2'(row), 1'b0, 7'(mask), 16'd0};
   endfunction
 
+  // The second FAS of a fresh channel straddles its fifth and sixth words, so the confirming
+  // match rests on the tail that the fifth word left in the context. The deframer stops between
+  // the two words, and a context read takes a single flip in that tail on its way back to the
+  // memory. The sixth word must find the tail corrected and enter IN_FRAME.
+  task automatic corrected_tail(int p, int c);
+    odu_source source;
+    logic [31:0] setting;
+    logic [31:0] data;
+    source = part[p].source[c];
+    setting = flips(22, -1, 0);
+    while (!(source.active && source.frame == 1 && source.row == 0 && source.col >= 12))
+      @(negedge core_clk);
+    traffic[p] = 0;
+    wait_cycles(40);
+    reg_write(p, REG_ERR_INJ, setting | 32'h8000_0000);
+    check_status_live(p, c);
+    reg_read(p, REG_ERR_INJ, data);
+    if (data != setting)
+      fail($sformatf("P%0d ERR_INJ reads 0x%08x after a context read, expected 0x%08x", p, data, setting));
+    part[p].ecc_corr++;
+    start_traffic(p);
+    wait_words(p, 200);
+    quiesce();
+    check_channel(p, c);
+    resume();
+  endtask
+
   task automatic run_ecc();
     logic [31:0] round1 [8];
     logic [31:0] round2 [8];
@@ -1791,7 +1833,13 @@ module oht_tb;
       odu0(p, 5 * p + 3, 11 * p + 2, 0);
       start_traffic(p);
     end
-    settle_all();
+
+    // P0's FAS starts at byte 13 of a word
+    part[0].source[3].lead_bytes = 13;
+    settle(0);
+    corrected_tail(0, 3);
+    for (int p = 1; p < 8; p++)
+      settle(p);
     wait_frames(0, 3, 3);
 
     // single flips, double flips, address masks of one, three and seven bits
@@ -2160,6 +2208,29 @@ module oht_tb;
   endtask
 
   // MBIST
+  // The live period count runs only while the root gate is open, which is for 256 cycles after
+  // the last ring access of an idle partition. Two snapshots, with nothing but the first one's
+  // accesses between them, measure that time.
+  task automatic idle_gate_check(int p);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint opened;
+    longint expected;
+    longint measured;
+    opened = cycle;
+    reg_write(p, REG_PERF_SNAP, 32'h1);
+    reg_read(p, REG_PERF_PERIODS, first);
+    expected = (cycle - opened - RING_CYCLES + GATE_HOLD_CYCLES) / 12;
+    wait_cycles(GATE_HOLD_CYCLES + 150);
+    reg_write(p, REG_PERF_SNAP, 32'h1);
+    reg_read(p, REG_PERF_PERIODS, second);
+    measured = longint'(second) - longint'(first);
+    note($sformatf("P%0d idle root gate: %0d periods counted, %0d expected", p, measured, expected));
+    if (measured < expected - 3 || measured > expected + 3)
+      fail($sformatf("P%0d idle root gate open for %0d periods between snapshots, expected %0d", p, measured,
+                     expected));
+  endtask
+
   task automatic run_mbist();
     int slots [$];
     start_run(300.0);
@@ -2196,9 +2267,33 @@ module oht_tb;
     settle_all();
     wait_frames(0, 10, 5);
     drain_events();
+
+    // Stuff bytes leave random data in both buffers of every bank. Test mode then holds off the
+    // first element's writes to about rows 16 to 40 of every macro, so only the banks, which hold
+    // data there, must fail.
+    for (int p = 0; p < 8; p += 7)
+      part[p].hold(1);
+    wait_cycles(240);
     bist_begin();
-    bist_wait_pass();
+    wait_cycles(14);
+    test_mode = 1'b1;
+    wait_cycles(24);
+    test_mode = 1'b0;
+    begin
+      logic [14:0] expected [8];
+      expected = '{default: '0};
+      expected[0] = 15'h00FF;
+      expected[7] = 15'h00FF;
+      bist_wait_result(expected);
+    end
     bist_end(1'b0);
+    for (int p = 0; p < 8; p += 7)
+      part[p].hold(0);
+
+    // P0 has no map after BIST, so with its deframer stopped only ring accesses open its root gate
+    traffic[0] = 0;
+    idle_gate_check(0);
+    start_traffic(0);
 
     // provisioned again, clean
     for (int p = 0; p < 8; p += 7) begin
