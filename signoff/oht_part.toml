@@ -94,6 +94,12 @@ what = "constant_output"
 names = ["evt_data[7]", "evt_data[8]", "evt_data[9]", "evt_data[10]", "evt_data[11]", "evt_data[12]", "evt_data[13]", "evt_data[14]", "evt_data[15]"]
 reason = "event value bits 15 to 7 are reserved and read 0; the state values use bits 6 to 0"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "oht_sdm"
+text = ["default: group_mask = 16'd0;"]
+reason = "the write group counts 0 to 4 and wraps, so it never takes the values 5 to 7"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

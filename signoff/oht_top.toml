@@ -99,6 +99,12 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike, as AHB-Lite allows, so only HTRANS[1] is read"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "oht_sdm"
+text = ["default: group_mask = 16'd0;"]
+reason = "the write group counts 0 to 4 and wraps, so it never takes the values 5 to 7"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

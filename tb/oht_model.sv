@@ -799,13 +799,22 @@ package oht_model;
       evaluate_msim();
     endfunction
 
+    // A channel keeps its lowest eight slots, and the bytes of any further slot go nowhere.
     function void refresh_channels();
       bit used [80];
-      for (int c = 0; c < 80; c++)
+      int kept [80];
+      for (int c = 0; c < 80; c++) begin
         used[c] = 0;
-      for (int s = 0; s < 80; s++)
-        if (slot_owner[s] >= 0)
-          used[slot_owner[s]] = 1;
+        kept[c] = 0;
+      end
+      for (int s = 0; s < 80; s++) begin
+        slot_owner[s] = -1;
+        if (map_valid[s] && map_channel[s] < 80 && kept[map_channel[s]] < 8) begin
+          slot_owner[s] = map_channel[s];
+          kept[map_channel[s]]++;
+          used[map_channel[s]] = 1;
+        end
+      end
       for (int c = 0; c < 80; c++)
         if (!used[c]) begin
           provisioned[c] = 0;

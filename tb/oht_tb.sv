@@ -937,6 +937,7 @@ module oht_tb;
       expect_reg(p, REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS");
       expect_reg(p, REG_ERR_INJ, 0, 32'hFFFF_FFFF, "ERR_INJ");
       expect_reg(p, REG_EVT_COAL_CNT, 0, 32'hFFFF_FFFF, "EVT_COAL_CNT");
+      reg_write(p, REG_PERF_SNAP, 32'h1);
       expect_reg(p, REG_PERF_WORDS, 0, 32'hFFFF_FFFF, "PERF_WORDS");
       expect_reg(p, REG_PERF_PERIODS, 0, 32'hFFFF_FFFF, "PERF_PERIODS");
       expect_reg(p, REG_SLOT_MAP, 0, 32'hFFFF_FFFF, "SLOT_MAP[0]");
@@ -1164,9 +1165,10 @@ module oht_tb;
     odu_receiver rx;
     start_run(250.0);
 
-    // P0: 8-slot, 2-slot and 3-slot channels back to back, with PM changes on the 8-slot one
+    // P0: 8-slot, 2-slot and 3-slot channels back to back, with PM changes on the 8-slot one. Its
+    // ninth slot is dropped, since a channel keeps its lowest eight.
     configure(0, 950, 256, 16);
-    oduflex(0, 10, '{0, 1, 2, 3, 4, 5, 6, 7}, 20);
+    oduflex(0, 10, '{0, 1, 2, 3, 4, 5, 6, 7, 50}, 20);
     oduflex(0, 11, '{8, 9}, 20);
     oduflex(0, 12, '{20, 45, 71}, 20);
 
