@@ -18,6 +18,7 @@ module oht_tb;
   localparam int READY_RANDOM = 2;
 
   localparam int GATE_HOLD_CYCLES = 256;
+  localparam int MULTIFRAME_CYCLES = 2793;  // 8-slot channel, 64-byte frames, 11 words in 12 cycles
   localparam int RING_CYCLES = 24;          // ring latency ahead of a snapshot and behind a read
 
   // CLOCKS AND RESETS
@@ -199,6 +200,7 @@ module oht_tb;
   longint events_taken = 0;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
+  longint tim_cycle [8][80];
   longint quiet_until [8][80];
   bit wild [8][80];
   bit ecc_allowed [8];
@@ -262,6 +264,7 @@ module oht_tb;
       for (int c = 0; c < 80; c++) begin
         quiet_until[p][c] = 0;
         wild[p][c] = 0;
+        tim_cycle[p][c] = 0;
       end
     end
     void'($value$plusargs("period_ns=%f", core_period));
@@ -372,6 +375,8 @@ module oht_tb;
     if (!wild[p][c] && !rx.value_possible(value))
       fail($sformatf("event P%0d ch%0d code 0x%02x: value 0x%04x is not a state the channel had",
                      p, c, code, value));
+    if (value[5] != last_value[p][c][5])
+      tim_cycle[p][c] = cycle;
     last_value[p][c] = value & 16'h003F;
   endfunction
 
@@ -1480,6 +1485,7 @@ module oht_tb;
     int channels [5];
     int other_channels [5];
     int reads;
+    longint swap_cycle;
     logic [7:0] tti [64];
     logic [7:0] expected [32];
     int resp;
@@ -1519,10 +1525,8 @@ module oht_tb;
       expect_reg(0, trace_word(8, TTI_EXP + w), {tti[4 * w + 3], tti[4 * w + 2], tti[4 * w + 1], tti[4 * w]},
                  32'hFFFF_FFFF, $sformatf("ch8 TTI_EXP[%0d] after byte writes", w));
 
-    start_traffic(0);
-    settle(0);
-
-    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM
+    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM. P0
+    // starts in the middle, so that the set-up is over when channel 4 is accepted.
     traces_done = 0;
     for (int p = 1; p < 8; p++) begin
       configure(p, 950, 256, 16);
@@ -1539,20 +1543,27 @@ module oht_tb;
         automatic int q = p;
         finish_trace(q, other_channels);
       join_none
+      if (p == 4) begin
+        start_traffic(0);
+        settle(0);
+      end
     end
 
-    // accepted TTI read while the queue updates channels 0, 4 and 8
+    // accepted TTI read while the queue updates channels 0, 4 and 8, until the swap of channel 4
+    // raises its dTIM
     rx4 = part[0].receiver[4];
-    while (!(rx4.accepted_known() && cycle > rx4.accepted_cycle() + 1000)) begin
+    while (!last_value[0][4][5]) begin
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
+    swap_cycle = tim_cycle[0][4];
+    if (cycle > swap_cycle + 1500)
+      fail($sformatf("P0 ch4 accepted at cycle %0d, but the bench was busy until %0d", swap_cycle, cycle));
     check_status_live(0, 4);
     check_status_live(0, 8);
-
 
     // channel 4 corrected by a halfword write
     make_tti(7, tti);
@@ -1566,6 +1577,15 @@ module oht_tb;
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
+
+    // The correction came in the multiframe after the swap, which is compared with the new
+    // accepted trace and so counts as unchanged. The next multiframe, the first with the
+    // corrected bytes throughout, clears dTIM at its close.
+    while (cycle < swap_cycle + 2 * MULTIFRAME_CYCLES + 300)
+      @(negedge core_clk);
+    if (last_value[0][4][5])
+      fail("P0 ch4 dTIM still set 300 cycles after the second multiframe close after the swap");
+
     while (traces_done < 7 || !part[0].receiver[2].accepted_known())
       @(negedge core_clk);
 
