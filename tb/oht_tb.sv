@@ -197,6 +197,7 @@ module oht_tb;
   bit core_in_reset = 1;
   longint core_reset_cycle = 0;
   longint core_release_cycle = 0;
+  longint bist_start_cycle = 0;
   longint events_taken = 0;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
@@ -814,6 +815,7 @@ module oht_tb;
 
   task automatic bist_begin();
     tap_bist(1'b1);
+    bist_start_cycle = cycle;
     for (int p = 0; p < 8; p++) begin
       part[p].start_bist();
       for (int c = 0; c < 80; c++)
@@ -831,7 +833,8 @@ module oht_tb;
   task automatic bist_wait_result(logic [14:0] expected [8]);
     logic [127:0] result;
     bit done;
-    wait_cycles(2600);
+    while (cycle < bist_start_cycle + 2600)
+      @(negedge core_clk);
     done = 0;
     for (int i = 0; i < 40 && !done; i++) begin
       tap_result(result);
@@ -2291,8 +2294,8 @@ module oht_tb;
     drain_events();
 
     // Stuff bytes leave random data in both buffers of every bank. Test mode then holds off the
-    // first element's writes to about rows 16 to 40 of every macro, so only the banks, which hold
-    // data there, must fail.
+    // first element's writes to about rows 16 to 40 of every macro, so only the banks of P0 and
+    // P7, which hold data there, fail.
     for (int p = 0; p < 8; p += 7)
       part[p].hold(1);
     wait_cycles(240);
@@ -2301,11 +2304,22 @@ module oht_tb;
     test_mode = 1'b1;
     wait_cycles(24);
     test_mode = 1'b0;
+
+    // A second hold, once the banks are done, spans the end of the context march's fourth
+    // element and the start of its last. Rows keep the ones that should have been cleared, and
+    // the last element's held reads compare the stale ones with zero. The trace march, in its
+    // third element then, leaves ones that its fourth reads. Every partition's context and trace
+    // SRAMs fail.
+    while (cycle < bist_start_cycle + 1100)
+      @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_cycles(100);
+    test_mode = 1'b0;
     begin
       logic [14:0] expected [8];
-      expected = '{default: '0};
-      expected[0] = 15'h00FF;
-      expected[7] = 15'h00FF;
+      expected = '{default: 15'h7F00};
+      expected[0] = 15'h7FFF;
+      expected[7] = 15'h7FFF;
       bist_wait_result(expected);
     end
     bist_end(1'b0);
