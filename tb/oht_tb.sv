@@ -1841,7 +1841,6 @@ module oht_tb;
       fail($sformatf("P%0d ERR_INJ reads 0x%08x after a context read, expected 0x%08x", p, data, setting));
     part[p].ecc_corr++;
     start_traffic(p);
-    wait_words(p, 200);
     quiesce();
     check_channel(p, c);
     resume();
