@@ -778,15 +778,16 @@ module oht_tb;
     u_jtag.reset_by_tms();
   endtask
 
+  // IDCODE goes in and out through Pause-IR and Pause-DR, other scans take the direct path.
   task automatic tap_idcode();
     logic [3:0] captured;
     logic [127:0] out;
-    u_jtag.ir_scan(IR_IDCODE, captured);
+    u_jtag.ir_scan_paused(IR_IDCODE, captured);
     if (captured != 4'b0101)
-      fail($sformatf("TAP IR capture 0x%0x, expected 0x5", captured));
-    u_jtag.dr_scan(32, '0, out);
+      fail($sformatf("TAP IR capture 0x%0x through Pause-IR, expected 0x5", captured));
+    u_jtag.dr_scan_paused(32, '0, out);
     if (out[31:0] != 32'h10A7_0001)
-      fail($sformatf("IDCODE 0x%08x", out[31:0]));
+      fail($sformatf("IDCODE 0x%08x through Pause-DR", out[31:0]));
   endtask
 
   task automatic tap_bypass();
@@ -2184,16 +2185,6 @@ module oht_tb;
     tap_start();
     tap_idcode();
     tap_bypass();
-    begin
-      logic [3:0] captured;
-      logic [127:0] out;
-      u_jtag.ir_scan_paused(IR_IDCODE, captured);
-      if (captured != 4'b0101)
-        fail($sformatf("TAP IR capture 0x%0x through Pause-IR, expected 0x5", captured));
-      u_jtag.dr_scan_paused(32, '0, out);
-      if (out[31:0] != 32'h10A7_0001)
-        fail($sformatf("IDCODE 0x%08x through Pause-DR", out[31:0]));
-    end
     drain_events();
     bist_begin();
     wait_cycles(300);
@@ -2297,7 +2288,7 @@ module oht_tb;
     // P7, which hold data there, fail.
     for (int p = 0; p < 8; p += 7)
       part[p].hold(1);
-    wait_cycles(240);
+    wait_cycles(200);
     bist_begin();
     wait_cycles(14);
     test_mode = 1'b1;
