@@ -17,6 +17,10 @@ module oht_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
 
+  localparam int GATE_HOLD_CYCLES = 256;
+  localparam int MULTIFRAME_CYCLES = 2793;  // 8-slot channel, 64-byte frames, 11 words in 12 cycles
+  localparam int RING_CYCLES = 24;          // ring latency ahead of a snapshot and behind a read
+
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic ahb_hclk = 1'b0;
@@ -192,9 +196,12 @@ module oht_tb;
   bit monitor_on = 0;
   bit core_in_reset = 1;
   longint core_reset_cycle = 0;
+  longint core_release_cycle = 0;
+  longint bist_start_cycle = 0;
   longint events_taken = 0;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
+  longint tim_cycle [8][80];
   longint quiet_until [8][80];
   bit wild [8][80];
   bit ecc_allowed [8];
@@ -258,6 +265,7 @@ module oht_tb;
       for (int c = 0; c < 80; c++) begin
         quiet_until[p][c] = 0;
         wild[p][c] = 0;
+        tim_cycle[p][c] = 0;
       end
     end
     void'($value$plusargs("period_ns=%f", core_period));
@@ -368,6 +376,8 @@ module oht_tb;
     if (!wild[p][c] && !rx.value_possible(value))
       fail($sformatf("event P%0d ch%0d code 0x%02x: value 0x%04x is not a state the channel had",
                      p, c, code, value));
+    if (value[5] != last_value[p][c][5])
+      tim_cycle[p][c] = cycle;
     last_value[p][c] = value & 16'h003F;
   endfunction
 
@@ -517,6 +527,7 @@ module oht_tb;
     ahb_hresetn = 1'b1;
     #0.3;
     core_rst_n = 1'b1;
+    core_release_cycle = cycle;
     wait_cycles(4);
     core_in_reset = 0;
     for (int p = 0; p < 8; p++)
@@ -767,15 +778,16 @@ module oht_tb;
     u_jtag.reset_by_tms();
   endtask
 
+  // IDCODE goes in and out through Pause-IR and Pause-DR, other scans take the direct path.
   task automatic tap_idcode();
     logic [3:0] captured;
     logic [127:0] out;
-    u_jtag.ir_scan(IR_IDCODE, captured);
+    u_jtag.ir_scan_paused(IR_IDCODE, captured);
     if (captured != 4'b0101)
-      fail($sformatf("TAP IR capture 0x%0x, expected 0x5", captured));
-    u_jtag.dr_scan(32, '0, out);
+      fail($sformatf("TAP IR capture 0x%0x through Pause-IR, expected 0x5", captured));
+    u_jtag.dr_scan_paused(32, '0, out);
     if (out[31:0] != 32'h10A7_0001)
-      fail($sformatf("IDCODE 0x%08x", out[31:0]));
+      fail($sformatf("IDCODE 0x%08x through Pause-DR", out[31:0]));
   endtask
 
   task automatic tap_bypass();
@@ -804,6 +816,7 @@ module oht_tb;
 
   task automatic bist_begin();
     tap_bist(1'b1);
+    bist_start_cycle = cycle;
     for (int p = 0; p < 8; p++) begin
       part[p].start_bist();
       for (int c = 0; c < 80; c++)
@@ -811,11 +824,18 @@ module oht_tb;
     end
   endtask
 
-  // The run takes 2,565 core cycles, so the first result scan waits for it.
   task automatic bist_wait_pass();
+    logic [14:0] expected [8];
+    expected = '{default: '0};
+    bist_wait_result(expected);
+  endtask
+
+  // The run takes 2,565 core cycles, so the first result scan waits for it.
+  task automatic bist_wait_result(logic [14:0] expected [8]);
     logic [127:0] result;
     bit done;
-    wait_cycles(2600);
+    while (cycle < bist_start_cycle + 2600)
+      @(negedge core_clk);
     done = 0;
     for (int i = 0; i < 40 && !done; i++) begin
       tap_result(result);
@@ -826,8 +846,8 @@ module oht_tb;
     if (!done)
       fail($sformatf("MBIST not done on every partition: result 0x%032x", result));
     for (int p = 0; p < 8; p++)
-      if (result[16 * p +: 15] != 0)
-        fail($sformatf("MBIST P%0d fail bits 0x%04x", p, result[16 * p +: 15]));
+      if (result[16 * p +: 15] != expected[p])
+        fail($sformatf("MBIST P%0d fail bits 0x%04x, expected 0x%04x", p, result[16 * p +: 15], expected[p]));
     note($sformatf("MBIST result 0x%032x", result));
   endtask
 
@@ -892,7 +912,11 @@ module oht_tb;
     int resp;
     int parts [$];
     start_run(80.0);
-    wait_cycles(200);
+
+    // The trace unit writes zeros to its 240 rows after reset, so the measured window opens
+    // well after that sweep to leave no SRAM access in it.
+    while (cycle < core_release_cycle + 400)
+      @(negedge core_clk);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(5000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
@@ -922,6 +946,7 @@ module oht_tb;
       expect_reg(p, REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS");
       expect_reg(p, REG_ERR_INJ, 0, 32'hFFFF_FFFF, "ERR_INJ");
       expect_reg(p, REG_EVT_COAL_CNT, 0, 32'hFFFF_FFFF, "EVT_COAL_CNT");
+      reg_write(p, REG_PERF_SNAP, 32'h1);
       expect_reg(p, REG_PERF_WORDS, 0, 32'hFFFF_FFFF, "PERF_WORDS");
       expect_reg(p, REG_PERF_PERIODS, 0, 32'hFFFF_FFFF, "PERF_PERIODS");
       expect_reg(p, REG_SLOT_MAP, 0, 32'hFFFF_FFFF, "SLOT_MAP[0]");
@@ -938,6 +963,12 @@ module oht_tb;
     reg_write(6, REG_SLOT_MAP + 17, 32'h0);
     reg_write(4, REG_ERR_INJ, 32'h0001_0203);
     expect_reg(4, REG_ERR_INJ, 32'h0001_0203, 32'hFFFF_FFFF, "ERR_INJ unarmed");
+    ahb_write(part_address(4, REG_ERR_INJ) | 20'd1, 32'h0000_4500, 3'd0, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0001_4503, 32'hFFFF_FFFF, "ERR_INJ after a byte 1 write");
+    ahb_write(part_address(4, REG_ERR_INJ) | 20'd2, 32'h0203_0000, 3'd1, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0203_4503, 32'hFFFF_FFFF, "ERR_INJ after a halfword 1 write");
+    ahb_write(part_address(4, REG_ERR_INJ), 32'h0000_0011, 3'd0, resp);
+    expect_reg(4, REG_ERR_INJ, 32'h0203_4511, 32'hFFFF_FFFF, "ERR_INJ after a byte 0 write");
     reg_write(4, REG_ERR_INJ, 32'h0);
 
     // refused accesses
@@ -1107,6 +1138,7 @@ module oht_tb;
       reg_write(p, REG_PERF_SNAP, 32'h1);
       reg_read(p, REG_PERF_WORDS, words);
       reg_read(p, REG_PERF_PERIODS, periods);
+      expect_reg(p, REG_STATUS, 32'h0, 32'h4, "SCHED_PEND after writes that leave the map alone");
       if (periods == 0) begin
         fail($sformatf("P%0d PERF_PERIODS is 0 under traffic", p));
         figure = 0;
@@ -1142,11 +1174,16 @@ module oht_tb;
     odu_receiver rx;
     start_run(250.0);
 
-    // P0: 8-slot, 2-slot and 3-slot channels back to back, with PM changes on the 8-slot one
+    // P0: 8-slot, 2-slot and 3-slot channels back to back, with PM changes on the 8-slot one. Its
+    // ninth slot is dropped, since a channel keeps its lowest eight.
     configure(0, 950, 256, 16);
-    oduflex(0, 10, '{0, 1, 2, 3, 4, 5, 6, 7}, 20);
+    oduflex(0, 10, '{0, 1, 2, 3, 4, 5, 6, 7, 50}, 20);
     oduflex(0, 11, '{8, 9}, 20);
     oduflex(0, 12, '{20, 45, 71}, 20);
+
+    // P0 channel 13: 16 bytes in every word and every FAS ending at byte 14 of its word
+    odu0(0, 13, 10, 0);
+    part[0].source[13].lead_bytes = 9;
 
     // P1: the same kinds on scattered slots
     configure(1, 950, 256, 24);
@@ -1245,6 +1282,7 @@ module oht_tb;
     check_channel(0, 10);
     check_channel(0, 11);
     check_channel(0, 12);
+    check_channel(0, 13);
     for (int c = 77; c < 80; c++)
       check_channel(1, c);
     for (int c = 0; c < 5; c++)
@@ -1448,29 +1486,30 @@ module oht_tb;
   endtask
 
   task automatic run_trace();
-    int channels [4];
+    int channels [5];
     int other_channels [5];
     int reads;
+    longint swap_cycle;
     logic [7:0] tti [64];
     logic [7:0] expected [32];
     int resp;
     odu_receiver rx4;
-    channels = '{0, 4, 8, 1};
+    channels = '{0, 4, 8, 1, 2};
     other_channels = '{68, 26, 63, 2, 59};
     reads = 0;
     start_run(300.0);
 
-    // P0: four channels in trace SRAMs 0 and 1
+    // P0: five channels in trace SRAMs 0, 1 and 2
     configure(0, 950, 256, 16);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       int slots [$];
       for (int s = 0; s < 8; s++)
         slots.push_back(8 * i + s);
-      oduflex(0, channels[i], slots, i < 3 ? 0 : 30);
+      oduflex(0, channels[i], slots, i == 3 ? 30 : 0);
     end
 
     // matching traces, one mismatch on channel 4
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       channel_tti(0, channels[i], channels[i] + 3);
     make_tti(7, tti);
     reg_write(0, trace_word(4, TTI_EXP + 1), {tti[7], tti[6], tti[5] ^ 8'h01, tti[4]});
@@ -1490,10 +1529,8 @@ module oht_tb;
       expect_reg(0, trace_word(8, TTI_EXP + w), {tti[4 * w + 3], tti[4 * w + 2], tti[4 * w + 1], tti[4 * w]},
                  32'hFFFF_FFFF, $sformatf("ch8 TTI_EXP[%0d] after byte writes", w));
 
-    start_traffic(0);
-    settle(0);
-
-    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM
+    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM. P0
+    // starts in the middle, so that the set-up is over when channel 4 is accepted.
     traces_done = 0;
     for (int p = 1; p < 8; p++) begin
       configure(p, 950, 256, 16);
@@ -1510,20 +1547,27 @@ module oht_tb;
         automatic int q = p;
         finish_trace(q, other_channels);
       join_none
+      if (p == 4) begin
+        start_traffic(0);
+        settle(0);
+      end
     end
 
-    // accepted TTI read while the queue updates channels 0, 4 and 8
+    // accepted TTI read while the queue updates channels 0, 4 and 8, until the swap of channel 4
+    // raises its dTIM
     rx4 = part[0].receiver[4];
-    while (!(rx4.accepted_known() && cycle > rx4.accepted_cycle() + 1000)) begin
+    while (!last_value[0][4][5]) begin
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
+    swap_cycle = tim_cycle[0][4];
+    if (cycle > swap_cycle + 1500)
+      fail($sformatf("P0 ch4 accepted at cycle %0d, but the bench was busy until %0d", swap_cycle, cycle));
     check_status_live(0, 4);
     check_status_live(0, 8);
-
 
     // channel 4 corrected by a halfword write
     make_tti(7, tti);
@@ -1537,11 +1581,20 @@ module oht_tb;
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
-    while (traces_done < 7)
+
+    // The correction came in the multiframe after the swap, which is compared with the new
+    // accepted trace and so counts as unchanged. The next multiframe, the first with the
+    // corrected bytes throughout, clears dTIM at its close.
+    while (cycle < swap_cycle + 2 * MULTIFRAME_CYCLES + 300)
+      @(negedge core_clk);
+    if (last_value[0][4][5])
+      fail("P0 ch4 dTIM still set 300 cycles after the second multiframe close after the swap");
+
+    while (traces_done < 7 || !part[0].receiver[2].accepted_known())
       @(negedge core_clk);
 
     quiesce();
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       check_channel(0, channels[i]);
     for (int i = 0; i < 3; i++) begin
       for (int w = 0; w < 16; w++) begin
@@ -1768,6 +1821,32 @@ module oht_tb;
     return {6'd0, 2'(row), 1'b0, 7'(mask), 16'd0};
   endfunction
 
+  // The second FAS of a fresh channel straddles its fifth and sixth words, so the confirming
+  // match rests on the tail that the fifth word left in the context. The deframer stops between
+  // the two words, and a context read takes a single flip in that tail on its way back to the
+  // memory. The sixth word must find the tail corrected and enter IN_FRAME.
+  task automatic corrected_tail(int p, int c);
+    odu_source source;
+    logic [31:0] setting;
+    logic [31:0] data;
+    source = part[p].source[c];
+    setting = flips(22, -1, 0);
+    while (!(source.active && source.frame == 1 && source.row == 0 && source.col >= 12))
+      @(negedge core_clk);
+    traffic[p] = 0;
+    wait_cycles(40);
+    reg_write(p, REG_ERR_INJ, setting | 32'h8000_0000);
+    check_status_live(p, c);
+    reg_read(p, REG_ERR_INJ, data);
+    if (data != setting)
+      fail($sformatf("P%0d ERR_INJ reads 0x%08x after a context read, expected 0x%08x", p, data, setting));
+    part[p].ecc_corr++;
+    start_traffic(p);
+    quiesce();
+    check_channel(p, c);
+    resume();
+  endtask
+
   task automatic run_ecc();
     logic [31:0] round1 [8];
     logic [31:0] round2 [8];
@@ -1779,7 +1858,13 @@ module oht_tb;
       odu0(p, 5 * p + 3, 11 * p + 2, 0);
       start_traffic(p);
     end
-    settle_all();
+
+    // P0's FAS starts at byte 13 of a word
+    part[0].source[3].lead_bytes = 13;
+    settle(0);
+    corrected_tail(0, 3);
+    for (int p = 1; p < 8; p++)
+      settle(p);
     wait_frames(0, 3, 3);
 
     // single flips, double flips, address masks of one, three and seven bits
@@ -2138,6 +2223,29 @@ module oht_tb;
   endtask
 
   // MBIST
+  // The live period count runs only while the root gate is open, which is for 256 cycles after
+  // the last ring access of an idle partition. Two snapshots, with nothing but the first one's
+  // accesses between them, measure that time.
+  task automatic idle_gate_check(int p);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint opened;
+    longint expected;
+    longint measured;
+    opened = cycle;
+    reg_write(p, REG_PERF_SNAP, 32'h1);
+    reg_read(p, REG_PERF_PERIODS, first);
+    expected = (cycle - opened - RING_CYCLES + GATE_HOLD_CYCLES) / 12;
+    wait_cycles(GATE_HOLD_CYCLES + 150);
+    reg_write(p, REG_PERF_SNAP, 32'h1);
+    reg_read(p, REG_PERF_PERIODS, second);
+    measured = longint'(second) - longint'(first);
+    note($sformatf("P%0d idle root gate: %0d periods counted, %0d expected", p, measured, expected));
+    if (measured < expected - 3 || measured > expected + 3)
+      fail($sformatf("P%0d idle root gate open for %0d periods between snapshots, expected %0d", p, measured,
+                     expected));
+  endtask
+
   task automatic run_mbist();
     int slots [$];
     start_run(300.0);
@@ -2174,9 +2282,44 @@ module oht_tb;
     settle_all();
     wait_frames(0, 10, 5);
     drain_events();
+
+    // Stuff bytes leave random data in both buffers of every bank. Test mode then holds off the
+    // first element's writes to about rows 16 to 40 of every macro, so only the banks of P0 and
+    // P7, which hold data there, fail.
+    for (int p = 0; p < 8; p += 7)
+      part[p].hold(1);
+    wait_cycles(200);
     bist_begin();
-    bist_wait_pass();
+    wait_cycles(14);
+    test_mode = 1'b1;
+    wait_cycles(24);
+    test_mode = 1'b0;
+
+    // A second hold, once the banks are done, spans the end of the context march's fourth
+    // element and the start of its last. Rows keep the ones that should have been cleared, and
+    // the last element's held reads compare the stale ones with zero. The trace march, in its
+    // third element then, leaves ones that its fourth reads. Every partition's context and trace
+    // SRAMs fail.
+    while (cycle < bist_start_cycle + 1100)
+      @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_cycles(100);
+    test_mode = 1'b0;
+    begin
+      logic [14:0] expected [8];
+      expected = '{default: 15'h7F00};
+      expected[0] = 15'h7FFF;
+      expected[7] = 15'h7FFF;
+      bist_wait_result(expected);
+    end
     bist_end(1'b0);
+    for (int p = 0; p < 8; p += 7)
+      part[p].hold(0);
+
+    // P0 has no map after BIST, so with its deframer stopped only ring accesses open its root gate
+    traffic[0] = 0;
+    idle_gate_check(0);
+    start_traffic(0);
 
     // provisioned again, clean
     for (int p = 0; p < 8; p += 7) begin
