@@ -302,10 +302,10 @@ SIGNOFF := signoff
 .PHONY: ci ci-bench ci-flow ci-early ci-floorplan
 ci: ci-bench ci-flow ci-early ci-floorplan
 
-# The mutants of each level are drawn from its own RTL and judged by the same bench.
+# Coverage and the mutants of each level are measured on its own RTL with the same bench.
 ci-bench:
-	$(SIGNOFF) run signoff/oht_part.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI)/oht_part.bench
-	$(SIGNOFF) run signoff/oht_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI)/oht_top.bench
+	$(SIGNOFF) run signoff/oht_part.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI)/oht_part.bench
+	$(SIGNOFF) run signoff/oht_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI)/oht_top.bench
 
 ci-flow: $(BUILD)/oht_part/equiv/proved
 
