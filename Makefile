@@ -87,7 +87,7 @@ orfs = mkdir -p $(BUILD)/$(1) && flock $(BUILD)/$(1)/flow.lock $(MAKE) --no-prin
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # config_section prints the lines of one capitalized section of a config.mk.
-config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(2)") } on' flow/$(1)/config.mk
+config_section = awk '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# $(subst _, ,$(2))") } on' flow/$(1)/config.mk
 
 # $(call stage_key,level,stage,files,sections,settings)
 define stage_key
@@ -121,8 +121,8 @@ oht_part-global-place: $(BUILD)/oht_part/synth/oht_part.v
 	@mkdir -p $(BUILD)/oht_part/keys
 	$(call stage_key,oht_part,2_1_floorplan,$(PART_FLOW)/pins.tcl $(PART_FLOW)/bands.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_part_func.sdc,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
 	$(call stage_key,oht_part,2_2_floorplan_macro,$(PART_FLOW)/macros.tcl $(PART_FLOW)/bands.tcl,MACROS)
-	$(call stage_key,oht_part,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS AND GRID)
-	$(call stage_key,oht_part,2_4_floorplan_pdn,$(PART_FLOW)/pdn.tcl $(PART_FLOW)/grid.tcl $(PART_FLOW)/pdn_check.tcl,TAPS AND GRID)
+	$(call stage_key,oht_part,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS_AND_GRID)
+	$(call stage_key,oht_part,2_4_floorplan_pdn,$(PART_FLOW)/pdn.tcl $(PART_FLOW)/grid.tcl $(PART_FLOW)/pdn_check.tcl,TAPS_AND_GRID)
 	$(call stage_key,oht_part,3_1_place_gp_skip_io,$(PART_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_part,3_3_place_gp,$(PART_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl,PLACE)
 	$(call stage_key,oht_part,3_4_place_resized,$(PART_FLOW)/repair.tcl,PLACE)
@@ -145,7 +145,7 @@ endef
 # Clock tree, routing and the GDS. The stages after the tree rerun by date.
 .PHONY: oht_part-cts oht_part-route oht_part-final
 oht_part-cts: oht_part-place
-	$(call stage_key,oht_part,4_1_cts,$(PART_FLOW)/cts.tcl constraints/oht_part_func.sdc,CLOCK TREE)
+	$(call stage_key,oht_part,4_1_cts,$(PART_FLOW)/cts.tcl constraints/oht_part_func.sdc,CLOCK_TREE)
 	@$(call orfs,oht_part) $(PART_RESULTS)/4_cts.odb
 
 oht_part-route: oht_part-cts

@@ -50,6 +50,11 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 [get_ports {evt_valid evt_data* scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {evt_valid evt_data* scan_out*}]
 
+# Chain 67 ends on the TAP's registers, so the tester samples its output
+# against TCK. These replace the core clock's delays on that port.
+set_output_delay {*}$jtag -max 3000 [get_ports {scan_out[67]}]
+set_output_delay {*}$jtag -min 0 [get_ports {scan_out[67]}]
+
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready}]
 set_input_delay {*}$ahb -max 3000 $ahb_inputs
 set_input_delay {*}$ahb -min 0 $ahb_inputs

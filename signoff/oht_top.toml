@@ -99,6 +99,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ alike, as AHB-Lite allows, so only HTRANS[1] is read"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another, added when the chains are stitched"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "oht_sdm"

@@ -28,7 +28,9 @@ if {![info exists ::env(VIEW_LEF)]} {
 # LEF ABSTRACT
 # Every layer up to M5 is closed. On M6 only the signal tracks between the
 # reserved ones are closed; the reserved tracks stay open for the top's buses
-# and the supply straps stay open as pins.
+# and the supply straps stay open as pins. Each closed track is a shape one
+# wire wide: one shape over both tracks of a pair is wide enough to ask for
+# 0.072 um of spacing, which closed the reserved tracks beside it too.
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
@@ -50,8 +52,10 @@ for {set row 0} {0.016 + 0.192 * $row + 0.144 <= $height} {incr row} {
   if {[dict exists $strap_rows $row]} {
     continue
   }
-  set low [expr {0.016 + 0.192 * $row + 0.048}]
-  append stripes [format "     RECT  0 %.3f %.3f %.3f ;\n" $low $width [expr {$low + 0.096}]]
+  foreach offset {0.048 0.112} {
+    set low [expr {0.016 + 0.192 * $row + $offset}]
+    append stripes [format "     RECT  0 %.3f %.3f %.3f ;\n" $low $width [expr {$low + 0.032}]]
+  }
 }
 
 set handle [open $out/oht_part.full.lef]
