@@ -253,9 +253,13 @@ oht_part-views: $(PART_FINAL)/oht_part_slow.lib
 
 # PARTITION FEED POINTS
 # The partition's grid is fed only where the top's M7 straps cross its M6
-# straps. The generated list is committed beside the sign-off configuration.
+# straps. The top's straps stand every 10 um from its core edge, VSS 2.5 um
+# and VDD 7.5 um in, which is where u_part0 stands. The other columns sit
+# 6.736 um further along the strap pitch each. The generated list is
+# committed beside the sign-off configuration.
 signoff/oht_part_feeds.toml: $(PART_FINAL)/oht_part.def scripts/partition_feeds.tcl
-	FEEDS_DEF=$< FEEDS_TOML=$@ PLATFORM_DIR=$(PLATFORM) $(VIEWER) -no_splash -exit scripts/partition_feeds.tcl
+	FEEDS_DEF=$< FEEDS_TOML=$@ FEEDS_VDD_UM=7.5 FEEDS_VSS_UM=2.5 PLATFORM_DIR=$(PLATFORM) \
+	  $(VIEWER) -no_splash -exit scripts/partition_feeds.tcl
 
 # EQUIVALENCE
 # The globally placed netlist, with scan chains and the scan_en tree, against
