@@ -63,10 +63,11 @@ $(TOP_FINAL)/timing.txt: $(TOP_FINAL)/oht_top.def flow/oht_part/routed_timing.tc
 	  || { tail -20 $(TOP_FINAL)/timing_$(mode)_$(corner).log; exit 1; };))
 	@cat $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TOP_FINAL)/timing_$(mode)_$(corner).txt)) | tee $@
 
-runs/images/oht_top_route.png: $(TOP_FINAL)/oht_top.def flow/oht_part/image.py
+# The top's own wires, from the merged GDS, with the partitions as frames.
+runs/images/oht_top_route.png: $(TOP_FINAL)/oht_top.def flow/oht_top/image_route.py
 	@mkdir -p $(@D)
-	@LEF_FILES='$(LEF_VIEWS) $(abspath $(BUILD))/oht_top/views/oht_part.lef' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
-	  klayout -zz -r flow/oht_part/image.py
+	@GDS_FILE=$(TOP_FINAL)/oht_top.gds TOP_CELL=oht_top IMAGE_FILE=$@ IMAGE_WIDTH=1200 \
+	  klayout -zz -r flow/oht_top/image_route.py
 
 # Feed points of the top's IR check, at the bumps on its M9 straps.
 signoff/oht_top_bumps.toml: $(TOP_FINAL)/oht_top.def flow/oht_top/bumps.tcl
