@@ -90,12 +90,14 @@ foreach clock [all_clocks] {
         give_up "$level: $name reaches its [llength $pins] register clock pins through no buffer, so there is no clock tree"
     }
 
-    # Latest arrival at every register and SRAM clock pin of this clock.
+    # Latest arrival at every register and SRAM clock pin of this clock. A pin
+    # behind an inverter sees the source's falling edge as its rise, so the
+    # earlier of its rise and fall arrivals is the one from the rising edge.
     set early ""
     set late ""
     set sum 0.0
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
         set sum [expr {$sum + $arrival}]
         if {$early eq "" || $arrival < $early} {
             set early $arrival

@@ -170,12 +170,80 @@ the design area and its utilization at the stage reached.
      - 0.070
      - not routed
      - 371,130 (94%)
+   * - 12
+     - eaff2fd
+     - oht_top
+     - GDS
+     - -344.1 (sign-off -257.3)
+     - -145,816
+     - met in func and mbist; -642.5 in shift at SS (one endpoint)
+     - 2,288 tracks
+     - 0 (router)
+     - 345,561 (93.5%)
+   * - 12
+     - not committed
+     - oht_part
+     - GDS
+     - +22.2
+     - 0
+     - met (+14.1 at FF)
+     - not read
+     - 0 (router)
+     - 22,157 (52.7%)
+   * - 13
+     - not committed
+     - oht_part
+     - GDS
+     - -251.6 (HB cells in setup repair)
+     - -5,761
+     - -1.3 at FF (``scan_in``)
+     - not read
+     - 0 (router)
+     - 21,657 (51.4%)
+   * - 14
+     - 861cd03
+     - oht_part
+     - GDS
+     - +17.3
+     - 0
+     - met (+17.3 at FF)
+     - 82 tracks
+     - 0 (router)
+     - 21,672 (51.6%)
+   * - 15
+     - 73fcd8c
+     - oht_part
+     - GDS
+     - +1.1
+     - 0
+     - met (+16.8 at FF)
+     - 961 tracks
+     - 0 (router)
+     - 21,788 (51.8%)
+   * - 16
+     - 94219ce
+     - oht_top
+     - GDS
+     - -387.8
+     - -166,164
+     - met
+     - 3,252 tracks
+     - 0 (router)
+     - 345,397 (93%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
 ``05-grown-outline.rst``, ``07-broadcast-stage.rst``,
 ``08-partition-route.rst``, ``09-edge-registers.rst``,
 ``10-routed-closure.rst``, ``11-signoff-checks.rst`` (sign-off checks of
-the routed partition and the mutant draws), and ``06-flow-checks-on-bad-inputs.rst`` for the
-flow's own checks. The pictures in ``images/`` are those of run 10, written
-by ``make images`` and ``make images-route``.
+the routed partition and the mutant draws), ``12-top-route.rst``,
+``14-partition-narrowed.rst`` (runs 12 to 14 of the partition),
+``15-partition-gated.rst``, ``16-top-on-gated-partition.rst``,
+``17-whole-signoff.rst`` (the whole sign-off runs of both levels), and
+``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
+placement pictures in ``images/`` are those of run 10, written by ``make
+images``; the routed ones are of runs 15 and 16, written by ``make
+images-route`` and the top's rule in ``flow/oht_top/layout.mk``. Runs 12 and
+13 of the partition tried flow settings that were not committed (groups of
+16 in the ``scan_en`` tree, delay cells free in every repair); the record of
+run 14 gives them.

@@ -93,6 +93,24 @@ scheme = "qualified"
 from = ["u_part*.bist_fail"]
 reason = "BIST fail bits, static once done is set, captured only behind the synchronized done"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan data: a partition's scan inputs reach only the SI pins of its chains, which scan_en deselects in func and mbist; the partition's timing view has no arc for them, so they count as asynchronous"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.evt_data"]
+to = ["u_evt_merge.g_input[*].u_buffer.entry0", "u_evt_merge.g_input[*].u_buffer.entry1"]
+reason = "the partitions tie evt_data[7] to [15] to 0, so their views have no arc for those bits; the other bits are timed and are no crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.result_shift[52]"]
+to = ["scan_out"]
+reason = "the TAP's result register ends scan chain 67 and reaches scan_out[67] only through the chain, which the tester reads in shift against TCK"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
