@@ -9,10 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 10 um, VDD and VSS 5 um apart, cross every partition, and M8 and M9 straps
 # on the 50 um bump pitch carry the supply to them. M8 and M9 are the
 # supply pins. The cut pitches keep the deck's via spacing on V6 and V8.
+# M5 and M7 both run north-south and the top has no M6 of its own, so each
+# M5 strap lies under an M7 strap of its net: on a 5.4 um pitch they met
+# too seldom, and sign-off read over 100% drop in the channels (run 16).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 4.88 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
