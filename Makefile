@@ -289,6 +289,21 @@ runs/images/oht_part_route.png: $(PART_FINAL)/oht_part.def flow/oht_part/image.p
 	@mkdir -p $(@D)
 	@LEF_FILES='$(LEF_VIEWS)' DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/oht_part/image.py
 
+# IR maps from a whole sign-off run's voltage tables (SIGNOFF_OUT holds one
+# folder a level, as signoff run writes them by default).
+SIGNOFF_OUT ?= build/signoff
+DIE_oht_part := 228.096 188.192
+DIE_oht_top  := 962.982 389.952
+
+runs/images/%_ir_vdd.png: $(SIGNOFF_OUT)/%/ir/VDD.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< VDD 0.7 $(DIE_$*) $@ 900
+
+runs/images/%_ir_vss.png: $(SIGNOFF_OUT)/%/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py $< VSS 0.7 $(DIE_$*) $@ 900
+
+.PHONY: ir-maps
+ir-maps: $(foreach level,oht_part oht_top,$(foreach net,vdd vss,runs/images/$(level)_ir_$(net).png))
+
 # The routed picture is left out of images, since it routes the partition.
 .PHONY: images images-route
 images: runs/images/oht_part_place.png runs/images/oht_top_place.png
