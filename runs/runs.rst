@@ -230,6 +230,16 @@ the design area and its utilization at the stage reached.
      - 3,252 tracks
      - 0 (router)
      - 345,397 (93%)
+   * - 17
+     - a2bce5d
+     - oht_top
+     - GDS
+     - -607.6 (flow)
+     - -189,058
+     - -41.4 at FF
+     - 708 tracks
+     - 0 (router)
+     - 345,439 (93%)
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,

@@ -11,11 +11,30 @@ places the partition eight times and holds the AHB-Lite register port, the
 provisioning ring, the defect event output and the IEEE 1149.1 TAP with
 memory BIST.
 
-![oht_part routed, run 10](runs/images/oht_part_route.png)
+![oht_part routed, run 15](runs/images/oht_part_route.png)
 
-The design is **not signed off**. Both levels are placed at full size, the
-partition is routed to GDS, and the bench passes all twelve runs. What is
-open is listed below and in `signoff/pending`.
+![oht_top routed, its own wires with the partitions as frames, run 16](runs/images/oht_top_route.png)
+
+![oht_top VDD drop, run 17 on run 16's grid](runs/images/oht_top_ir_vdd.png)
+
+The design is **not signed off**. Both levels are routed to GDS, the top
+with the eight partitions merged, and each has had a whole sign-off run
+(run 17, `runs/17-whole-signoff.rst`): no verdict yet for `oht_part`, whose run had passed lock, size, design, structure, LVS, placement, equivalence and crossings when it ended unfinished for `oht_part` and
+no verdict yet for `oht_top` either, whose run passed 15 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported for `oht_top`. The figures below are from commit a2bce5d
+unless a row names another. What is open is listed below and, with its
+figure, in `signoff/pending`.
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit a2bce5d. After the freeze an RTL
+change needs a reason from a report, a review or a failing test. The
+changes already called for by this pass's reports are the top's slot-bus
+stage (slack at the top, `check-power`) listed under open items.
+
+| outline | width (um) | height (um) | area (um2) | basis |
+|---|---|---|---|---|
+| `oht_part` die | 228.096 | 188.192 | 42,926 | core 225.936 x 186.03 um; routed utilization 51.8% (run 15) |
+| `oht_top` die | 962.982 | 389.952 | 375,517 | four partition columns with 8.64 um channels and the east strip |
 
 ## Targets and results
 
@@ -25,54 +44,64 @@ typical-only timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12, 33 s | `signoff --only bench`, both levels | closed |
+| bench, RTL | 12 runs pass | 12 of 12, 35 to 41 s | sign-off `bench`, both levels | closed |
 | throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run | closed |
-| mutants, top draw | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff --only mutants` at 797fbc8 | closed |
-| mutants, partition draw | the same bars | 22 of 30 (control passes) | `signoff --only mutants` at 2745552 | open |
-| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,120 cells, 17,610 flops | synthesis, run 10 | plan corrected, see below |
-| top's own cells | plan 12,000 | about 4,600 cells, 1,579 flops | synthesis, run 09 | plan corrected |
+| coverage | 90% of lines and branches | partition 99.3% and 98.6%, top 99.4% and 98.9% | sign-off `coverage` | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20, at d9f9e3e before the gating of run 15 merged; not judged since | sign-off `mutants`, run 17 | open until judged on the gated RTL |
+| mutants, top draw | the same bars | 27 of 30, 16 of 20 | sign-off `mutants` on the bench branch | closed |
+| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,314 cells, 17,610 flops | synthesis, run 15 | plan corrected |
+| top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 16 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
-| placed timing, oht_part | WNS >= -55 ps every mode | func +35.7, mbist +35.7, shift met | run 10 | closed |
-| placed timing, oht_top | WNS >= -55 ps every mode | func +36.1, mbist +36.1, shift met | run 10 | closed |
-| routed timing, oht_part | setup and hold met | setup +5.4 ps at SS; one shift hold endpoint -0.8 ps at SS | run 10, signoff `slack` | open (hold) |
-| slew, oht_part routed | Liberty and SDC limits | 44 clock-gate SE pins of the scan_en tree, 0.438 ns against 0.32 | signoff `electrical` | open |
-| clock tree, oht_part | built | 518 ps insertion, 63 ps spread | `make check-clock` | reported |
-| routed oht_part | no router marker | 0 markers, 31 gcell edges over capacity | run 10 | closed |
-| partition utilization | 52% routed | 48.3% | run 10 | open |
-| equivalence, placed partition | proved | EQUIVALENT | CI, `make ci-flow` | closed |
-| flops behind clock gates | >= 90% | 99.3% | `make check-ratios`, f74efaf | closed |
-| SLVT share | <= 25% of cells | 2.2% | `make check-ratios`, f74efaf | closed |
-| idle power | <= 15% of full load | 2.4% (3.0 of 123.4 mW) | `make check-power`, f74efaf | closed (estimate) |
-| partial power (20 of 80) | <= 40% of full load | 55.2% | `make check-power`, f74efaf | open |
-| SRAM access on idle cycles | none | 1,216 (trace reset sweep inside the idle window) | `make check-power` | open |
-| four-state reset | no control output X | none X | `make check-xreset` | closed |
-| scan shift | every chain | 8 chains of 2,201 or 2,202 (routed partition), 4 top chains of 392 | `make check-scan`, f74efaf | closed |
-| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, f74efaf | closed on the routed partition, placed top |
-| static IR drop | 0.8% partition, 1.6% top | not run | | open |
-| oht_top routing, GDS | routed and merged | not reached | | open |
+| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +1.1 ps at SS (ring outputs), hold +16.8 ps at FF, on the flow's extracted wires; sign-off's own timing of run 14 passed, run 15's was not reached | sign-off `slack`, run 17 | open until judged |
+| routed timing, `oht_top` | the same | setup -322.7 ps at SS, -86.4 ps at FF (core reset broadcast and deframer inputs), recovery -66.1 ps; hold met | sign-off `slack`, run 17 | open |
+| flat timing | met across the hierarchy | func and mbist setup -386 ps at SS (deframer inputs), hold -4.3 ps at FF on one scan path into the top | `make check-flat`, run 16 | open |
+| partition utilization | 52% routed | 51.8% | `make check-ratios`, run 15 | closed |
+| flops behind clock gates | >= 90% | 99.3% | `make check-ratios`, run 15 | closed |
+| SLVT share | <= 25% of cells | 2.7% | `make check-ratios`, run 15 | closed |
+| clock trees | insertion and skew recorded | partition 504 ps, spread 49 ps; top `core_clk` 1,197 ps at its own flops (balanced to the partitions' insertion), spread 618 ps; `ahb_hclk` 203 and 35 ps; `jtag_tck` 193 and 9.5 ps; sign-off `clocks` passes at the top | `make check-clock`, run 16 | reported |
+| idle power | <= 15% of full load | 3.7% | `make check-power`, runs 15 and 16 | closed (estimate) |
+| partial power (20 of 80) | <= 40% of full load | 41.7% (partitions 37.2 of 107.7 mW, the top's own cells 10.7 of 7.1 mW) | `make check-power`, runs 15 and 16 | open |
+| SRAM access on idle cycles | none | 0 | `make check-power`, runs 15 and 16 | closed |
+| IR drop | 0.8% partition, 1.6% top | top 144% VDD and 114% VSS on run 16's grid (channels and east strip cut off from M7, fixed in a2bce5d and not yet judged); partition not judged | sign-off `ir`, run 17 | open |
+| DRC, LVS | clean | LVS passes on both levels (partition run 15, top run 16); DRC not reached | sign-off `drc`, `lvs`, run 17 | open (DRC) |
+| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 15 and 17 | closed |
+| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits | `make check-scan`, runs 15 and 17 | closed |
+| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 15 and 17 | closed |
 
 ## What is closed and what is open
 
-Closed: the specification and interfaces (`doc/`), the RTL of both levels,
-the bench with its reference model, the constraints of three modes at both
-levels, placement of both levels at full size within 5% of the period in
-every mode, the partition's route to GDS without router markers, the
-floorplan check, and the project's own checks at placement.
+Closed: the specification and interfaces (`doc/`), the RTL of both levels
+(frozen), the bench with its reference model and 99% coverage, the
+constraints of three modes at both levels, the partition's layout to GDS
+at 52% with timing met on the flow's extracted wires, the top's layout to a
+merged GDS with no router marker, the floorplan check, and the project's
+own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants drawn over the partition's own modules: 22 of 30 caught against
-  26. The draw over the whole design passes.
-- The partition's cell count is about 2.5 times the plan. The front end
-  (flag arrays, two schedule copies, MSI tables, the reorder transpose)
-  accounts for 39,000 cells. The planned size is corrected rather than
-  the logic padded or cut.
-- Partial load costs 53% of full load against 40%. The partition's clock
-  power at 20 of 80 slots stays high, and the top's slot buses toggle on
-  unprovisioned slots.
-- Routed hold in shift at SS (-0.2 ps), routed utilization 48.3% against
-  52%, and the top's clock tree, route and GDS.
-- Power, IR drop, DRC and LVS have not run through `signoff` on any level.
+- Timing at the top: setup misses by 323 ps at SS. The deframer inputs
+  get 120 ps for routes of 250 to 300 ps between the locked 0.50 ns budget
+  and the partitions' own 0.62 ns, and the synchronized core reset crosses
+  the die from the east strip in one cycle. The next pass needs a budget
+  split that the partition's slot inputs can meet, or a register stage for
+  the slot buses in the top, which could also hold them on unprovisioned
+  slots.
+- Partial-load power: 41.7% of full load against 40%. The partitions meet
+  it alone (34.5%); the top's slot-bus buffers toggle more at partial than
+  at full load on the bench's random payload in unprovisioned slots.
+- IR drop at the top: run 16's grid left the channels and the east strip
+  without a path to the M7 straps. The fixed grid (run 17's layout) is not
+  judged yet, and its flow timing reads setup -607.6 ps at SS.
+- Slew at the top: 542 pins at SS on the long routes.
+- The partition's whole sign-off run did not finish: gatesim, rtl, mutants
+  on the gated RTL, DRC, IR, power, clocks and its own timing have not been
+  judged on run 15, so the top's `levels` check is open.
+- DRC has not reported on either level's GDS.
+- Flat timing misses at both corners (the top's setup, and 4.3 ps of hold on
+  one scan path from a partition into the top).
+- Constraints at the top: one scan crossing from the core to the AHB domain
+  without a bound in func and mbist, and three shift-mode false paths that
+  match no path.
 
 ## Known weaknesses
 
@@ -82,15 +111,28 @@ Open, each with its figure in `signoff/pending`:
 - `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
 - Reading the context of a channel that was never provisioned since power-up
   or BIST can raise an ECC event.
-- The bench's twelve runs take 33 s on a quiet machine and up to 48 s on a
-  loaded one, against an aim of 40 s.
+- The bench's twelve runs take 35 s on a quiet machine and 41 s on a loaded
+  one, against an aim of 40 s. Several bench checks rest on cycle counts
+  (the ring latency allowance, the test-mode windows after BIST start, the
+  2,793-cycle multiframe constant) that an RTL change could move.
+- Mutant survivors left in the partition's draw: the trace queue's close
+  hold (two index-63 updates in one trace SRAM within a few cycles while a
+  TIM event is pending), the reorder stage's held output word (reaches only
+  register-operation data, which has no flagged bytes) and the trace fresh
+  bit on channels 48 and 53, which the trace run does not provision.
+- The partition's IR feed points follow the top's M7 straps as `u_part0`
+  meets them; the other columns meet them 6.736 um further along the
+  10 um strap pitch each.
 - The kit's register-file abstracts leave M4 open between the pin column and
   the obstruction; the flow closes it in the design's copy of the abstract,
   and the files on disk are unchanged.
-- Equivalence in CI covers the globally placed netlist only; the netlists
-  after repair are left to the sign-off equivalence check, which has not run.
 - The fast library has no A-to-Y arcs for XOR and XNOR cells, so those arcs
   are untimed at FF.
+- The top's chain 67 ends on the TAP's registers, and its output is timed
+  against TCK in shift by name; another stitch order would need that line
+  changed.
+- The top flow went on to detailed routing with global-route overflow left
+  at the east end of the central channel; detailed routing cleared it.
 
 ## Building and testing
 
@@ -98,19 +140,23 @@ The test command is
 
     make ci
 
-which runs the sign-off bench check on both levels, synthesis and the
-partition's flow through placement with an equivalence proof of its
-netlist, the early sign-off run on each level, and the floorplan check.
-`.ci/run` calls it. `make` builds both levels through placement, `make
-signoff` and the `oht_part-*` targets take the partition on to GDS, and
-`make checks` runs the project's own checks.
+which runs the sign-off bench, coverage and mutant checks on both levels,
+synthesis and the partition's flow through placement with an equivalence
+proof of its netlist, the early sign-off run on each level, and the
+floorplan check. `.ci/run` calls it. `make` builds both levels through
+placement, the `oht_part-*` and `oht_top-*` targets take them on to GDS
+(`make oht_part-views` writes the routed partition's LEF and timing views,
+one corner a session), and `make checks` runs the project's own checks.
+Whole sign-off runs are `signoff run signoff/oht_part.toml` and then
+`signoff run signoff/oht_top.toml`, one at a time, since each takes most of
+the machine's memory.
 
 Needed on the machine: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7
-platform, OpenROAD, Yosys, Verilator and KLayout, and the four tools for
-synthesis, layout, simulation and equivalence that `tools/README.rst`
-names with their versions. Everything that names those tools stays in
-`tools/`.
+platform, OpenROAD, Yosys, Verilator, KLayout, NumPy for the IR maps, and
+the four tools for synthesis, layout, simulation and equivalence that
+`tools/README.rst` names with their versions. Everything that names those
+tools stays in `tools/`.
 
 ## Layout of the repository
 
@@ -121,8 +167,9 @@ names with their versions. Everything that names those tools stays in
 | `tb/` | top bench, reference model, macro models |
 | `tests/` | unit benches and the benches of the project's own checks |
 | `constraints/` | SDC per level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree and repair scripts |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `flow/` | floorplan, grid, scan, placement, clock tree and repair scripts of both levels |
+| `signoff/` | sign-off configurations, locked limits, pending list, feed points |
 | `checks/` | the project's own checks |
-| `runs/` | run table, run records and pictures |
+| `scripts/` | floorplan check, partition feed points, IR maps |
+| `runs/` | run table, run records, pictures and sign-off excerpts |
 | `tools/` | tool settings and recipes |
