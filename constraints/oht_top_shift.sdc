@@ -23,15 +23,13 @@ set_case_analysis 1 [get_ports test_mode]
 # this mode, and the core tree comes about 0.75 ns after the other two, so their hold
 # is not checked here. A chain that changes clock passes a lockup latch and keeps its
 # checks, since it ends at SI.
+# Only the core's crossings into the AHB and TAP clocks exist in the layout; the
+# synthesized netlist has no scan flops yet, so there is nothing to name.
 set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
-# core to the AHB and TAP clocks
-set_false_path -hold -from [get_clocks core_clk] -through $scan_data -to [get_clocks {ahb_hclk jtag_tck}]
-# AHB and TAP clocks to core
-set_false_path -hold -from [get_clocks {ahb_hclk jtag_tck}] -through $scan_data -to [get_clocks core_clk]
-# AHB to TAP
-set_false_path -hold -from [get_clocks ahb_hclk] -through $scan_data -to [get_clocks jtag_tck]
-# TAP to AHB
-set_false_path -hold -from [get_clocks jtag_tck] -through $scan_data -to [get_clocks ahb_hclk]
+if {[llength $scan_data] > 0} {
+  # core to the AHB and TAP clocks
+  set_false_path -hold -from [get_clocks core_clk] -through $scan_data -to [get_clocks {ahb_hclk jtag_tck}]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

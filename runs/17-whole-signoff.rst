@@ -51,9 +51,12 @@ item was a stale pending row is counted as passed, and the row is gone):
    * - constrained, exceptions
      - not reported
      - open: one unbounded scan crossing; three unmatched false paths
-   * - gatesim, drc, mutants, record, levels
+   * - gatesim
      - not reported
-     - not reported (gatesim passed in the stopped first run)
+     - pass
+   * - drc, mutants, record, levels
+     - not reported
+     - not reported
 
 
 Excerpts

@@ -121,9 +121,10 @@ set util [expr {($macro_area + $cell_area) / $core_area}]
 note [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $util}]]
 
 # The core is sized so that the routed design lands at the target once hold buffers,
-# the clock tree and repair have grown the cell area by the planned factor.
+# the clock tree and repair have grown the cell area by the planned factor. With
+# hold repair on delay cells, runs 14 and 15 grew 10% from placement to routing.
 set routed_util [setting FLOORPLAN_UTIL 0.52]
-set growth [setting FLOORPLAN_GROWTH 1.25]
+set growth [setting FLOORPLAN_GROWTH 1.10]
 set util_tolerance [setting FLOORPLAN_UTIL_TOLERANCE 0.03]
 if {$level eq "oht_part"} {
     if {$stage eq "route"} {

@@ -20,7 +20,7 @@ memory BIST.
 The design is **not signed off**. Both levels are routed to GDS, the top
 with the eight partitions merged, and each has had a whole sign-off run
 (run 17, `runs/17-whole-signoff.rst`): no verdict yet for `oht_part`, whose run had passed lock, size, design, structure, LVS, placement, equivalence and crossings when it ended unfinished for `oht_part` and
-no verdict yet for `oht_top` either, whose run passed 15 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported for `oht_top`. The figures below are from commit a2bce5d
+no verdict yet for `oht_top` either, whose run passed 20 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported for `oht_top`. The figures below are from commit a2bce5d
 unless a row names another. What is open is listed below and, with its
 figure, in `signoff/pending`.
 
