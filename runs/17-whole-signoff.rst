@@ -139,5 +139,17 @@ along their rails from the central channel:
 
 .. image:: images/oht_top_ir_vss.png
 
-The partition's maps wait for its IR check, which did not report.
+The partition's maps wait for its IR check, which did not report. A
+narrower partition run (timing, electrical, clocks, IR, power and DRC) was
+started when the whole run was stopped, and had reported nothing when it
+was stopped in turn.
+
+DRC
+---
+
+The top's deck had finished 77 windows when its run was stopped. Read from
+their reports (not a verdict), the markers beyond the rules that stock
+blocks break are V6.S.1-2-3 (11,055, at the grid's via stacks from M5 to
+M7, whose connection has no cut pitch of its own), V0.AUX.1-2 (202) and
+GCUT.AUX.1 (120).
 
