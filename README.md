@@ -20,7 +20,7 @@ memory BIST.
 The design is **not signed off**. Both levels are routed to GDS, the top
 with the eight partitions merged, and each has had a whole sign-off run
 (run 17, `runs/17-whole-signoff.rst`): no verdict yet for `oht_part`, whose run had passed lock, size, design, structure, LVS, placement, equivalence and crossings when it ended unfinished for `oht_part` and
-no verdict yet for `oht_top` either, whose run passed 20 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported for `oht_top`. The figures below are from commit a2bce5d
+no verdict yet for `oht_top` either, whose run passed 20 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported (its finished windows show via-spacing markers in the grid) for `oht_top`. The figures below are from commit a2bce5d
 unless a row names another. What is open is listed below and, with its
 figure, in `signoff/pending`.
 
@@ -100,8 +100,8 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing misses at both corners (the top's setup, and 4.3 ps of hold on
   one scan path from a partition into the top).
 - Constraints at the top: one scan crossing from the core to the AHB domain
-  without a bound in func and mbist, and three shift-mode false paths that
-  match no path.
+  without a bound in func and mbist. Three shift-mode false paths that
+  matched no path in run 17 are removed since, unjudged by a whole run.
 
 ## Known weaknesses
 
