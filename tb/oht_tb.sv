@@ -626,6 +626,20 @@ module oht_tb;
     end
   endtask
 
+  // One word of expected TTI as the channel sends it, with the lowest bit of byte 'wrong' inverted
+  // where that byte is in the word.
+  task automatic expected_word(int p, int c, int word, int wrong);
+    logic [7:0] value [4];
+    for (int k = 0; k < 4; k++) begin
+      value[k] = part[p].source[c].tti[4 * word + k];
+      if (4 * word + k == wrong)
+        value[k] = value[k] ^ 8'h01;
+    end
+    reg_write(p, trace_word(c, TTI_EXP + word), {value[3], value[2], value[1], value[0]});
+    for (int k = 0; k < 4; k++)
+      part[p].receiver[c].set_expected(4 * word + k, value[k]);
+  endtask
+
   function automatic void make_tti(int seed, output logic [7:0] value [64]);
     for (int i = 0; i < 64; i++)
       value[i] = 8'((seed * 37 + i * 11 + 1) & 8'hFF);
@@ -1486,34 +1500,40 @@ module oht_tb;
   endtask
 
   task automatic run_trace();
-    int channels [5];
+    int channels [7];
     int other_channels [5];
+    int corrected [3];
+    bit all_raised;
+    bit corrections_checked;
     int reads;
-    longint swap_cycle;
+    longint swap_cycle [3];
     logic [7:0] tti [64];
     logic [7:0] expected [32];
     int resp;
     odu_receiver rx4;
-    channels = '{0, 4, 8, 1, 2};
+    channels = '{0, 4, 8, 1, 2, 48, 53};
+    corrected = '{4, 48, 53};
     other_channels = '{68, 26, 63, 2, 59};
     reads = 0;
     start_run(300.0);
 
-    // P0: five channels in trace SRAMs 0, 1 and 2
+    // P0: seven channels in trace SRAMs 0, 1 and 2
     configure(0, 950, 256, 16);
-    for (int i = 0; i < 5; i++) begin
+    foreach (channels[i]) begin
       int slots [$];
       for (int s = 0; s < 8; s++)
         slots.push_back(8 * i + s);
       oduflex(0, channels[i], slots, i == 3 ? 30 : 0);
     end
 
-    // matching traces, one mismatch on channel 4
-    for (int i = 0; i < 5; i++)
+    // matching traces, one mismatch on channels 4, 48 and 53
+    foreach (channels[i])
       channel_tti(0, channels[i], channels[i] + 3);
     make_tti(7, tti);
     reg_write(0, trace_word(4, TTI_EXP + 1), {tti[7], tti[6], tti[5] ^ 8'h01, tti[4]});
     part[0].receiver[4].set_expected(5, tti[5] ^ 8'h01);
+    expected_word(0, 48, 3, 13);
+    expected_word(0, 53, 5, 22);
 
     // channel 8: byte and halfword writes must leave the other bytes alone
     make_tti(11, tti);
@@ -1553,48 +1573,67 @@ module oht_tb;
       end
     end
 
-    // accepted TTI read while the queue updates channels 0, 4 and 8, until the swap of channel 4
-    // raises its dTIM
+    // accepted TTI read while the queue updates channels 0, 4 and 8, until the swaps of channels 4,
+    // 48 and 53 raise their dTIM
     rx4 = part[0].receiver[4];
-    while (!last_value[0][4][5]) begin
+    while (!last_value[0][4][5] ||
+           ((!last_value[0][48][5] || !last_value[0][53][5]) && cycle < tim_cycle[0][4] + 1500)) begin
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
-    swap_cycle = tim_cycle[0][4];
-    if (cycle > swap_cycle + 1500)
-      fail($sformatf("P0 ch4 accepted at cycle %0d, but the bench was busy until %0d", swap_cycle, cycle));
+    all_raised = last_value[0][4][5] && last_value[0][48][5] && last_value[0][53][5];
+    foreach (corrected[i]) begin
+      swap_cycle[i] = tim_cycle[0][corrected[i]];
+      if (!last_value[0][corrected[i]][5])
+        fail($sformatf("P0 ch%0d dTIM not raised within 1500 cycles of channel 4's", corrected[i]));
+      else if (all_raised && cycle > swap_cycle[i] + 1500)
+        fail($sformatf("P0 ch%0d accepted at cycle %0d, but the bench was busy until %0d", corrected[i],
+                       swap_cycle[i], cycle));
+    end
     check_status_live(0, 4);
     check_status_live(0, 8);
 
-    // channel 4 corrected by a halfword write
+    // channel 4 corrected by a halfword write, 48 and 53 by word writes
     make_tti(7, tti);
     ahb_write(part_address(0, trace_word(4, TTI_EXP + 1)), {16'h0, tti[5], tti[4]}, 3'd1, resp);
     part[0].receiver[4].set_expected(4, tti[4]);
     part[0].receiver[4].set_expected(5, tti[5]);
-    while (!rx4.dtim_certain()) begin
+    expected_word(0, 48, 3, -1);
+    expected_word(0, 53, 5, -1);
+
+    // The correction came in the multiframe after the swap, which is compared with the new
+    // accepted trace and so counts as unchanged. The next multiframe, the first with the
+    // corrected bytes throughout, clears dTIM at its close. The check waits for that close alone,
+    // because a stale compare only delays the clear by one multiframe.
+    corrections_checked = 0;
+    fork
+      begin
+        foreach (corrected[i]) begin
+          while (cycle < swap_cycle[i] + 2 * MULTIFRAME_CYCLES + 300)
+            @(negedge core_clk);
+          if (last_value[0][corrected[i]][5])
+            fail($sformatf("P0 ch%0d dTIM still set 300 cycles after the second multiframe close after the swap",
+                           corrected[i]));
+        end
+        corrections_checked = 1;
+      end
+    join_none
+    while (!rx4.dtim_certain() || !corrections_checked) begin
       check_acc_reads(0, 0, 1);
       check_acc_reads(0, 4, 1);
       check_acc_reads(0, 8, 1);
       check_acc_reads(1 + reads % 7, other_channels[reads % 5], 1);
       reads++;
     end
-
-    // The correction came in the multiframe after the swap, which is compared with the new
-    // accepted trace and so counts as unchanged. The next multiframe, the first with the
-    // corrected bytes throughout, clears dTIM at its close.
-    while (cycle < swap_cycle + 2 * MULTIFRAME_CYCLES + 300)
-      @(negedge core_clk);
-    if (last_value[0][4][5])
-      fail("P0 ch4 dTIM still set 300 cycles after the second multiframe close after the swap");
 
     while (traces_done < 7 || !part[0].receiver[2].accepted_known())
       @(negedge core_clk);
 
     quiesce();
-    for (int i = 0; i < 5; i++)
+    foreach (channels[i])
       check_channel(0, channels[i]);
     for (int i = 0; i < 3; i++) begin
       for (int w = 0; w < 16; w++) begin
