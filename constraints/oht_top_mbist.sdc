@@ -12,15 +12,19 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # CLOCK CROSSINGS
 # The three clocks are asynchronous. Every crossing goes through a two-flop synchronizer
-# or is held data qualified by one, so each is bounded to one core period without
-# clock latency and has no hold check.
+# or is held data qualified by one, so each is bounded without clock latency, to one
+# core period unless said otherwise, and has no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+# From the core to the TAP pass only bist_done, into a two-flop synchronizer
+# on TCK, and bist_fail, which is static once done and captured only behind
+# that synchronized done, at least one 20 ns TCK period after done rises.
+# Two core periods bound both.
+set_max_delay 2222 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 
 # TEST CONTROLS
@@ -73,9 +77,18 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Scan data moves only with scan_en high, which this mode holds low: every
 # chain flop is a mux flop whose SI input is deselected then, so no value on
 # scan_in or a chain's last flop reaches a functional register. The shift
-# mode times these paths at 10 ns; here only their hold check is kept.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# mode times these paths at 10 ns; here only their hold check is kept. The
+# exception covers core_clk alone: where a chain starts or ends in the AHB
+# or TAP domain, the path is a crossing and keeps the crossing bound above.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+# Those crossings count from the port's delay, which stands on the top's mean
+# clock arrival (1.3 ns in run 18) that -ignore_clock_latency leaves in, so
+# their bound is 3 ns, as in shift. The synthesized netlist has no scan flops
+# yet, so there is nothing to bound there.
+if {[llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+  set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {ahb_hclk jtag_tck}]
+}
 
 # ASYNCHRONOUS RESETS
 # Both resets get a nominal input delay so that every input is clocked. The
@@ -84,10 +97,12 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$jtag 0 [get_ports jtag_trst_n]
 
 # core_rst_n enters the core reset synchronizer and the AHB side's copy of it.
-# Its arrival there is bounded to one core period, and the synchronizers time its
-# release. The assertion that passes on through the synchronizer's clear keeps the
-# nominal input delay, which holds it to one cycle like any other core input.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] \
+# Its arrival there is bounded, and the synchronizers time its release. The bound
+# counts from the port's nominal delay, which stands on the top's mean clock
+# arrival (1.3 ns in run 18) that -ignore_clock_latency leaves in, so it is 3 ns,
+# as in shift. The assertion that passes on through the synchronizer's clear keeps
+# the nominal input delay, which holds it to one cycle like any other core input.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports core_rst_n] \
   -to [get_pins {u_core_reset.u_stage*.g_clear.u_flop/RESETN u_ahb_slave.u_core_reset_sync.stage1*/D}]
 set_false_path -hold -from [get_ports core_rst_n]
 # TRST* clears the TAP controller, instruction register, BIST request and TDO flops

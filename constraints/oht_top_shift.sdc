@@ -23,8 +23,11 @@ set_case_analysis 1 [get_ports test_mode]
 # this mode, and the core tree comes about 0.75 ns after the other two, so their hold
 # is not checked here. A chain that changes clock passes a lockup latch and keeps its
 # checks, since it ends at SI.
-# Only the core's crossings into the AHB and TAP clocks exist in the layout; the
-# synthesized netlist has no scan flops yet, so there is nothing to name.
+# Only the core's crossings into the AHB and TAP clocks exist for sign-off's
+# timer; the synthesized netlist has no scan flops yet, so there is nothing to
+# name. The flow's own report also shows AHB-to-core hold paths into deselected
+# D pins (-1,054 ps at SS in run 18), which sign-off finds no path for (run 22),
+# so they get no exception here.
 set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
 if {[llength $scan_data] > 0} {
   # core to the AHB and TAP clocks
