@@ -15,6 +15,15 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {slot* evt_ready
 set_input_delay {*}[at_mean_arrival ahb_hclk] -min 0 \
   [get_ports {ahb_hresetn ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready}]
 
-repair_timing_helper
+# Setup repair after the tree strung BUFx2 repeaters along the routes
+# between the partitions and the east strip, with slews of 300 to 530 ps
+# and 160 ps a stage (run 17, evt_data into the event merger). It gets the
+# strong buffers only, as the repair at placement does; hold repair then
+# has every buffer and delay cell again.
+set weak_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*}]
+set_dont_use $weak_buffers
+repair_timing_helper -setup
+unset_dont_use $weak_buffers
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
