@@ -253,12 +253,12 @@ oht_part-views: $(PART_FINAL)/oht_part_slow.lib
 
 # PARTITION FEED POINTS
 # The partition's grid is fed only where the top's M7 straps cross its M6
-# straps. The top's straps stand every 10 um from its core edge, VSS 2.5 um
-# and VDD 7.5 um in, which is where u_part0 stands. The other columns sit
-# 6.736 um further along the strap pitch each. The generated list is
-# committed beside the sign-off configuration.
+# straps. The top's straps stand every 9.864 um from its core edge, VSS
+# 3.078 um and VDD 8.01 um in, which is where u_part0 stands, and the pitch
+# divides the partition column, so every partition meets them alike. The
+# generated list is committed beside the sign-off configuration.
 signoff/oht_part_feeds.toml: $(PART_FINAL)/oht_part.def scripts/partition_feeds.tcl
-	FEEDS_DEF=$< FEEDS_TOML=$@ FEEDS_VDD_UM=7.5 FEEDS_VSS_UM=2.5 PLATFORM_DIR=$(PLATFORM) \
+	FEEDS_DEF=$< FEEDS_TOML=$@ FEEDS_PITCH_UM=9.864 FEEDS_VDD_UM=8.01 FEEDS_VSS_UM=3.078 PLATFORM_DIR=$(PLATFORM) \
 	  $(VIEWER) -no_splash -exit scripts/partition_feeds.tcl
 
 # EQUIVALENCE
