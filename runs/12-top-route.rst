@@ -8,7 +8,7 @@ follows the partition's LEF and is 962.982 x 389.952 um. The layout routes
 without a marker, but it misses setup by 257 to 344 ps at SS and is not
 passed by the sign-off command's slack and electrical checks.
 
-.. image:: images/oht_top_route.png
+The route picture, ``images/oht_top_route.png``, now shows run 19.
 
 Reserved M6 tracks closed by the abstract
 -----------------------------------------

@@ -7,7 +7,7 @@ one corner a session (commit 94219ce also closes each M6 signal track of
 the abstract with its own shape). Picture: the top's own wires, with the
 partitions as frames.
 
-.. image:: images/oht_top_route.png
+(``images/oht_top_route.png``, which now shows run 19).
 
 Results
 -------

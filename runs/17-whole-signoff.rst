@@ -132,12 +132,9 @@ IR maps
 
 The top's maps are drawn by ``scripts/ir_map.py`` from the run's voltage
 tables, the worst drop in each pixel, blue at none and red at the worst.
-They show the upper row's channels cut off from the M7 straps, fed only
-along their rails from the central channel:
-
-.. image:: images/oht_top_ir_vdd.png
-
-.. image:: images/oht_top_ir_vss.png
+They showed the upper row's channels cut off from the M7 straps, fed only
+along their rails from the central channel. The files in ``images/`` now
+show run 24's grid.
 
 The partition's maps wait for its IR check, which did not report. A
 narrower partition run (timing, electrical, clocks, IR, power and DRC) was

@@ -240,6 +240,99 @@ the design area and its utilization at the stage reached.
      - 708 tracks
      - 0 (router)
      - 345,439 (93%)
+   * - 18
+     - 5c19983 (lost)
+     - oht_top
+     - GDS
+     - -612.1 (flow)
+     - -170,032
+     - -47.6 at FF
+     - 1,178 tracks
+     - 0 (router)
+     - 345,715 (94%)
+   * - 19
+     - 648a8d1 (lost)
+     - oht_top
+     - GDS
+     - -651.0 (flow)
+     - -179,371
+     - met
+     - 659 tracks
+     - 0 (router)
+     - 345,648 (94%)
+   * - 20
+     - not committed
+     - oht_top
+     - global route, failed
+     - not timed
+     -
+     -
+     - 97,572 tracks
+     - not routed
+     - 345,778 (94%)
+   * - 21
+     - not committed
+     - oht_top
+     - global route, stopped
+     - not timed
+     -
+     -
+     - 840,566 tracks
+     - not routed
+     -
+   * - 22
+     - c8c7094 (lost)
+     - oht_part
+     - whole sign-off of run 15
+     - +27.5 (sign-off)
+     - 0
+     - +17.0 at FF
+     -
+     - 0 beyond stock rules
+     - 21,788 (51.8%)
+   * - 22
+     - c8c7094 (lost)
+     - oht_top
+     - whole sign-off of run 19
+     - -394.8 (sign-off)
+     - -95,440
+     - met
+     -
+     - see record
+     - 345,648 (94%)
+   * - 23
+     - fee67d0 (lost)
+     - oht_top
+     - GDS
+     - -321.3 (flow)
+     - -35,436
+     - -44.0 at FF
+     - 977 tracks
+     - 0 (router)
+     - 345,285 (93%)
+   * - 24
+     - 3c816b4 (lost)
+     - oht_top
+     - GDS, IR judged
+     - -338.7 (flow)
+     - -255,184
+     - -101.5 at FF
+     - 2,140 tracks
+     - 0 (router)
+     - 345,355 (93%)
+
+Runs 18 to 24 were made from commits that did not reach this history:
+the machine that held them was replaced before they were pushed, and
+the ids marked "lost" do not resolve here. Their changes, as they stood
+after run 24, were committed again as 7290d0e (the bench's two extra
+trace channels), 3fe21b5 (the top's constraints), b24f306 (the top's
+setup repair after the tree) and ca72471 (run 24's grid and feed
+points); ca72471 is thus run 24's tree. The trees of runs 18 to 23 are
+not in this history, and their build folders were lost with the
+machine: what stands of them are the records and excerpts here.
+
+``signoff.csv`` holds the figures that ``signoff run --record`` writes
+from a whole run (run 22); it is generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
@@ -249,10 +342,13 @@ Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 the routed partition and the mutant draws), ``12-top-route.rst``,
 ``14-partition-narrowed.rst`` (runs 12 to 14 of the partition),
 ``15-partition-gated.rst``, ``16-top-on-gated-partition.rst``,
-``17-whole-signoff.rst`` (the whole sign-off runs of both levels), and
+``17-whole-signoff.rst`` (the whole sign-off runs of both levels),
+``18-top-exceptions-and-event-buffers.rst`` (top runs 18 to 21),
+``22-whole-signoff.rst`` (the whole sign-off runs of both levels, and runs
+23 and 24 of the top), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
-images``; the routed ones are of runs 15 and 16, written by ``make
+images``; the routed ones are of runs 15 and 19, written by ``make
 images-route`` and the top's rule in ``flow/oht_top/layout.mk``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
 16 in the ``scan_en`` tree, delay cells free in every repair); the record of

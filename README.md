@@ -13,23 +13,43 @@ memory BIST.
 
 ![oht_part routed, run 15](runs/images/oht_part_route.png)
 
-![oht_top routed, its own wires with the partitions as frames, run 16](runs/images/oht_top_route.png)
+![oht_top routed, its own wires with the partitions as frames, run 19](runs/images/oht_top_route.png)
 
-![oht_top VDD drop, run 17 on run 16's grid](runs/images/oht_top_ir_vdd.png)
+![oht_part VDD drop, fed as run 24's grid meets it](runs/images/oht_part_ir_vdd.png)
+
+![oht_top VDD drop, run 24's grid](runs/images/oht_top_ir_vdd.png)
 
 The design is **not signed off**. Both levels are routed to GDS, the top
-with the eight partitions merged, and each has had a whole sign-off run
-(run 17, `runs/17-whole-signoff.rst`): no verdict yet for `oht_part`, whose run had passed lock, size, design, structure, LVS, placement, equivalence and crossings when it ended unfinished for `oht_part` and
-no verdict yet for `oht_top` either, whose run passed 20 checks and left slack, electrical, IR, constraints and exceptions open before the DRC deck had reported (its finished windows show via-spacing markers in the grid) for `oht_top`. The figures below are from commit a2bce5d
-unless a row names another. What is open is listed below and, with its
-figure, in `signoff/pending`.
+with the eight partitions merged, and each has had a whole sign-off run in
+every mode (run 22, `runs/22-whole-signoff.rst`):
+
+- `oht_part` (layout of run 15, commit 73fcd8c): SIGNOFF FAIL. Its only
+  real miss is the IR drop (2.24% of VDD and 2.45% of VSS against 0.8%);
+  slack, electrical, DRC, LVS, gatesim, mutants, power and the rest pass,
+  and six checks failed only on pending rows left by run 17, since removed.
+- `oht_top` (layout of run 19, a commit lost with its machine; see `runs/runs.rst`): SIGNOFF FAIL. 23 checks
+  pass, gatesim, mutants, LVS, clocks and power among them; exceptions
+  failed on one shift false path that matched no path (removed since);
+  slack, electrical, IR, DRC and levels are open.
+
+The repository's head differs from what run 22 judged in three ways, all
+recorded: its top constraints keep one exception out of the synthesized
+netlist's early run, which changes synthesis by one cell; its top grid puts
+one strap of each net in every channel (run 24, judged for IR only: 14.6%
+of VDD and 21.6% of VSS, from 211% and 153%); and its bench checks two more
+trace channels (passing with unchanged coverage on RTL at both levels, not
+run on the netlists). The figures below come from run 22 unless they name another run; what is open is listed below and,
+with its figure, in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit a2bce5d. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The
-changes already called for by this pass's reports are the top's slot-bus
-stage (slack at the top, `check-power`) listed under open items.
+changes already called for by this pass's reports are listed under open
+items: a register stage for the slot buses in the top (top slack,
+`check-power`), and an event buffer whose head word alone crosses to the
+east strip, so that the buffers can stand beside their partitions (top
+slack, runs 19 to 21).
 
 | outline | width (um) | height (um) | area (um2) | basis |
 |---|---|---|---|---|
@@ -38,70 +58,82 @@ stage (slack at the top, `check-power`) listed under open items.
 
 ## Targets and results
 
-Each figure names the run (`runs/runs.rst`) or the commit it was measured
-at. Power figures are estimates: the SRAM views are abstracts with
-typical-only timing, and SRAM power is the specified budget per access.
+Each figure names the run (`runs/runs.rst`) it was measured on. Power
+figures are estimates: the SRAM views are abstracts with typical-only
+timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12, 35 to 41 s | sign-off `bench`, both levels | closed |
-| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run | closed |
-| coverage | 90% of lines and branches | partition 99.3% and 98.6%, top 99.4% and 98.9% | sign-off `coverage` | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20, at d9f9e3e before the gating of run 15 merged; not judged since | sign-off `mutants`, run 17 | open until judged on the gated RTL |
-| mutants, top draw | the same bars | 27 of 30, 16 of 20 | sign-off `mutants` on the bench branch | closed |
-| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,314 cells, 17,610 flops | synthesis, run 15 | plan corrected |
-| top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 16 | plan corrected |
+| bench, RTL | 12 runs pass | 12 of 12 at both levels, 37.6 and 38.6 s | sign-off `bench`, run 22 | closed |
+| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, run 22 | closed |
+| coverage | 90% of lines and branches | partition 99.3% and 98.5%; top 99.4% and 98.8% | sign-off `coverage`, run 22 | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 (run 22); 28 of 30, 20 of 20 with the bench of 7290d0e | sign-off `mutants`, run 22 and CI with that bench | closed |
+| mutants, top draw | the same bars | 26 of 30, 16 of 20 | sign-off `mutants`, run 22 | closed |
+| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,299 cells, 17,610 flops | synthesis, run 15 | plan corrected |
+| top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
-| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +1.1 ps at SS (ring outputs), hold +16.8 ps at FF, on the flow's extracted wires; sign-off's own timing of run 14 passed, run 15's was not reached | sign-off `slack`, run 17 | open until judged |
-| routed timing, `oht_top` | the same | setup -322.7 ps at SS, -86.4 ps at FF (core reset broadcast and deframer inputs), recovery -66.1 ps; hold met | sign-off `slack`, run 17 | open |
-| flat timing | met across the hierarchy | func and mbist setup -386 ps at SS (deframer inputs), hold -4.3 ps at FF on one scan path into the top | `make check-flat`, run 16 | open |
+| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +27.5 ps at SS, +140.5 at TT, +176.6 at FF; hold +17.0 ps at FF | sign-off `slack`, run 22 | closed |
+| routed timing, `oht_top` | the same | setup -394.8 ps at SS (1,217 endpoints, TNS -95.4 ns), -62.6 ps at TT, met at FF; hold met | sign-off `slack`, run 22 | open |
+| slew, capacitance | Liberty and SDC limits | partition met; top 774 pins over 0.32 ns at SS, one gate over its capacitance | sign-off `electrical`, run 22 | open (top) |
+| flat timing | met across the hierarchy | setup -652.7 ps at SS in func and mbist, hold -13.9 ps at FF in func and -20.3 ps in shift, on the flow's extracted wires | `make check-flat`, runs 15 and 19 | open |
 | partition utilization | 52% routed | 51.8% | `make check-ratios`, run 15 | closed |
-| flops behind clock gates | >= 90% | 99.3% | `make check-ratios`, run 15 | closed |
-| SLVT share | <= 25% of cells | 2.7% | `make check-ratios`, run 15 | closed |
-| clock trees | insertion and skew recorded | partition 504 ps, spread 49 ps; top `core_clk` 1,197 ps at its own flops (balanced to the partitions' insertion), spread 618 ps; `ahb_hclk` 203 and 35 ps; `jtag_tck` 193 and 9.5 ps; sign-off `clocks` passes at the top | `make check-clock`, run 16 | reported |
-| idle power | <= 15% of full load | 3.7% | `make check-power`, runs 15 and 16 | closed (estimate) |
-| partial power (20 of 80) | <= 40% of full load | 41.7% (partitions 37.2 of 107.7 mW, the top's own cells 10.7 of 7.1 mW) | `make check-power`, runs 15 and 16 | open |
-| SRAM access on idle cycles | none | 0 | `make check-power`, runs 15 and 16 | closed |
-| IR drop | 0.8% partition, 1.6% top | top 144% VDD and 114% VSS on run 16's grid (channels and east strip cut off from M7, fixed in a2bce5d and not yet judged); partition not judged | sign-off `ir`, run 17 | open |
-| DRC, LVS | clean | LVS passes on both levels (partition run 15, top run 16); DRC not reached | sign-off `drc`, `lvs`, run 17 | open (DRC) |
-| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 15 and 17 | closed |
-| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits | `make check-scan`, runs 15 and 17 | closed |
-| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 15 and 17 | closed |
+| flops behind clock gates | >= 90% | 99.3% (partition 99.9%) | `make check-ratios`, runs 15 and 19 | closed |
+| SLVT share | <= 25% of cells | 2.5% (partition 2.2%, top's own cells 20.2%) | `make check-ratios`, runs 15 and 19 | closed |
+| clock trees | insertion and skew recorded | partition 504 ps, spread 49 ps (sign-off: 437 ps latency, 48 ps skew at SS); top `core_clk` 1,223 ps, mean 1,176 ps, spread 660 ps; `ahb_hclk` 218 and 39 ps; `jtag_tck` 206 and 11 ps; sign-off `clocks` passes at both levels | `make check-clock`, runs 15 and 19 | reported |
+| idle power | <= 15% of full load | 3.7% | `make check-power`, runs 15 and 19 | closed (estimate) |
+| partial power (20 of 80) | <= 40% of full load | 42.5% (partitions 37.2 of 107.7 mW, the top's own cells 12.0 of 8.0 mW) | `make check-power`, runs 15 and 19 | open |
+| SRAM access on idle cycles | none | 0 | `make check-power`, runs 15 and 19 | closed |
+| IR drop | 0.8% partition, 1.6% top | partition 2.24% VDD, 2.45% VSS (2.31% and 2.36% with run 24's feed points); top 211.3% VDD and 153.4% VSS on run 19's grid, 14.6% and 21.6% on run 24's | sign-off `ir`, runs 22 and 24 | open |
+| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in its 88 of 437 windows (44,569 in 11 stock rules), but the top's windows find M4.S.2 inside the partition copies; top 279 markers beyond the stock rules (M6.W.2 177, M4.S.2 92, V5.S 10) on 757 of 3,783 windows, none of run 17's V6.S | sign-off `drc`, run 22 | open |
+| LVS | clean | both levels pass | sign-off `lvs`, run 22 | closed |
+| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 15 and 19 | closed |
+| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits | `make check-scan`, runs 15 and 19 | closed |
+| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 15 and 19 | closed |
 
 ## What is closed and what is open
 
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 (frozen), the bench with its reference model and 99% coverage, the
-constraints of three modes at both levels, the partition's layout to GDS
-at 52% with timing met on the flow's extracted wires, the top's layout to a
-merged GDS with no router marker, the floorplan check, and the project's
+constraints of three modes at both levels, the partition's layout to GDS at
+52% with sign-off timing and LVS met and its sampled DRC windows clean, the top's layout to a merged GDS
+with no router marker and hold met, the floorplan check, and the project's
 own checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing at the top: setup misses by 323 ps at SS. The deframer inputs
-  get 120 ps for routes of 250 to 300 ps between the locked 0.50 ns budget
-  and the partitions' own 0.62 ns, and the synchronized core reset crosses
-  the die from the east strip in one cycle. The next pass needs a budget
-  split that the partition's slot inputs can meet, or a register stage for
-  the slot buses in the top, which could also hold them on unprovisioned
-  slots.
-- Partial-load power: 41.7% of full load against 40%. The partitions meet
+- Timing at the top: setup misses by 395 ps at SS. Every partition's
+  event buffer stands at the east end of the central channel, so the far
+  partitions' events cross the die in one cycle; moving the buffers beside
+  their partitions failed global routing (runs 20 and 21), because both
+  buffer entries then cross into the east strip. The deframer inputs miss
+  by 101 to 269 ps: the partitions' registers are clocked earlier than the
+  top's mean arrival, from which the locked 0.50 ns budget counts, and the
+  partitions' own inputs take 0.62 ns. The next pass needs the event
+  buffer's head word alone to cross, and a register stage or a budget split
+  for the slot buses.
+- Slew at the top: 774 pins at SS on the long event and slot routes, with
+  no repair after global routing.
+- IR drop: the partition's corner-turn register files reach 2.24% and
+  2.45% (2.31% and 2.36% as run 24's grid feeds them), fed only where the
+  top's M7 straps cross its single-track M6 straps. The top's channels lost
+  a net on the 10 um strap pitch (run 22); the 9.864 um pitch of run 24
+  fixes that and leaves 14.6% and 21.6%, rising along the central channel
+  and peaking at the partitions.
+- Partial-load power: 42.5% of full load against 40%. The partitions meet
   it alone (34.5%); the top's slot-bus buffers toggle more at partial than
   at full load on the bench's random payload in unprovisioned slots.
-- IR drop at the top: run 16's grid left the channels and the east strip
-  without a path to the M7 straps. The fixed grid (run 17's layout) is not
-  judged yet, and its flow timing reads setup -607.6 ps at SS.
-- Slew at the top: 542 pins at SS on the long routes.
-- The partition's whole sign-off run did not finish: gatesim, rtl, mutants
-  on the gated RTL, DRC, IR, power, clocks and its own timing have not been
-  judged on run 15, so the top's `levels` check is open.
-- DRC has not reported on either level's GDS.
-- Flat timing misses at both corners (the top's setup, and 4.3 ps of hold on
-  one scan path from a partition into the top).
-- Constraints at the top: one scan crossing from the core to the AHB domain
-  without a bound in func and mbist. Three shift-mode false paths that
-  matched no path in run 17 are removed since, unjudged by a whole run.
+- Flat timing misses at both corners (the top's setup, and up to 20 ps of
+  hold at top input ports in func and shift).
+- The top's `levels` check, while the partition's IR is open.
+- DRC at the top: the M6 piece of each M5-to-M7 grid stack in the central
+  channel is one shape 8.6 um tall (M6.W.2), ten V5 cuts at those stacks'
+  ends are too close (V5.S), and M4.S.2 markers sit at the same few places
+  inside every partition copy, where the partition's own sampled windows
+  did not look.
+- The head's top layout (run 24) is judged for IR only. Its flow timing
+  reads setup -338.7 ps at SS and hold -101.5 ps at FF, and the shift
+  exception that failed run 22's `exceptions` check is removed, but no
+  whole run has judged either.
 
 ## Known weaknesses
 
@@ -115,14 +147,25 @@ Open, each with its figure in `signoff/pending`:
   one, against an aim of 40 s. Several bench checks rest on cycle counts
   (the ring latency allowance, the test-mode windows after BIST start, the
   2,793-cycle multiframe constant) that an RTL change could move.
-- Mutant survivors left in the partition's draw: the trace queue's close
-  hold (two index-63 updates in one trace SRAM within a few cycles while a
-  TIM event is pending), the reorder stage's held output word (reaches only
-  register-operation data, which has no flagged bytes) and the trace fresh
-  bit on channels 48 and 53, which the trace run does not provision.
-- The partition's IR feed points follow the top's M7 straps as `u_part0`
-  meets them; the other columns meet them 6.736 um further along the
-  10 um strap pitch each.
+- Mutant survivors left in the partition's draw (run 22, 28 of 30): the
+  trace queue's close hold, which loses a TIM event only when index-63
+  updates from all four trace SRAMs reach the trace unit within about seven
+  cycles, as only 1-slot channels give (the trace unit's own bench kills it,
+  the top bench would need about 67,000 more cycles), and the reorder
+  stage's held output word, which reaches only register-operation data with
+  no flagged bytes and is probably equivalent (not proved). The trace run
+  now also provisions channels 48 and 53, which kills the two fresh-bit
+  survivors of run 22 (CI's draw with that bench: 28 of 30, 20 of 20).
+- The top's draw (run 22, 26 of 30 and 16 of 20) left survivors that no
+  test kills yet, all in partition logic seen through the top: the ring
+  node's input valid (`u_part5`), the slot input's valid stuck at 1
+  (`u_part1`), one SEC-DED syndrome bit (`u_part4`), one FAS count bit
+  (`u_part7`), and in control logic the trace bank's issue (`u_part3`), the
+  MSI tracker's first flag (`u_part5`) and the trace queue's pick
+  (`u_part2`).
+- The partition's equivalence proof rests 631 of its 55,112 compare points
+  (the context counters) on 20,000 random cycles rather than a full proof;
+  sign-off passes it with that note.
 - The kit's register-file abstracts leave M4 open between the pin column and
   the obstruction; the flow closes it in the design's copy of the abstract,
   and the files on disk are unchanged.
@@ -131,8 +174,16 @@ Open, each with its figure in `signoff/pending`:
 - The top's chain 67 ends on the TAP's registers, and its output is timed
   against TCK in shift by name; another stitch order would need that line
   changed.
-- The top flow went on to detailed routing with global-route overflow left
-  at the east end of the central channel; detailed routing cleared it.
+- The flow's own timing of the top reads 250 ps worse setup than sign-off's
+  on the same layout (its extraction of the long routes), and shows
+  AHB-to-core hold paths into deselected D pins in shift that sign-off's
+  timer finds no path for.
+- Each call of the layout's make target merges the GDS again, which
+  rewrites the partition's final GDS with a new date in its header; the
+  shapes are unchanged, but sign-off's record of the file then differs.
+- The top's setup depends strongly on small changes: one cell of difference
+  in synthesis moved the flow's worst setup from -651 ps (run 19) to -321 ps
+  (run 23).
 
 ## Building and testing
 
