@@ -6,6 +6,75 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set half_width [expr {[$m6 getWidth] / 2}]
 
+# VIAS BESIDE MACRO PINS
+# The SRAM abstracts put their M4 signal pins on the pin edge and start their
+# M4 supply strips 0.048 um in from it, at the same height as some pins. An M5
+# strap that crosses a strip end gets a VIA45 whose M4 ends 0.037 um from the
+# pin, and so from the router's wire on it, where M4 needs 0.040 um end to end
+# (M4.S.2). Such vias are removed, and the strip keeps those of its other
+# straps.
+set m4 [$tech findLayer M4]
+set m4_end_space [ord::microns_to_dbu 0.040]
+set pin_groups {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set reach [odb::Rect]
+  $reach mergeInit
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $reach merge $box
+    }
+  }
+  lappend pin_groups [list [$reach xMin] [$reach yMin] [$reach xMax] [$reach yMax] $pins]
+}
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      set near 0
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $m4} {
+          continue
+        }
+        set x0 [expr {$x + [$shape xMin] - $m4_end_space}]
+        set x1 [expr {$x + [$shape xMax] + $m4_end_space}]
+        set y0 [expr {$y + [$shape yMin]}]
+        set y1 [expr {$y + [$shape yMax]}]
+        foreach group $pin_groups {
+          lassign $group group_x0 group_y0 group_x1 group_y1 pins
+          if {$group_x0 >= $x1 || $x0 >= $group_x1 || $group_y0 >= $y1 || $y0 >= $group_y1} {
+            continue
+          }
+          foreach pin $pins {
+            lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+            if {$pin_x0 < $x1 && $x0 < $pin_x1 && $pin_y0 < $y1 && $y0 < $pin_y1} {
+              set near 1
+            }
+          }
+        }
+      }
+      if {$near} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 930 "Removed $removed supply vias beside macro pins."
+
 # M6 STRAPS
 # The grid generator can only join M5 and M6 where the via fits inside the
 # crossing, which a one-track M6 strap never allows, so it drops such straps
