@@ -93,7 +93,7 @@ Partition abstract
 The partition abstract is 226.368 x 188.192 um with all 358 signal pins on
 its south edge on M5. It blocks M1 to M6 except the M6 tracks that it
 leaves to the top (track 3k, one in three) and its own one-track M6
-supply straps, which are its VDD and VSS pins on a 1.92 um pitch. Its die
+supply straps, which are its VDD and VSS pins on a 0.96 um pitch. Its die
 height is 0.032 um over a multiple of 0.192 um, so a copy mirrored about x
 keeps its reserved tracks on the top's M6 grid. The top places the lower
 row mirrored and uses x positions on a 0.432 um grid.

@@ -1283,10 +1283,11 @@ of the banks.
 The partition routes on M1 to M6. M6 runs east-west at a 0.064 um pitch,
 and track 3k (y = 0.016 + 0.192 k) is kept free for the top's buses by a
 blockage of one wire width, which leaves a third of the M6 tracks to the
-top. The grid is M1 and M2 rails, 0.12 um M5 straps on a 5.4 um pitch,
-and one-track M6 straps (VDD on track 3k + 1, VSS on 3k + 2) on a 1.92 um
-pitch. The spacing rule leaves room for no wider M6 strap. The M6 straps
-are the supply pins.
+top. The grid is M1 and M2 rails, 0.12 um M5 straps on a 2.7 um pitch,
+and one-track M6 straps (VDD on track 3k + 1, VSS on 3k + 2) on a 0.96 um
+pitch. The spacing rule leaves room for no wider M6 strap, so the straps
+are many instead, to spread the current that the top feeds in where its
+M7 straps cross them. The M6 straps are the supply pins.
 
 Top
 ~~~

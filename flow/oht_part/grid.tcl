@@ -80,8 +80,12 @@ utl::info FLW 930 "Removed $removed supply vias beside macro pins."
 # crossing, which a one-track M6 strap never allows, so it drops such straps
 # as floating. They are drawn here instead, one track wide: VDD on M6 track
 # 3k + 1 and VSS on track 3k + 2 (y = 0.080 and 0.144 um plus steps of
-# 0.192 um), a pair every 1.92 um. The tracks 3k stay free for the top.
-set pitch [ord::microns_to_dbu 1.92]
+# 0.192 um), a pair every 0.96 um. The tracks 3k stay free for the top.
+# The top feeds the partition only where its M7 straps cross these straps,
+# so a pair every 0.96 um rather than 1.92 um doubles the feed points and
+# halves the current along each strap. It takes 4 of the 20 unreserved tracks
+# in every 1.92 um, where 2 were taken before.
+set pitch [ord::microns_to_dbu 0.96]
 set first [ord::microns_to_dbu 0.080]
 set first [expr {$first + $pitch * int(ceil(double([$core yMin] - $first + $half_width) / $pitch))}]
 set straps [dict create VDD {} VSS {}]
