@@ -7,7 +7,7 @@ build=${TOP_BUILD_DIR:-$root/build/top}
 threads=${TOP_THREADS:-2}
 mkdir -p "$build"
 
-lib="$root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $root/tb/cells/DFFASRHQNx1_ASAP7_75t_R.v"
+lib="$root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $root/tb/cells/DFFASRHQNx1_ASAP7_75t_R.v $root/tb/cells/INVx1_ASAP7_75t_R.v $root/tb/cells/AO22x1_ASAP7_75t_R.v"
 top_units="$root/rtl/top/oht_ahb_slave.v $root/rtl/top/oht_ahb_cdc.v $root/rtl/top/oht_ring_master.v $root/rtl/top/oht_evt_merge.v $root/rtl/top/oht_top_event_buffer.v $root/rtl/top/oht_top_event_relay.v $root/rtl/top/oht_tap.v"
 
 # The partition comes from rtl/part, or from PART_FILES while it is not written yet.
@@ -78,10 +78,13 @@ if [ -n "$part_files" ]; then
     run_bench tb_top tb_top "$here/tb_top.sv" $lib $top_units "$root/rtl/top/oht_top.v" $part_files
 
     # ELABORATION
-    # The macro models and cell models enter as black boxes, as synthesis sees them.
+    # The cell models and the macros' Liberty views enter as black boxes, as
+    # synthesis sees them. The macro models read plusargs, which the
+    # elaborator does not parse.
     rtl_files=$(for file in $part_files; do case $file in */tb/*) ;; *) printf '%s ' "$file";; esac; done)
-    box_files=$(for file in $part_files; do case $file in */tb/*) printf '%s ' "$file";; esac; done)
-    if yosys -q -l "$build/elaborate.log" -p "read_verilog -sv $root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $top_units $root/rtl/top/oht_top.v $rtl_files; read_verilog -lib $root/tb/cells/DFFASRHQNx1_ASAP7_75t_R.v $box_files; hierarchy -check -top oht_top; proc" > /dev/null 2>&1; then
+    cell_files=$(ls "$root"/tb/cells/*.v | tr '\n' ' ')
+    macro_views=$(for macro in fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128; do printf '%s ' "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/$macro.lib"; done)
+    if yosys -q -l "$build/elaborate.log" -p "read_verilog -sv $root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $top_units $root/rtl/top/oht_top.v $rtl_files; read_verilog -lib $cell_files; read_liberty -lib $macro_views; hierarchy -check -top oht_top; proc" > /dev/null 2>&1; then
         report elaborate PASS
     else
         report elaborate "FAIL (see $build/elaborate.log)"
