@@ -320,6 +320,16 @@ the design area and its utilization at the stage reached.
      - 2,140 tracks
      - 0 (router)
      - 345,355 (93%)
+   * - 25
+     - 662e788
+     - oht_part
+     - GDS
+     - +6.7
+     - 0
+     - met (+14.1 at FF)
+     - 324 tracks
+     - 0 (router)
+     - 21,825 (52%)
 
 Runs 18 to 24 were made from commits that did not reach this history:
 the machine that held them was replaced before they were pushed, and
@@ -345,7 +355,8 @@ the routed partition and the mutant draws), ``12-top-route.rst``,
 ``17-whole-signoff.rst`` (the whole sign-off runs of both levels),
 ``18-top-exceptions-and-event-buffers.rst`` (top runs 18 to 21),
 ``22-whole-signoff.rst`` (the whole sign-off runs of both levels, and runs
-23 and 24 of the top), and
+23 and 24 of the top), ``25-partition-grid.rst`` (the partition's M4.S.2
+markers and its grid for IR drop), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 15 and 19, written by ``make

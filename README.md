@@ -32,13 +32,15 @@ every mode (run 22, `runs/22-whole-signoff.rst`):
   failed on one shift false path that matched no path (removed since);
   slack, electrical, IR, DRC and levels are open.
 
-The repository's head differs from what run 22 judged in three ways, all
+The repository's head differs from what run 22 judged in four ways, all
 recorded: its top constraints keep one exception out of the synthesized
 netlist's early run, which changes synthesis by one cell; its top grid puts
 one strap of each net in every channel (run 24, judged for IR only: 14.6%
-of VDD and 21.6% of VSS, from 211% and 153%); and its bench checks two more
+of VDD and 21.6% of VSS, from 211% and 153%); its bench checks two more
 trace channels (passing with unchanged coverage on RTL at both levels, not
-run on the netlists). The figures below come from run 22 unless they name another run; what is open is listed below and,
+run on the netlists); and the partition's grid has twice the M5 and M6
+straps and no supply via beside an SRAM pin (run 25, judged by sign-off
+for DRC only, `runs/25-partition-grid.rst`). The figures below come from run 22 unless they name another run; what is open is listed below and,
 with its figure, in `signoff/pending`.
 
 ## RTL freeze
@@ -83,8 +85,8 @@ timing, and SRAM power is the specified budget per access.
 | idle power | <= 15% of full load | 3.7% | `make check-power`, runs 15 and 19 | closed (estimate) |
 | partial power (20 of 80) | <= 40% of full load | 42.5% (partitions 37.2 of 107.7 mW, the top's own cells 12.0 of 8.0 mW) | `make check-power`, runs 15 and 19 | open |
 | SRAM access on idle cycles | none | 0 | `make check-power`, runs 15 and 19 | closed |
-| IR drop | 0.8% partition, 1.6% top | partition 2.24% VDD, 2.45% VSS (2.31% and 2.36% with run 24's feed points); top 211.3% VDD and 153.4% VSS on run 19's grid, 14.6% and 21.6% on run 24's | sign-off `ir`, runs 22 and 24 | open |
-| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in its 88 of 437 windows (44,569 in 11 stock rules), but the top's windows find M4.S.2 inside the partition copies; top 279 markers beyond the stock rules (M6.W.2 177, M4.S.2 92, V5.S 10) on 757 of 3,783 windows, none of run 17's V6.S | sign-off `drc`, run 22 | open |
+| IR drop | 0.8% partition, 1.6% top | partition 2.24% VDD, 2.45% VSS (2.31% and 2.36% with run 24's feed points); run 25's partition grid 0.61% and 0.50% in the flow's drop analysis, from 0.96% and 0.96%, not judged by sign-off; top 211.3% VDD and 153.4% VSS on run 19's grid, 14.6% and 21.6% on run 24's | sign-off `ir`, runs 22 and 24; flow, run 25 | open |
+| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in its 88 of 437 windows (44,569 in 11 stock rules), but the top's windows find M4.S.2 inside the partition copies; run 25's partition passes on 88 windows (66,517 stock markers) and has no M4.S.2 on the whole die; top 279 markers beyond the stock rules (M6.W.2 177, M4.S.2 92, V5.S 10) on 757 of 3,783 windows, none of run 17's V6.S | sign-off `drc`, runs 22 and 25 | open |
 | LVS | clean | both levels pass | sign-off `lvs`, run 22 | closed |
 | four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 15 and 19 | closed |
 | scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits | `make check-scan`, runs 15 and 19 | closed |
@@ -115,7 +117,10 @@ Open, each with its figure in `signoff/pending`:
   no repair after global routing.
 - IR drop: the partition's corner-turn register files reach 2.24% and
   2.45% (2.31% and 2.36% as run 24's grid feeds them), fed only where the
-  top's M7 straps cross its single-track M6 straps. The top's channels lost
+  top's M7 straps cross its single-track M6 straps. Run 25's grid (M5
+  straps every 2.7 um, M6 strap pairs every 0.96 um) reads 0.61% and 0.50%
+  in the flow's drop analysis, from 0.96% and 0.96%, and awaits sign-off's
+  IR check, which takes over two hours. The top's channels lost
   a net on the 10 um strap pitch (run 22); the 9.864 um pitch of run 24
   fixes that and leaves 14.6% and 21.6%, rising along the central channel
   and peaking at the partitions.
@@ -129,7 +134,8 @@ Open, each with its figure in `signoff/pending`:
   channel is one shape 8.6 um tall (M6.W.2), ten V5 cuts at those stacks'
   ends are too close (V5.S), and M4.S.2 markers sit at the same few places
   inside every partition copy, where the partition's own sampled windows
-  did not look.
+  did not look. Their cause, supply vias beside the pins of two SRAMs, is
+  removed in the partition by run 25, and the top is not rebuilt since.
 - The head's top layout (run 24) is judged for IR only. Its flow timing
   reads setup -338.7 ps at SS and hold -101.5 ps at FF, and the shift
   exception that failed run 22's `exceptions` check is removed, but no
