@@ -3,7 +3,7 @@
 
 The partition was taken to GDS and views twice from the synthesis of run
 15, once with the flow as it stood and once with the two grid changes
-below (commits 132b265 and 662e788). Both changes are in ``pdn.tcl`` and ``grid.tcl`` alone.
+below (commits bba14e2 and 39119e7). Both changes are in ``pdn.tcl`` and ``grid.tcl`` alone.
 
 M4.S.2 inside the partition
 ---------------------------

@@ -321,7 +321,7 @@ the design area and its utilization at the stage reached.
      - 0 (router)
      - 345,355 (93%)
    * - 25
-     - 662e788
+     - 39119e7
      - oht_part
      - GDS
      - +6.7
