@@ -503,8 +503,8 @@ Requests that meet
        written until the first ``slot_sof``. A release in mid-frame
        raises no slip and no frame error.
    * - events while ``evt_ready`` is low
-     - ``evt_valid`` and ``evt_data`` hold. The top takes exactly 48 more
-       events (16 in its FIFO, 4 for each partition), then each partition
+     - ``evt_valid`` and ``evt_data`` hold. The top takes exactly 32 more
+       events (16 in its FIFO, 2 for each partition), then each partition
        fills its own FIFO and output register and turns the rest into
        pending bits. Nothing is lost, and
        once ready returns every channel's last event carries its final

@@ -862,22 +862,14 @@ returns with done clear was answered by no node and ends with ERROR.
 Event merger
 ~~~~~~~~~~~~
 
-Each partition stream passes through a relay and then a two-entry buffer.
-The relay is a skid stage of two registers that is placed at the
-partition's event pins. Its ready to the partition, its output word and
-its valid all leave flops, and it passes one word per cycle. The buffer
-stands in the east strip and has a registered ready as well, so the
-routes that cross the die run from flop to flop: 32 data bits and valid
-out to the buffer, and the buffer's ready back to the relay. The relay
-adds one cycle to the event path.
-
-The arbiter grants one non-empty buffer per cycle, round robin from the
-partition after the last grant, while the 16-entry output FIFO has room.
-``evt_data`` is a registered copy of the oldest entry, and ``evt_ready``
-drives only load enables. With ``evt_ready`` low the top takes 48 events
-(16 in the FIFO, and two in each relay and each buffer) and then holds
-every partition's ready low. The top adds no events of its own and keeps
-the order of each partition's events.
+Each partition stream enters a two-entry buffer with a registered ready,
+so both directions of the partition port are one flop at the top plus
+one route. The arbiter grants one non-empty buffer per cycle, round robin
+from the partition after the last grant, while the 16-entry output FIFO
+has room. ``evt_data`` is a registered copy of the oldest entry, and
+``evt_ready`` drives only load enables. When the FIFO and the buffers are
+full the top holds every partition's ready low. The top adds no events of
+its own and keeps the order of each partition's events.
 
 TAP and memory BIST
 ~~~~~~~~~~~~~~~~~~~

@@ -162,12 +162,9 @@ levels itself.
 
 ``oht_evt_merge`` takes the eight event streams on ``part_valid[7:0]``,
 ``part_data[255:0]`` (partition ``p`` in bits ``32 p + 31`` to ``32 p``)
-and ``part_ready[7:0]``. Each stream passes through an
-``oht_top_event_relay`` (``g_input[p].u_relay``, a skid stage of two
-registers whose ready, valid and data are flops) and then an
-``oht_top_event_buffer`` (``g_input[p].u_buffer``, two entries, registered
-ready). It arbitrates round robin into the 16-entry FIFO and drives the
-``evt_*`` ports.
+and ``part_ready[7:0]``, through one ``oht_top_event_buffer`` each (two
+entries, registered ready). It arbitrates round robin into the 16-entry
+FIFO and drives the ``evt_*`` ports.
 
 ``oht_tap`` holds the TAP controller, the IR and the IDCODE, BYPASS,
 MBIST_START and MBIST_RESULT registers. It gives ``bist_req`` in the

@@ -14,12 +14,7 @@ module oht_evt_merge (
     input  wire         evt_ready
 );
 
-    // INPUT RELAYS AND BUFFERS
-    // The relay stands at the partition's pins, so only its output word and valid
-    // cross to the buffer and only the buffer's ready crosses back.
-    wire [7:0]   relay_valid;
-    wire [255:0] relay_data;
-    wire [7:0]   relay_ready;
+    // INPUT BUFFERS
     wire [7:0]   head_valid;
     wire [255:0] head_data;
     wire [7:0]   grant;
@@ -27,23 +22,12 @@ module oht_evt_merge (
     genvar part;
     generate
         for (part = 0; part < 8; part = part + 1) begin : g_input
-            oht_top_event_relay u_relay (
+            oht_top_event_buffer u_buffer (
                 .clk       (clk),
                 .rst       (rst),
                 .in_valid  (part_valid[part]),
                 .in_data   (part_data[32*part+31:32*part]),
                 .in_ready  (part_ready[part]),
-                .out_valid (relay_valid[part]),
-                .out_data  (relay_data[32*part+31:32*part]),
-                .out_ready (relay_ready[part])
-            );
-
-            oht_top_event_buffer u_buffer (
-                .clk       (clk),
-                .rst       (rst),
-                .in_valid  (relay_valid[part]),
-                .in_data   (relay_data[32*part+31:32*part]),
-                .in_ready  (relay_ready[part]),
                 .out_valid (head_valid[part]),
                 .out_data  (head_data[32*part+31:32*part]),
                 .out_pop   (grant[part])

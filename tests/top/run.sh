@@ -8,7 +8,7 @@ threads=${TOP_THREADS:-2}
 mkdir -p "$build"
 
 lib="$root/rtl/lib/oht_areg.v $root/rtl/lib/oht_sync2.v $root/rtl/lib/oht_rst_sync.v $root/tb/cells/DFFASRHQNx1_ASAP7_75t_R.v $root/tb/cells/INVx1_ASAP7_75t_R.v $root/tb/cells/AO22x1_ASAP7_75t_R.v"
-top_units="$root/rtl/top/oht_ahb_slave.v $root/rtl/top/oht_ahb_cdc.v $root/rtl/top/oht_ring_master.v $root/rtl/top/oht_evt_merge.v $root/rtl/top/oht_top_event_buffer.v $root/rtl/top/oht_top_event_relay.v $root/rtl/top/oht_tap.v"
+top_units="$root/rtl/top/oht_ahb_slave.v $root/rtl/top/oht_ahb_cdc.v $root/rtl/top/oht_ring_master.v $root/rtl/top/oht_evt_merge.v $root/rtl/top/oht_top_event_buffer.v $root/rtl/top/oht_tap.v"
 
 # The partition comes from rtl/part, or from PART_FILES while it is not written yet.
 part_files=${PART_FILES:-}
@@ -66,7 +66,6 @@ run_bench tb_ahb tb_ahb "$here/tb_ahb.sv" "$here/tb_ring_node.sv" $lib $top_unit
 run_bench tb_ahb_jitter tb_ahb "$here/tb_ahb.sv" "$here/tb_ring_node.sv" $jitter_lib $top_units
 run_bench tb_tap tb_tap "$here/tb_tap.sv" $lib $top_units
 run_bench tb_evt tb_evt "$here/tb_evt.sv" $lib $top_units
-run_bench tb_relay tb_relay "$here/tb_relay.sv" $lib $top_units
 
 if [ -n "$part_files" ]; then
     if verilator --lint-only -Wall "$here/lint.vlt" -Wno-fatal --top-module oht_top $lib $top_units "$root/rtl/top/oht_top.v" $part_files > "$build/lint_top.log" 2>&1 \
