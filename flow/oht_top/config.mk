@@ -49,7 +49,7 @@ export MACRO_ROWS_HALO_Y   = 1
 # TAPS AND GRID
 export TAPCELL_TCL         = $(PARTITION_FLOW)/taps.tcl
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(PARTITION_FLOW)/pdn_check.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/stacks.tcl
 
 # PLACE
 export PLACE_DENSITY       = 0.55

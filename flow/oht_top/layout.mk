@@ -22,7 +22,7 @@ oht_top-place: $(BUILD)/oht_top/synth/oht_top.v
 	$(call stage_key,oht_top,2_1_floorplan,$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/rc.tcl $(PART_FLOW)/scan_swap.tcl constraints/oht_top_func.sdc $(BUILD)/oht_top/views/oht_part.lef,DESIGN LIBRARIES FLOORPLAN,$(FLOW_DONT_USE))
 	$(call stage_key,oht_top,2_2_floorplan_macro,$(TOP_FLOW)/macros.tcl,MACROS)
 	$(call stage_key,oht_top,2_3_floorplan_tapcell,$(PART_FLOW)/taps.tcl,TAPS_AND_GRID)
-	$(call stage_key,oht_top,2_4_floorplan_pdn,$(TOP_FLOW)/pdn.tcl $(PART_FLOW)/pdn_check.tcl,TAPS_AND_GRID)
+	$(call stage_key,oht_top,2_4_floorplan_pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/stacks.tcl $(PART_FLOW)/pdn_check.tcl,TAPS_AND_GRID)
 	$(call stage_key,oht_top,3_1_place_gp_skip_io,$(TOP_FLOW)/scan_stitch.tcl,PLACE)
 	$(call stage_key,oht_top,3_3_place_gp,$(TOP_FLOW)/place.tcl $(PART_FLOW)/scan_enable.tcl $(PART_FLOW)/checks.tcl $(PART_FLOW)/pdn_check.tcl $(PART_FINAL)/oht_part_slow.lib $(PART_FINAL)/oht_part_fast.lib,PLACE)
 	$(call stage_key,oht_top,3_4_place_resized,$(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/repair.tcl,PLACE)
