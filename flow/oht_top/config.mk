@@ -70,6 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
 export BUDGET_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN   = 15
+# The partitions' clock pins are delayed to the top's mean arrival by
+# chains of the tree's own smallest buffer.
+export PART_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # ROUTE
 # Repair at global route buffers the long routes over the partitions again,
