@@ -9,6 +9,10 @@ SIM_EXE   := poppy
 export OPENROAD_EXE := $(PNR_EXE)
 PNR_RUN := $(PNR_EXE) -no_init -exit -threads $(NUM_CORES)
 
+# The repair of a routed layout uses the place-and-route tool's own command;
+# a flow hook sources this script.
+export ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
+
 # SYNTHESIS
 # $(call synthesize,top,out_dir,files,parameters,black_boxes,sdc)
 define synthesize
