@@ -82,6 +82,9 @@ export PART_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # partitions' M6 tracks.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# The long routes are repaired once more on their extracted wires after
+# detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 
 # FINAL
 # The partition's GDS holds the register files and SRAMs as empty cells.
