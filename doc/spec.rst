@@ -1155,8 +1155,7 @@ IR drop
 
 Static IR drop must stay within 3% per rail at 1.25 times full-load
 power, so within 2.4% at the full-load workload. The levels' drops add, so
-we give 0.8% (5.6 mV of 0.7 V) to the partition and 1.6% (11.2 mV) to the
-top. The partition's grid is fed only where the top's M7 straps cross its
+the partition gets 0.8% (5.6 mV of 0.7 V) and the top 1.6% (11.2 mV). The partition's grid is fed only where the top's M7 straps cross its
 M6 straps, so that the drop along its narrow straps is counted.
 
 SRAM power
@@ -1214,7 +1213,7 @@ Partition
 ~~~~~~~~~
 
 The partition is a rectangle with every signal pin on its south edge, on
-M5, and the data flows north from there. We size the core so that the
+M5, and the data flows north from there. The core is sized so that the
 routed design lands at 52% utilization (cells, taps and macros over the
 core), from the first synthesis of the partition:
 
@@ -1243,11 +1242,11 @@ core), from the first synthesis of the partition:
      - 21,860
      - core of 42,000 at 52%
 
-We take a core of 224.208 x 186.03 um (4,152 sites by 689 rows), 41,710
+The core is 224.208 x 186.03 um (4,152 sites by 689 rows), 41,710
 um2, inside a die of 226.368 x 188.192 um. The die height is 0.032 um
 over 980 times 0.192 um, so that the mirrored copies keep their reserved
 M6 tracks on the top's tracks. At placement, before hold cells, tree and
-repair, we expect 45.6%. The floorplan check on the partition's detailed
+repair, 45.6% is expected. The floorplan check on the partition's detailed
 placement measured 47.3%.
 
 .. list-table::

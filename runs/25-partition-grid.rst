@@ -10,8 +10,8 @@ M4.S.2 inside the partition
 
 The top's sign-off DRC of run 22 found M4.S.2 at the same places in every
 partition copy, where the partition's own sampled windows had not looked.
-We ran the flow's KLayout deck, cut down to its M4 rules, on the whole
-partition GDS. It gave 96 M4.S.2 edges, in 48 pairs, all on the pin edge
+The flow's KLayout deck, cut down to its M4 rules, ran on the whole
+partition GDS and gave 96 M4.S.2 edges, in 48 pairs, all on the pin edge
 of two mirrored SRAMs whose pin edge lies under an M5 strap: 33 at trace
 SRAM 0 (x = 17.77 to 17.81 um) and 15 at context SRAM 0 (x = 103.98 to
 104.02 um).
@@ -59,8 +59,8 @@ nets where sign-off read 2.24% and 2.45%. It counts 48.8 mW where sign-off's
 workload gives 67.6 mW, and it gives the register files about a quarter
 of sign-off's drop, so its figures serve only to compare grids. Its worst
 points sit at single adder cells that the vectorless activity puts at up
-to 52 uW, and the register files come next. We rebuilt the grid on the
-routed layout of run 15 and analysed each choice:
+to 52 uW, and the register files come next. The grid was rebuilt on the
+routed layout of run 15 for each choice, and analysed:
 
 .. list-table::
    :header-rows: 1
