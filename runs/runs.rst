@@ -330,6 +330,71 @@ the design area and its utilization at the stage reached.
      - 324 tracks
      - 0 (router)
      - 21,825 (52%)
+   * - 26
+     - not committed (lost)
+     - oht_top
+     - GDS, sign-off slack and IR
+     - -310.2 (flow), -323 (sign-off)
+     -
+     - -22 at FF (sign-off)
+     - 1,465 tracks
+     - 0 (router)
+     -
+   * - 27
+     - not committed
+     - oht_top
+     - global route, stopped
+     - -627.8 / -932.4 (global route)
+     - -533,581 / -1,002,770
+     - -518.5 at SS (global route)
+     - 3,892 / 692 tracks
+     - not routed
+     -
+   * - 28
+     - not committed
+     - oht_top
+     - global route, stopped
+     - -826.0 / -1,267.8 (global route)
+     - -305,775 / -633,648
+     -
+     - 12,560 / 22,545 tracks
+     - not routed
+     -
+   * - 29
+     - 99a9ebf
+     - oht_top
+     - GDS
+     - -342.9 (flow), -119.0 (sign-off)
+     - -29,517 (flow)
+     - -25.2 at FF (flow), -7.6 (sign-off)
+     - 761 tracks
+     - 0 (router)
+     - 345,174 (93%)
+   * - 30
+     - 99a9ebf without the slot input buffers
+     - oht_top
+     - GDS
+     - -252.4 (flow), -250.7 (sign-off)
+     - -141,477 (flow)
+     - -45.1 at FF (flow), -39.5 (sign-off)
+     - 1,463 tracks
+     - 0 (router)
+     - 345,724 (94%)
+   * - 31
+     - 4bc191b
+     - oht_top
+     - GDS
+     - -363.7 (flow), -78.3 (sign-off)
+     - -26,249 (flow), -14,160 (sign-off)
+     - met
+     - 761 tracks
+     - 0 (router)
+     - 345,257 (93%)
+
+Runs 27 and 28 give two figures each, with the slot input buffers and
+without; their trees held the event relay of 3188260, taken out since, and
+flow changes that were not committed in that form. Run 26's tree is lost
+as runs 18 to 24 are.
 
 Runs 18 to 24 were made from commits that did not reach this history:
 the machine that held them was replaced before they were pushed, and
@@ -356,7 +421,10 @@ the routed partition and the mutant draws), ``12-top-route.rst``,
 ``18-top-exceptions-and-event-buffers.rst`` (top runs 18 to 21),
 ``22-whole-signoff.rst`` (the whole sign-off runs of both levels, and runs
 23 and 24 of the top), ``25-partition-grid.rst`` (the partition's M4.S.2
-markers and its grid for IR drop), and
+markers and its grid for IR drop), ``26-top-relay-and-routed-repair.rst``
+(runs 26 to 31 of the top: its clock pins and grid stacks, the event relay
+tried and taken out, the slot input buffers and the repair on routed
+wires), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 15 and 19, written by ``make
