@@ -262,6 +262,11 @@ check-clock:
 # Both routed and extracted levels in one design, each partition with its own
 # parasitics, in every mode at SS and FF.
 CHECKS_FLAT := $(CHECKS_BUILD)/flat
+# With CHECKS_FLAT_SIGNOFF set to a folder that holds a whole sign-off run
+# of each level (oht_part/ and oht_top/, as signoff run writes them), each
+# corner reads that run's extraction of the corner in place of the flow's
+# one extraction, as sign-off times each level.
+CHECKS_FLAT_SIGNOFF ?=
 
 check-flat:
 	$(call checks_need,$(FINAL_TOP_DIR)/oht_top.v $(FINAL_TOP_DIR)/oht_top.spef \
@@ -272,9 +277,14 @@ check-flat:
 	for mode in func shift mbist; do \
 	  for corner in SS FF; do \
 	    if [ $$corner = SS ]; then libs='$(call checks_libs,SS)'; else libs='$(call checks_libs,FF)'; fi; \
+	    top_spef=$(FINAL_TOP_DIR)/oht_top.spef; part_spef=$(FINAL_PART_DIR)/oht_part.spef; \
+	    if [ -n '$(CHECKS_FLAT_SIGNOFF)' ]; then \
+	      top_spef=$(CHECKS_FLAT_SIGNOFF)/oht_top/parasitics/$$corner.spef; \
+	      part_spef=$(CHECKS_FLAT_SIGNOFF)/oht_part/parasitics/$$corner.spef; \
+	    fi; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/oht_top_$$mode.sdc \
-	    FLAT_TOP_NETLIST=$(FINAL_TOP_DIR)/oht_top.v FLAT_TOP_SPEF=$(FINAL_TOP_DIR)/oht_top.spef \
-	    FLAT_PART_NETLIST=$(FINAL_PART_DIR)/oht_part.v FLAT_PART_SPEF=$(FINAL_PART_DIR)/oht_part.spef \
+	    FLAT_TOP_NETLIST=$(FINAL_TOP_DIR)/oht_top.v FLAT_TOP_SPEF=$$top_spef \
+	    FLAT_PART_NETLIST=$(FINAL_PART_DIR)/oht_part.v FLAT_PART_SPEF=$$part_spef \
 	    FLAT_LIBS="$$libs $(CHECKS_SRAM_LIBS)" FLAT_OUT=$(CHECKS_FLAT)/$${mode}_$$corner.txt \
 	    $(call check_timer,checks/flat.tcl,$(CHECKS_FLAT)/$${mode}_$$corner.log) || failed=1; \
 	    grep -h 'setup WNS\|^flat timing:' $(CHECKS_FLAT)/$${mode}_$$corner.log | sed 's/^/$@: /'; \

@@ -31,3 +31,10 @@ The macro placement command refused the position before the script's own
 inside-the-core test was reached; the overlap and grid tests of
 ``macros.tcl`` were not made to fail. Each failing stage stopped the flow
 with a non-zero exit.
+
+The flat timing check's choice of sign-off's extraction
+(``CHECKS_FLAT_SIGNOFF``) was given a folder that holds no sign-off run
+(``make check-flat CHECKS_FLAT_SIGNOFF=/var/cache/oht/no-such-run``, on
+run 31's layouts): each mode and corner printed ``flat timing: input
+missing: .../oht_top/parasitics/SS.spef`` (or ``FF.spef``) and the target
+ended with ``Error 1``.
