@@ -166,7 +166,9 @@ check-power: $(CHECKS_CELLS)
 	@rm -rf $(CHECKS_POWER)/in $(CHECKS_POWER)/cache $(CHECKS_POWER)/summary.txt $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
 	@mkdir -p $(CHECKS_POWER)/in $(addprefix $(CHECKS_POWER)/,$(POWER_RUNS))
 	@cp $(CHECKS_TOP_DIR)/oht_top.v $(CHECKS_TOP_DIR)/oht_top.def $(CHECKS_PART_DIR)/oht_part.v \
-	  $(CHECKS_PART_DIR)/oht_part.def $(CHECKS_PART_LEF) $(CHECKS_PART_LIB) $(CHECKS_POWER)/in/
+	  $(CHECKS_PART_DIR)/oht_part.def $(CHECKS_POWER)/in/
+	@cp $(CHECKS_PART_LEF) $(CHECKS_POWER)/in/oht_part.lef
+	@cp $(CHECKS_PART_LIB) $(CHECKS_POWER)/in/oht_part.lib
 	@for spef in $(CHECKS_TOP_DIR)/oht_top.spef $(CHECKS_PART_DIR)/oht_part.spef; do \
 	  [ ! -r $$spef ] || cp $$spef $(CHECKS_POWER)/in/; \
 	done
