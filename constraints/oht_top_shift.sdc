@@ -23,16 +23,15 @@ set_case_analysis 1 [get_ports test_mode]
 # this mode, and the core tree comes about 0.75 ns after the other two, so their hold
 # is not checked here. A chain that changes clock passes a lockup latch and keeps its
 # checks, since it ends at SI.
-# The synthesized netlist has no scan flops yet, so there is nothing to name
-# there. The AHB side's request payload reaches the ring master's output
-# register in the core this way (-898 ps of hold at SS, 55 endpoints, in
-# run 26).
+# Only the core's crossings into the AHB and TAP clocks exist for sign-off's
+# timer; the synthesized netlist has no scan flops yet, so there is nothing to
+# name. A hold exception from the AHB clock into the core matched no path in
+# sign-off's timer on run 31's layout (run 33) and on run 19's (run 22), and
+# is not kept.
 set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
 if {[llength $scan_data] > 0} {
   # core to the AHB and TAP clocks
   set_false_path -hold -from [get_clocks core_clk] -through $scan_data -to [get_clocks {ahb_hclk jtag_tck}]
-  # AHB to the core
-  set_false_path -hold -from [get_clocks ahb_hclk] -through $scan_data -to [get_clocks core_clk]
 }
 
 # DRIVERS AND LOADS
