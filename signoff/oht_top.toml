@@ -107,7 +107,7 @@ reason = "the partitions tie evt_data[7] to [15] to 0, so their views have no ar
 
 [[crossing]]
 scheme = "other"
-from = ["u_tap.result_shift[52]"]
+from = ["u_tap.result_shift[*]"]
 to = ["scan_out"]
 reason = "the TAP's result register ends scan chain 67 and reaches scan_out[67] only through the chain, which the tester reads in shift against TCK"
 
