@@ -390,6 +390,26 @@ the design area and its utilization at the stage reached.
      - 761 tracks
      - 0 (router)
      - 345,257 (93%)
+   * - 32
+     - a7a4003
+     - oht_part
+     - whole sign-off of run 25
+     - +15.1 (sign-off)
+     - 0
+     - +16.8 at FF
+     -
+     - 0 beyond stock rules (88 windows)
+     - 21,825 (52%)
+   * - 33
+     - a76fb90
+     - oht_top
+     - whole sign-off of run 31, stopped in DRC
+     - -78.3 (sign-off)
+     - -14,160
+     - met
+     -
+     - not reported
+     - 345,257 (93%)
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -407,7 +427,8 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (run 22); it is generated, not edited.
+from a whole run (the partition's of run 32, the top's of run 22, since
+run 33 was stopped before its record check); it is generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
@@ -424,7 +445,8 @@ the routed partition and the mutant draws), ``12-top-route.rst``,
 markers and its grid for IR drop), ``26-top-relay-and-routed-repair.rst``
 (runs 26 to 31 of the top: its clock pins and grid stacks, the event relay
 tried and taken out, the slot input buffers and the repair on routed
-wires), and
+wires), ``32-whole-signoff.rst`` (the whole sign-off runs 32 and 33 and the
+project's checks on the final layouts), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 15 and 19, written by ``make

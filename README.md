@@ -11,51 +11,59 @@ places the partition eight times and holds the AHB-Lite register port, the
 provisioning ring, the defect event output and the IEEE 1149.1 TAP with
 memory BIST.
 
-![oht_part routed, run 15](runs/images/oht_part_route.png)
+![oht_part routed, run 25](runs/images/oht_part_route.png)
 
-![oht_top routed, its own wires with the partitions as frames, run 19](runs/images/oht_top_route.png)
+![oht_top routed, its own wires with the partitions as frames, run 31](runs/images/oht_top_route.png)
 
-![oht_part VDD drop, fed as run 24's grid meets it](runs/images/oht_part_ir_vdd.png)
+![oht_part VDD drop, run 32](runs/images/oht_part_ir_vdd.png)
 
-![oht_top VDD drop, run 24's grid](runs/images/oht_top_ir_vdd.png)
+![oht_top VDD drop, run 33](runs/images/oht_top_ir_vdd.png)
 
 The design is **not signed off**. Both levels are routed to GDS, the top
-with the eight partitions merged, and each has had a whole sign-off run in
-every mode (run 22, `runs/22-whole-signoff.rst`):
+with the eight partitions merged. The partition has had a whole sign-off
+run in every mode (run 32), and the top one that was stopped in its DRC
+check to land (run 33); see `runs/32-whole-signoff.rst`:
 
-- `oht_part` (layout of run 15, commit 73fcd8c): SIGNOFF FAIL. Its only
-  real miss is the IR drop (2.24% of VDD and 2.45% of VSS against 0.8%);
-  slack, electrical, DRC, LVS, gatesim, mutants, power and the rest pass,
-  and six checks failed only on pending rows left by run 17, since removed.
-- `oht_top` (layout of run 19, a commit lost with its machine; see `runs/runs.rst`): SIGNOFF FAIL. 23 checks
-  pass, gatesim, mutants, LVS, clocks and power among them; exceptions
-  failed on one shift false path that matched no path (removed since);
-  slack, electrical, IR, DRC and levels are open.
+- `oht_part` (layout of run 25, commit 39119e7): **SIGNOFF OPEN**. 26
+  checks pass, DRC, LVS, gatesim, mutants, power, clocks and slack (setup
+  +15.1 ps at SS, hold +16.8 ps at FF) among them; only the IR drop is
+  open, 0.871% of VDD against 0.8% (VSS 0.763%), from 2.24% and 2.45% in
+  run 22.
+- `oht_top` (layout of run 31, commit 4bc191b): stopped in its DRC check to
+  land, with 363 of 757 windows done. 22 checks pass, electrical,
+  power, clocks, gatesim, mutants and LVS among them; slack is open (setup
+  -78.3 ps at SS, met at TT and FF, hold met); crossings, exceptions and IR
+  failed on items mended since (a pattern for the TAP register that ends
+  scan chain 67, a shift exception that matched no path, and a pending row
+  under an IR drop that now passes at 0.63% and 0.74% against 1.6%);
+  crossings passes in a run of its own, and the exceptions check's own
+  run had not reported at landing. DRC, levels and
+  record were not reported.
 
-The repository's head differs from what run 22 judged in four ways, all
-recorded: its top constraints keep one exception out of the synthesized
-netlist's early run, which changes synthesis by one cell; its top grid puts
-one strap of each net in every channel (run 24, judged for IR only: 14.6%
-of VDD and 21.6% of VSS, from 211% and 153%); its bench checks two more
-trace channels (passing with unchanged coverage on RTL at both levels, not
-run on the netlists); and the partition's grid has twice the M5 and M6
-straps and no supply via beside an SRAM pin (run 25, judged by sign-off
-for DRC only, `runs/25-partition-grid.rst`). The figures below come from run 22 unless they name another run; what is open is listed below and,
-with its figure, in `signoff/pending`.
+The figures below come from runs 31 to 33 unless they name another run;
+what is open is listed below and, with its figure, in `signoff/pending`.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed at 99a9ebf in
+54 minutes. The later commits change the top's layout flow (which CI does
+not run), the top's shift constraints and one crossing entry of its
+sign-off configuration, the flat timing and power checks, records and
+documents; CI has not run on them.
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit a2bce5d. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. The
-changes already called for by this pass's reports are listed under open
-items: a register stage for the slot buses in the top (top slack,
-`check-power`), and an event buffer whose head word alone crosses to the
-east strip, so that the buffers can stand beside their partitions (top
-slack, runs 19 to 21).
+change needs a reason from a report, a review or a failing test. One such
+change was tried and taken out again: an event relay in front of each
+partition's event pins (3188260, called for by the top's slack in runs 19
+to 21) made the top's timing and routing worse however it was placed (runs
+27 and 28), and b0e39bd removed it, so the RTL at the head is that of
+a2bce5d. The top's slack now calls for changes inside the partition rather
+than the top: a registered event output at its pins with a tighter output
+budget, and a shorter path behind its slot inputs (runs 29 to 31,
+`runs/26-top-relay-and-routed-repair.rst`).
 
 | outline | width (um) | height (um) | area (um2) | basis |
 |---|---|---|---|---|
-| `oht_part` die | 228.096 | 188.192 | 42,926 | core 225.936 x 186.03 um; routed utilization 51.8% (run 15) |
+| `oht_part` die | 228.096 | 188.192 | 42,926 | core 225.936 x 186.03 um; routed utilization 51.9% (run 25) |
 | `oht_top` die | 962.982 | 389.952 | 375,517 | four partition columns with 8.64 um channels and the east strip |
 
 ## Targets and results
@@ -66,80 +74,75 @@ timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12 at both levels, 37.6 and 38.6 s | sign-off `bench`, run 22 | closed |
-| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, run 22 | closed |
-| coverage | 90% of lines and branches | partition 99.3% and 98.5%; top 99.4% and 98.8% | sign-off `coverage`, run 22 | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 (run 22); 28 of 30, 20 of 20 with the bench of 7290d0e | sign-off `mutants`, run 22 and CI with that bench | closed |
-| mutants, top draw | the same bars | 26 of 30, 16 of 20 | sign-off `mutants`, run 22 | closed |
+| bench, RTL | 12 runs pass | 12 of 12 at both levels | sign-off `bench`, runs 32 and 33 | closed |
+| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, run 32 | closed |
+| coverage | 90% of lines and branches | partition 99.25% and 98.46% | sign-off `coverage`, run 32 (the top's passes in run 33) | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (2 others proved equivalent) | sign-off `mutants`, run 32 | closed |
+| mutants, top draw | the same bars | 26 of 30, 16 of 20 | sign-off `mutants`, run 33 | closed |
 | partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,299 cells, 17,610 flops | synthesis, run 15 | plan corrected |
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
-| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +27.5 ps at SS, +140.5 at TT, +176.6 at FF; hold +17.0 ps at FF | sign-off `slack`, run 22 | closed |
-| routed timing, `oht_top` | the same | setup -394.8 ps at SS (1,217 endpoints, TNS -95.4 ns), -62.6 ps at TT, met at FF; hold met | sign-off `slack`, run 22 | open |
-| slew, capacitance | Liberty and SDC limits | partition met; top 774 pins over 0.32 ns at SS, one gate over its capacitance | sign-off `electrical`, run 22 | open (top) |
-| flat timing | met across the hierarchy | setup -652.7 ps at SS in func and mbist, hold -13.9 ps at FF in func and -20.3 ps in shift, on the flow's extracted wires | `make check-flat`, runs 15 and 19 | open |
-| partition utilization | 52% routed | 51.8% | `make check-ratios`, run 15 | closed |
-| flops behind clock gates | >= 90% | 99.3% (partition 99.9%) | `make check-ratios`, runs 15 and 19 | closed |
-| SLVT share | <= 25% of cells | 2.5% (partition 2.2%, top's own cells 20.2%) | `make check-ratios`, runs 15 and 19 | closed |
-| clock trees | insertion and skew recorded | partition 504 ps, spread 49 ps (sign-off: 437 ps latency, 48 ps skew at SS); top `core_clk` 1,223 ps, mean 1,176 ps, spread 660 ps; `ahb_hclk` 218 and 39 ps; `jtag_tck` 206 and 11 ps; sign-off `clocks` passes at both levels | `make check-clock`, runs 15 and 19 | reported |
-| idle power | <= 15% of full load | 3.7% | `make check-power`, runs 15 and 19 | closed (estimate) |
-| partial power (20 of 80) | <= 40% of full load | 42.5% (partitions 37.2 of 107.7 mW, the top's own cells 12.0 of 8.0 mW) | `make check-power`, runs 15 and 19 | open |
-| SRAM access on idle cycles | none | 0 | `make check-power`, runs 15 and 19 | closed |
-| IR drop | 0.8% partition, 1.6% top | partition 2.24% VDD, 2.45% VSS (2.31% and 2.36% with run 24's feed points); run 25's partition grid 0.61% and 0.50% in the flow's drop analysis, from 0.96% and 0.96%, not judged by sign-off; top 211.3% VDD and 153.4% VSS on run 19's grid, 14.6% and 21.6% on run 24's | sign-off `ir`, runs 22 and 24; flow, run 25 | open |
-| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in its 88 of 437 windows (44,569 in 11 stock rules), but the top's windows find M4.S.2 inside the partition copies; run 25's partition passes on 88 windows (66,517 stock markers) and has no M4.S.2 on the whole die; top 279 markers beyond the stock rules (M6.W.2 177, M4.S.2 92, V5.S 10) on 757 of 3,783 windows, none of run 17's V6.S | sign-off `drc`, runs 22 and 25 | open |
-| LVS | clean | both levels pass | sign-off `lvs`, run 22 | closed |
-| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 15 and 19 | closed |
-| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits | `make check-scan`, runs 15 and 19 | closed |
-| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 15 and 19 | closed |
+| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +15.1 ps at SS, +208.8 ps at FF; hold +16.8 ps at FF | sign-off `slack`, run 32 | closed |
+| routed timing, `oht_top` | the same | setup -78.3 ps at SS in func and mbist (484 endpoints, TNS -14.2 ns), met at TT and FF; hold met | sign-off `slack`, run 33 | open |
+| slew, capacitance | Liberty and SDC limits | both levels met | sign-off `electrical`, runs 32 and 33 | closed |
+| flat timing | met across the hierarchy | setup -98.5 ps at SS in func and mbist (TNS -38.0 ns, slot inputs of `u_part4` and `u_part0`), met at FF; hold met in every mode, worst +2.8 ps at FF in shift; on the flow's own extraction -359.3 ps and -2.6 ps of hold at FF | `make check-flat CHECKS_FLAT_SIGNOFF=...` on sign-off's extraction of runs 31 and 32 | open |
+| partition utilization | 52% routed | 51.9% | `make check-ratios`, run 25 | closed |
+| flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 25 and 31 | closed |
+| SLVT share | <= 25% of cells | 3.0% (partition 2.7%, the top's own cells 16.1%) | `make check-ratios`, runs 25 and 31 | closed |
+| clock trees | insertion and skew recorded | partition 510.5 ps, mean 479.3 ps, spread 58.6 ps; top `core_clk` 1,032.4 ps, mean 945.0 ps, spread 557.7 ps (between the partitions' pins and the top's flops); `ahb_hclk` 217.0 and 46.1 ps; `jtag_tck` 220.3 and 6.5 ps; sign-off `clocks` passes at both levels (partition port skew 23.1 ps at SS, clock slew 25.5 ps) | `make check-clock`, runs 25 and 31 | reported |
+| idle power | <= 15% of full load | 3.50% (3.98 of 113.50 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
+| partial power (20 of 80) | <= 40% of full load | 36.38% (partitions 38.46 of 110.97 mW, the top's own cells 2.84 of 2.54 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
+| SRAM access on idle cycles | none | 0 | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed |
+| IR drop | 0.8% partition, 1.6% top | partition 0.871% VDD, 0.763% VSS; top 0.63% VDD, 0.74% VSS | sign-off `ir`, runs 32 and 33 | open (partition VDD) |
+| DRC | no class beyond a stock block's | partition: none beyond the 11 stock rules on 88 of 437 windows (66,517 markers in those); top: not judged: run 33 stopped with 363 of 757 windows done, whose reports hold no M6.W.2 or M4.S.2 marker and 6 V5.S.1-2-3 markers (run 22: 279 beyond the stock rules) | sign-off `drc`, runs 32 and 33 | open (top not judged) |
+| LVS | clean | both levels pass | sign-off `lvs`, runs 32 and 33 | closed |
+| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 25 and 31 | closed |
+| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 25 and 31 | closed |
+| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 25 and 31 | closed |
 
 ## What is closed and what is open
 
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 (frozen), the bench with its reference model and 99% coverage, the
 constraints of three modes at both levels, the partition's layout to GDS at
-52% with sign-off timing and LVS met and its sampled DRC windows clean, the top's layout to a merged GDS
-with no router marker and hold met, the floorplan check, and the project's
-own checks.
+52% with every sign-off check of run 32 but the IR drop passed, the top's
+layout to a merged GDS with no router marker, hold met in every mode and
+corner, no pin over a slew or load limit and the IR drop within its share
+(0.63% of VDD and 0.74% of VSS against 1.6%), the floorplan check, and the
+project's own checks but flat timing: power at idle and partial load,
+clock gating, SLVT share, utilization, reset from X, scan and MBIST on the
+final netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing at the top: setup misses by 395 ps at SS. Every partition's
-  event buffer stands at the east end of the central channel, so the far
-  partitions' events cross the die in one cycle; moving the buffers beside
-  their partitions failed global routing (runs 20 and 21), because both
-  buffer entries then cross into the east strip. The deframer inputs miss
-  by 101 to 269 ps: the partitions' registers are clocked earlier than the
-  top's mean arrival, from which the locked 0.50 ns budget counts, and the
-  partitions' own inputs take 0.62 ns. The next pass needs the event
-  buffer's head word alone to cross, and a register stage or a budget split
-  for the slot buses.
-- Slew at the top: 774 pins at SS on the long event and slot routes, with
-  no repair after global routing.
-- IR drop: the partition's corner-turn register files reach 2.24% and
-  2.45% (2.31% and 2.36% as run 24's grid feeds them), fed only where the
-  top's M7 straps cross its single-track M6 straps. Run 25's grid (M5
-  straps every 2.7 um, M6 strap pairs every 0.96 um) reads 0.61% and 0.50%
-  in the flow's drop analysis, from 0.96% and 0.96%, and awaits sign-off's
-  IR check, which takes over two hours. The top's channels lost
-  a net on the 10 um strap pitch (run 22); the 9.864 um pitch of run 24
-  fixes that and leaves 14.6% and 21.6%, rising along the central channel
-  and peaking at the partitions.
-- Partial-load power: 42.5% of full load against 40%. The partitions meet
-  it alone (34.5%); the top's slot-bus buffers toggle more at partial than
-  at full load on the bench's random payload in unprovisioned slots.
-- Flat timing misses at both corners (the top's setup, and up to 20 ps of
-  hold at top input ports in func and shift).
-- The top's `levels` check, while the partition's IR is open.
-- DRC at the top: the M6 piece of each M5-to-M7 grid stack in the central
-  channel is one shape 8.6 um tall (M6.W.2), ten V5 cuts at those stacks'
-  ends are too close (V5.S), and M4.S.2 markers sit at the same few places
-  inside every partition copy, where the partition's own sampled windows
-  did not look. Their cause, supply vias beside the pins of two SRAMs, is
-  removed in the partition by run 25, and the top is not rebuilt since.
-- The head's top layout (run 24) is judged for IR only. Its flow timing
-  reads setup -338.7 ps at SS and hold -101.5 ps at FF, and the shift
-  exception that failed run 22's `exceptions` check is removed, but no
-  whole run has judged either.
+- Setup at the top: -78.3 ps at SS in func and mbist (484 endpoints, TNS
+  -14.2 ns), met at TT and FF; flat timing across the hierarchy reads
+  -98.5 ps at SS. Every partition's slot inputs spend the locked 0.50 ns
+  budget and 0.1 ns of the top's route, and the partition needs the rest
+  behind its pins; its events leave 590 ps after its clock pin and cross
+  up to 640 um to their buffers. Moving a partition's clock trades one side
+  against the other (`runs/26-top-relay-and-routed-repair.rst`). The next
+  step is in the partition: a registered event output at its pins and a
+  shorter path behind its slot inputs.
+- DRC at the top: run 33's deck had finished 363 of its 757 windows when
+  the run was stopped to land; read from the reports of
+  the finished windows (not a verdict), they hold no M6.W.2 or M4.S.2
+  marker, the classes beyond the stock rules that run 22 found (177 and 92
+  there), and 6 V5.S.1-2-3 markers at the partitions' edges near x = 685
+  um (10 in run 22). Which of the other rules in those windows count as
+  stock only the finished check says.
+- The top's `levels` check, which needs a passing partition run.
+- IR drop in the partition: 0.871% of VDD against 0.8% at the corner
+  turn's register files, at y = 41 um near the die's south edge; VSS passes
+  at 0.763%. Run 25's grid took the drop from 2.24% and 2.45%.
+- Three checks of run 33 failed on items fixed since and judged again on
+  their own: the `crossings` entry for scan chain 67 named the TAP register
+  that the old stitch order ended on (`u_tap.result_shift[52]`, now
+  `[56]`); it names the register's bits by pattern now and passes. The
+  shift false path from the AHB clock into the core matched no path on
+  this layout and is removed; the `exceptions` check's run of its own had
+  not reported at landing. The top's IR row
+  in `signoff/pending` had nothing left under it and is removed.
 
 ## Known weaknesses
 
@@ -153,37 +156,43 @@ Open, each with its figure in `signoff/pending`:
   one, against an aim of 40 s. Several bench checks rest on cycle counts
   (the ring latency allowance, the test-mode windows after BIST start, the
   2,793-cycle multiframe constant) that an RTL change could move.
-- Mutant survivors left in the partition's draw (run 22, 28 of 30): the
-  trace queue's close hold, which loses a TIM event only when index-63
-  updates from all four trace SRAMs reach the trace unit within about seven
-  cycles, as only 1-slot channels give (the trace unit's own bench kills it,
-  the top bench would need about 67,000 more cycles), and the reorder
-  stage's held output word, which reaches only register-operation data with
-  no flagged bytes and is probably equivalent (not proved). The trace run
-  now also provisions channels 48 and 53, which kills the two fresh-bit
-  survivors of run 22 (CI's draw with that bench: 28 of 30, 20 of 20).
-- The top's draw (run 22, 26 of 30 and 16 of 20) left survivors that no
+- Mutant survivors left in the partition's draw (run 32, 28 of 30; two
+  other mutants were proved equivalent and not counted): the trace queue's
+  close entry in bank 3 (`close_entry[2]` inverted), which loses a TIM
+  event only when index-63 updates from all four trace SRAMs reach the
+  trace unit within about seven cycles, and the reorder stage's held
+  output word (`cw_data[20]` stuck at 0), which reaches only
+  register-operation data with no flagged bytes. No test kills either
+  yet.
+- The top's draw (run 33, 26 of 30 and 16 of 20) left survivors that no
   test kills yet, all in partition logic seen through the top: the ring
   node's input valid (`u_part5`), the slot input's valid stuck at 1
   (`u_part1`), one SEC-DED syndrome bit (`u_part4`), one FAS count bit
   (`u_part7`), and in control logic the trace bank's issue (`u_part3`), the
-  MSI tracker's first flag (`u_part5`) and the trace queue's pick
-  (`u_part2`).
-- The partition's equivalence proof rests 631 of its 55,112 compare points
+  MSI tracker's first flag (`u_part5`), the trace queue's pick (`u_part2`)
+  and a trace state update hit (`u_part5`, bank 3, bit 15). Their proofs of
+  equivalence ran out of time in run 33 and were not judged.
+- The partition's equivalence proof rests 628 of its 55,112 compare points
   (the context counters) on 20,000 random cycles rather than a full proof;
-  sign-off passes it with that note.
+  sign-off passes it with that note (run 32).
 - The kit's register-file abstracts leave M4 open between the pin column and
   the obstruction; the flow closes it in the design's copy of the abstract,
   and the files on disk are unchanged.
 - The fast library has no A-to-Y arcs for XOR and XNOR cells, so those arcs
   are untimed at FF.
 - The top's chain 67 ends on the TAP's registers, and its output is timed
-  against TCK in shift by name; another stitch order would need that line
-  changed.
-- The flow's own timing of the top reads 250 ps worse setup than sign-off's
-  on the same layout (its extraction of the long routes), and shows
-  AHB-to-core hold paths into deselected D pins in shift that sign-off's
-  timer finds no path for.
+  against TCK in shift by port; the sign-off entry for that crossing names
+  the register's bits by pattern, since the stitch order decides which bit
+  is last.
+- The router's extraction reads 25% more wire capacitance on the top than
+  sign-off's (142.8 against 114.0 pF over the nets of run 31), so the
+  flow's own timing of the top reads setup -363.7 ps where sign-off reads
+  -78.3 ps on the same layout, and the repair on routed wires works
+  against that reading. The router's older extraction versions read 125.0
+  pF.
+- The top's clock tree step balances the partitions' clock pins on
+  placement estimates; on the routed wires the pins come 76 to 163 ps
+  earlier than the balance aimed at (run 29), which the slot inputs pay.
 - Each call of the layout's make target merges the GDS again, which
   rewrites the partition's final GDS with a new date in its header; the
   shapes are unchanged, but sign-off's record of the file then differs.
@@ -203,10 +212,16 @@ proof of its netlist, the early sign-off run on each level, and the
 floorplan check. `.ci/run` calls it. `make` builds both levels through
 placement, the `oht_part-*` and `oht_top-*` targets take them on to GDS
 (`make oht_part-views` writes the routed partition's LEF and timing views,
-one corner a session), and `make checks` runs the project's own checks.
+one corner a session), and `make checks` runs the project's own checks
+(on the final layouts with `CHECKS_STAGE=final
+CHECKS_PART_LEF=build/oht_part/final/oht_part.lef
+CHECKS_PART_LIB=build/oht_part/final/oht_part_typical.lib`; flat timing
+reads sign-off's extraction with `CHECKS_FLAT_SIGNOFF=` a folder of whole
+sign-off runs).
 Whole sign-off runs are `signoff run signoff/oht_part.toml` and then
 `signoff run signoff/oht_top.toml`, one at a time, since each takes most of
-the machine's memory.
+the machine's memory: the partition's run holds 14 GB, and each of the
+top's two mutant proofs up to 14 GB.
 
 Needed on the machine: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7
