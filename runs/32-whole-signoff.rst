@@ -56,8 +56,8 @@ exceptions and IR. Not reported: drc, levels, record, goals, faults.
    * - exceptions
      - pass
      - fail: the shift hold exception from the AHB clock into the core
-       matched no path; removed (3ab388d); its run of its own had not
-       reported at landing
+       matched no path; removed (3ab388d), then it passes in a run of its
+       own
    * - ir
      - open: VDD 0.871%, VSS 0.763% (limit 0.8%)
      - fail on its pending row alone: both nets pass, 0.63% of VDD and 0.74%
@@ -101,7 +101,8 @@ Excerpts
 ``oht_top``, the two mended checks in a run of their own at 3f4931b::
 
    PASS  crossings    17 of 17 items passed, 351 s
-   (exceptions: still running at landing, in its audit of mbist at SS)
+   PASS  exceptions   3 of 3 items passed, 3169 s
+   SIGNOFF PARTIAL oht_top (not signed off): 2 passed; ...
 
 
 Project checks

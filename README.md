@@ -35,9 +35,8 @@ check to land (run 33); see `runs/32-whole-signoff.rst`:
   -78.3 ps at SS, met at TT and FF, hold met); crossings, exceptions and IR
   failed on items mended since (a pattern for the TAP register that ends
   scan chain 67, a shift exception that matched no path, and a pending row
-  under an IR drop that now passes at 0.63% and 0.74% against 1.6%);
-  crossings passes in a run of its own, and the exceptions check's own
-  run had not reported at landing. DRC, levels and
+  under an IR drop that now passes at 0.63% and 0.74% against 1.6%), and
+  crossings and exceptions pass in a run of their own. DRC, levels and
   record were not reported.
 
 The figures below come from runs 31 to 33 unless they name another run;
@@ -140,8 +139,7 @@ Open, each with its figure in `signoff/pending`:
   that the old stitch order ended on (`u_tap.result_shift[52]`, now
   `[56]`); it names the register's bits by pattern now and passes. The
   shift false path from the AHB clock into the core matched no path on
-  this layout and is removed; the `exceptions` check's run of its own had
-  not reported at landing. The top's IR row
+  this layout and is removed; `exceptions` then passes. The top's IR row
   in `signoff/pending` had nothing left under it and is removed.
 
 ## Known weaknesses
