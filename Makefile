@@ -255,10 +255,13 @@ oht_part-views: $(PART_FINAL)/oht_part_slow.lib
 # The partition's grid is fed only where the top's M7 straps cross its M6
 # straps. The top's straps stand every 9.864 um from its core edge, VSS
 # 3.078 um and VDD 8.01 um in, which is where u_part0 stands, and the pitch
-# divides the partition column, so every partition meets them alike. The
-# generated list is committed beside the sign-off configuration.
+# divides the partition column, so every partition meets them alike. One
+# more strap of each net stands near each partition's middle, VSS 114.016 um
+# and VDD 114.368 um in. The generated list is committed beside the sign-off
+# configuration.
 signoff/oht_part_feeds.toml: $(PART_FINAL)/oht_part.def scripts/partition_feeds.tcl
-	FEEDS_DEF=$< FEEDS_TOML=$@ FEEDS_PITCH_UM=9.864 FEEDS_VDD_UM=8.01 FEEDS_VSS_UM=3.078 PLATFORM_DIR=$(PLATFORM) \
+	FEEDS_DEF=$< FEEDS_TOML=$@ FEEDS_PITCH_UM=9.864 FEEDS_VDD_UM=8.01 FEEDS_VSS_UM=3.078 \
+	  FEEDS_EXTRA_VDD_UM=114.368 FEEDS_EXTRA_VSS_UM=114.016 PLATFORM_DIR=$(PLATFORM) \
 	  $(VIEWER) -no_splash -exit scripts/partition_feeds.tcl
 
 # EQUIVALENCE

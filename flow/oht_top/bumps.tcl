@@ -4,9 +4,11 @@ set die [$block getDieArea]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
 
 # BUMPS
-# Each rail's bumps stand on its own M9 straps, 50 um apart along them, in
-# rows from 25 um above the die's south edge. A bump's 16 um pad sits over
-# the strap, so it feeds the strap at five points along the pad.
+# Each rail's bumps stand over its own groups of M9 straps, 50 um apart along
+# them, in rows from 25 um above the die's south edge. A group is the straps
+# of one net whose middles lie within one pad width, and a bump's 16 um pad
+# covers its group, so it feeds each strap of the group at five points along
+# the pad.
 set pitch 50.0
 set pad 16.0
 set points_per_pad 5
@@ -28,18 +30,30 @@ foreach name {VDD VSS} {
   if {[llength $straps] == 0} {
     utl::error FLW 942 "$name has no M9 straps."
   }
+  set groups {}
+  foreach x $straps {
+    if {[llength $groups] > 0 && $x - [lindex $groups end 0] < $pad} {
+      lset groups end [concat [lindex $groups end] $x]
+    } else {
+      lappend groups [list $x]
+    }
+  }
 
   set points {}
-  foreach x $straps {
+  set bumps 0
+  foreach group $groups {
     for {set y [expr {$pitch / 2.0}]} {$y + $pad / 2.0 < $die_y1} {set y [expr {$y + $pitch}]} {
-      for {set i 0} {$i < $points_per_pad} {incr i} {
-        set along [expr {$y - $pad / 2.0 + $i * $pad / ($points_per_pad - 1)}]
-        lappend points [format {  ["M9", %.3f, %.3f],} $x $along]
+      incr bumps
+      foreach x $group {
+        for {set i 0} {$i < $points_per_pad} {incr i} {
+          set along [expr {$y - $pad / 2.0 + $i * $pad / ($points_per_pad - 1)}]
+          lappend points [format {  ["M9", %.3f, %.3f],} $x $along]
+        }
       }
     }
   }
   lappend lines "sources.$name = \[" {*}$points "\]"
-  utl::info FLW 943 "$name: [llength $straps] M9 straps, [expr {[llength $points] / $points_per_pad}] bumps."
+  utl::info FLW 943 "$name: [llength $straps] M9 straps in [llength $groups] groups, $bumps bumps."
 }
 
 set handle [open $::env(BUMPS_FILE) w]
