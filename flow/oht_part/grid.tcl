@@ -88,15 +88,76 @@ utl::info FLW 930 "Removed $removed supply vias beside macro pins."
 set pitch [ord::microns_to_dbu 0.96]
 set first [ord::microns_to_dbu 0.080]
 set first [expr {$first + $pitch * int(ceil(double([$core yMin] - $first + $half_width) / $pitch))}]
+# Each strap is a segment {y x0 x1}.
 set straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} shift {0 64} {
-  set net [$block findNet $name]
-  set swire [odb::dbSWire_create $net ROUTED]
   for {set y [expr {$first + [ord::microns_to_dbu [expr {$shift / 1000.0}]]}]} \
       {$y + $half_width <= [$core yMax]} {incr y $pitch} {
-    odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] \
-      [$core xMax] [expr {$y + $half_width}] STRIPE
-    dict lappend straps $name $y
+    dict lappend straps $name [list $y [$core xMin] [$core xMax]]
+  }
+}
+
+# M6 STRAPS BESIDE THE CORNER TURN
+# The corner turn's register files draw 4.3 mW each in the workload, on 8.4 x
+# 28 um, and the top feeds them only where its M7 straps (every 9.864 um)
+# cross the M6 straps, so their current runs up to 5 um along one-track M6
+# straps, and the worst drop of the grid was there: 0.871% of VDD at bank 0,
+# whose only VDD feed column lies 2.7 um east of its middle, and 0.763% of VSS
+# at banks 1 and 4, which have no VSS feed column over them (run 32). Over
+# each such file, and 5 um to each side so as to reach the feed columns
+# beside it, two more pairs are drawn in each 0.96 um, on tracks 3k + 4,
+# 3k + 5, 3k + 7 and 3k + 8 from the pair's own (never a reserved track):
+# three pairs in each 0.96 um there, which leaves 4 of the 10 unreserved
+# tracks in each 0.96 um to signals over the files and beside them, where 8
+# were left before.
+set reach [ord::microns_to_dbu 5.0]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {max([$box xMin] - $reach, [$core xMin])}] \
+      [expr {min([$box xMax] + $reach, [$core xMax])}] [$box yMin] [$box yMax]]
+  }
+}
+set merged {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x0 x1 y0 y1
+  if {[llength $merged] > 0} {
+    lassign [lindex $merged end] m_x0 m_x1 m_y0 m_y1
+    if {$x0 <= $m_x1 && $y0 < $m_y1 && $m_y0 < $y1} {
+      lset merged end [list $m_x0 [expr {max($x1, $m_x1)}] [expr {min($y0, $m_y0)}] [expr {max($y1, $m_y1)}]]
+      continue
+    }
+  }
+  lappend merged $span
+}
+set track [ord::microns_to_dbu 0.064]
+set extra 0
+foreach name {VDD VSS} {
+  set added {}
+  foreach strap [dict get $straps $name] {
+    set y [lindex $strap 0]
+    foreach span $merged {
+      lassign $span x0 x1 y0 y1
+      foreach step {3 6} {
+        set y_extra [expr {$y + $step * $track}]
+        if {$y_extra - $half_width >= $y0 && $y_extra + $half_width <= $y1} {
+          lappend added [list $y_extra $x0 $x1]
+        }
+      }
+    }
+  }
+  incr extra [llength $added]
+  dict set straps $name [concat [dict get $straps $name] $added]
+}
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach strap [dict get $straps $name] {
+    lassign $strap y x0 x1
+    odb::dbSBox_create $swire $m6 $x0 [expr {$y - $half_width}] \
+      $x1 [expr {$y + $half_width}] STRIPE
   }
 }
 
@@ -116,17 +177,18 @@ foreach name {VDD VSS} {
     }
   }
   set swire [lindex [$net getSWires] end]
-  foreach y [dict get $straps $name] {
+  foreach strap [dict get $straps $name] {
+    lassign $strap y x0 x1
     foreach column $columns {
       lassign $column x y_low y_high
-      if {$y - $half_width >= $y_low && $y + $half_width <= $y_high} {
+      if {$x >= $x0 && $x <= $x1 && $y - $half_width >= $y_low && $y + $half_width <= $y_high} {
         odb::dbSBox_create $swire $via $x $y STRIPE
         incr via_count
       }
     }
   }
 }
-utl::info FLW 916 "M6 straps: [llength [dict get $straps VDD]] VDD and [llength [dict get $straps VSS]] VSS, $via_count vias."
+utl::info FLW 916 "M6 straps: [llength [dict get $straps VDD]] VDD and [llength [dict get $straps VSS]] VSS ($extra beside the corner turn), $via_count vias."
 
 # SUPPLY PINS
 # Every M6 strap is a pin, so the top can feed it wherever its M7 crosses.
@@ -140,9 +202,10 @@ foreach name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setSpecial
   set bpin [odb::dbBPin_create $bterm]
-  foreach y [dict get $straps $name] {
-    odb::dbBox_create $bpin $m6 [$core xMin] [expr {$y - $half_width}] \
-      [$core xMax] [expr {$y + $half_width}]
+  foreach strap [dict get $straps $name] {
+    lassign $strap y x0 x1
+    odb::dbBox_create $bpin $m6 $x0 [expr {$y - $half_width}] \
+      $x1 [expr {$y + $half_width}]
   }
   $bpin setPlacementStatus FIRM
 }
