@@ -23,15 +23,29 @@ set_case_analysis 1 [get_ports test_mode]
 # this mode, and the core tree comes about 0.75 ns after the other two, so their hold
 # is not checked here. A chain that changes clock passes a lockup latch and keeps its
 # checks, since it ends at SI.
-# Only the core's crossings into the AHB and TAP clocks exist for sign-off's
-# timer; the synthesized netlist has no scan flops yet, so there is nothing to
-# name. A hold exception from the AHB clock into the core matched no path in
-# sign-off's timer on run 31's layout (run 33) and on run 19's (run 22), and
-# is not kept.
+# The synthesized netlist has no scan flops yet, so there is nothing to name
+# there. The AHB side's request payload reaches the ring master's output
+# register in the core this way (-752 ps of hold at SS, 55 endpoints, run
+# 34). Written with -through the D pins, that exception held those paths in
+# sign-off's slack check but matched no path in its exceptions check (runs
+# 22 and 33). Here it names its endpoints, the D pins of the core's scan
+# flops; with the D pins named as endpoints, the exceptions check of a
+# trial on run 31's layout counted the paths (run 34), and timing that
+# layout with this file meets hold in shift at SS (+8.1 ps).
 set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
 if {[llength $scan_data] > 0} {
   # core to the AHB and TAP clocks
   set_false_path -hold -from [get_clocks core_clk] -through $scan_data -to [get_clocks {ahb_hclk jtag_tck}]
+}
+set core_scan_data {}
+foreach register [all_registers -clock core_clk -edge_triggered] {
+  if {[string match SDF* [get_property $register ref_name]]} {
+    lappend core_scan_data [get_pins -of_objects $register -filter "name == D"]
+  }
+}
+if {[llength $core_scan_data] > 0} {
+  # AHB to the core
+  set_false_path -hold -from [get_clocks ahb_hclk] -to $core_scan_data
 }
 
 # DRIVERS AND LOADS
