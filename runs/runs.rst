@@ -410,6 +410,66 @@ the design area and its utilization at the stage reached.
      -
      - not reported
      - 345,257 (93%)
+   * - 34
+     - eabd9ea
+     - oht_top
+     - whole sign-off of run 31: FAIL (IR), open DRC, slack, levels
+     - -78.3 (sign-off)
+     - -14,160
+     - -752 in shift at SS (55 endpoints)
+     -
+     - 4 V5.S.1-2-3 beyond stock rules (757 windows)
+     - 345,257 (93%)
+   * - 35
+     - 2bd7a29
+     - oht_part
+     - GDS and views (corner-turn M6 straps)
+     - +10.5 (flow), +7.4 (sign-off)
+     - 0
+     - +14.1 at FF (sign-off)
+     -
+     - 0 (router)
+     - 21,825 (52%)
+   * - 36
+     - 2bd7a29's partition with eabd9ea's top grid (not committed)
+     - oht_top
+     - GDS on run 35's partition
+     - -224.5 (flow)
+     - -117,763 (flow)
+     - not judged
+     -
+     - 0 (router)
+     -
+   * - 37
+     - 2bd7a29
+     - oht_top
+     - GDS on run 35's partition, new grid
+     - -207.2 (flow), -172.6 (sign-off, run 39)
+     - -131,277 (flow), -85,550 (sign-off)
+     - +7.6 (sign-off, f048ad4)
+     -
+     - 0 (router)
+     -
+   * - 38
+     - 5577133
+     - oht_part
+     - whole sign-off of run 35 (running at this commit)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 39
+     - f048ad4
+     - oht_top
+     - sign-off checks of run 37 (slack, electrical, exceptions and others)
+     - -172.6 (sign-off)
+     - -85,550
+     - +7.6
+     -
+     - not run
+     -
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -427,8 +487,8 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (the partition's of run 32, the top's of run 22, since
-run 33 was stopped before its record check); it is generated, not edited.
+from a whole run (the partition's of run 32, the top's of run 34); it is
+generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
@@ -446,7 +506,9 @@ markers and its grid for IR drop), ``26-top-relay-and-routed-repair.rst``
 (runs 26 to 31 of the top: its clock pins and grid stacks, the event relay
 tried and taken out, the slot input buffers and the repair on routed
 wires), ``32-whole-signoff.rst`` (the whole sign-off runs 32 and 33 and the
-project's checks on the final layouts), and
+project's checks on the final layouts), ``34-grids-for-ir.rst`` (the top's
+whole run 34, the grids of both levels for the IR drop in runs 35 to 37,
+and sign-off runs 38 and 39), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 15 and 19, written by ``make
