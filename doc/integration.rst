@@ -93,7 +93,8 @@ Partition abstract
 The partition abstract is 226.368 x 188.192 um with all 358 signal pins on
 its south edge on M5. It blocks M1 to M6 except the M6 tracks that it
 leaves to the top (track 3k, one in three) and its own one-track M6
-supply straps, which are its VDD and VSS pins on a 0.96 um pitch. Its die
+supply straps, which are its VDD and VSS pins on a 0.96 um pitch, with
+two more pairs in each 0.96 um over the corner turn's register files. Its die
 height is 0.032 um over a multiple of 0.192 um, so a copy mirrored about x
 keeps its reserved tracks on the top's M6 grid. The top places the lower
 row mirrored and uses x positions on a 0.432 um grid.
@@ -101,9 +102,14 @@ row mirrored and uses x positions on a 0.432 um grid.
 Power
 -----
 
-VDD and VSS enter on M9 straps 1.6 um wide on the 50 um bump pitch, with
-M8 below them on the same pitch. M8 and M9 carry no signals. M7 straps
-every 10 um feed each partition's M6 supply pins at every crossing. The
+VDD and VSS enter on groups of three M9 straps, 1.6 um wide and 5.2 um
+apart, one group of each net under each column of bumps on the 50 um bump
+pitch. M8 below is filled with 1.6 um straps of both nets in turn every
+5.2 um. M8 and M9 carry no signals. M7 straps every 9.864 um, and one
+narrow M7 strap of each net near each partition's middle, feed each
+partition's M6 supply pins at every crossing; the partition's sign-off
+takes its feed points from the same positions
+(``signoff/oht_part_feeds.toml``). The
 static IR drop at full load is shared as 0.8% of the supply in a partition
 and 1.6% in the top, which is 3% at 1.25 times full-load power. The
 SRAM power in the block's power and IR figures is the budget per access of

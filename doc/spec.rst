@@ -1286,7 +1286,10 @@ top. The grid is M1 and M2 rails, 0.12 um M5 straps on a 2.7 um pitch,
 and one-track M6 straps (VDD on track 3k + 1, VSS on 3k + 2) on a 0.96 um
 pitch. The spacing rule leaves room for no wider M6 strap, so the straps
 are many instead, to spread the current that the top feeds in where its
-M7 straps cross them. The M6 straps are the supply pins.
+M7 straps cross them. Over each corner-turn register file and 5 um to each
+side, two more pairs stand in every 0.96 um (tracks 3k + 4, 3k + 5, 3k + 7
+and 3k + 8 from the pair's own), since those files draw the most current
+per area. The M6 straps are the supply pins.
 
 Top
 ~~~
@@ -1326,10 +1329,13 @@ column, on M7, and runs south over the upper row to the central channel.
 ``core_clk`` enters on the east edge at the central channel and its trunk
 runs west along it to each partition's clock pin. East-west buses use the
 reserved M6 tracks, with repeaters in the channels. The top routes to M7,
-and M8 and M9 carry only power, on the 50 um bump pitch. Over the
-partitions, VDD and VSS straps on M7 every 10 um (0.544 um wide, 5 um
-apart) join M8 to the partitions' M6 straps at every crossing and take
-about a tenth of the M7 tracks.
+and M8 and M9 carry only power. M8 is filled with 1.6 um straps of both
+nets in turn every 5.2 um, and M9 holds a group of three 1.6 um straps of
+each net under each column of bumps, on the 50 um bump pitch. Over the
+partitions, VDD and VSS straps on M7 every 9.864 um (0.544 um wide, 4.4 um
+apart), and one 0.16 um strap of each net near each partition's middle,
+join M8 to the partitions' M6 straps at every crossing and take about a
+tenth of the M7 tracks.
 
 Known limits
 ------------
