@@ -294,6 +294,40 @@ no shift of a partition's clock pin closes both sides of the others: the
 slot inputs need a shorter path (a register stage near the partition pins,
 or a shorter path behind the pins inside the partition).
 
+Flat timing on runs 35 and 37
+-----------------------------
+
+``make check-flat CHECKS_FLAT_SIGNOFF=...`` on a folder that held the
+partition's sign-off folder of run 38 (its extraction, written before the
+run ended) and run 39's folder, with the final netlists of runs 35 and 37
+(each corner in its own session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func
+     - -130.6 (TNS -87.9 ns) / +16.7
+     - +156.9 / -14.1
+   * - shift
+     - +982.6 / -33.3
+     - +1,752.7 / -33.6
+   * - mbist
+     - -130.6 / +16.7
+     - +156.9 / -14.1
+
+The setup miss is ``slot0_sof`` into ``u_part0``'s slot input registers,
+as in sign-off's top run. The FF hold misses are ``scan_in[66]`` and its
+neighbours into the event merge's registers, and in shift the slot inputs
+into the partitions' slot input registers (``slot3_sof`` into
+``u_part3``), whose D pins the scan mux deselects in shift; the top's
+shift constraints have no exception for them. On runs 31 and 32 the
+check had read setup -98.5 ps and hold met in every mode. The other
+project checks (reset from X, scan, MBIST, ratios, clock trees, power)
+were not run on the layouts of runs 35 and 37.
+
 Run 38, the partition's whole sign-off of run 35
 ------------------------------------------------
 
