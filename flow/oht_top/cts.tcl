@@ -87,5 +87,26 @@ repair_timing_helper -setup
 # HOLD
 unset_dont_use $weak_buffers
 repair_timing_helper -hold
+
+# PORT BUFFERS
+# Repair splits an input port's net and can leave loads on the port itself
+# (core_rst_n in run 37, beside its buffer), where each port wants a buffer
+# or delay cell of its own. Such a port gets one buffer in front of all its
+# loads.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match {[BH][UB]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx8_ASAP7_75t_R \
+    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
+  incr port_buffers
+}
+utl::info FLW 954 "Buffered $port_buffers input ports again."
 detailed_placement
 check_placement -verbose
