@@ -100,6 +100,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
   if {[llength $loads] == 1 && [string match {[BH][UB]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
