@@ -859,21 +859,12 @@ ring in the order top, P3, P2, P1, P0, P4, P5, P6, P7, top. A ring word is
 enables[3:0] and data[31:0], in that order from bit 56 down. A word that
 returns with done clear was answered by no node and ends with ERROR.
 
-Slot input stage
-~~~~~~~~~~~~~~~~
-
-The top registers each partition's deframer word in the central channel
-in front of the partition, so every slot signal reaches the partition one
-cycle after the top's port. The data, flags and HO bytes load only on
-valid cycles. The latencies of the partition count from its own ports.
-
 Event merger
 ~~~~~~~~~~~~
 
-Each partition stream enters an input register, which takes the word
-whenever the partition offers one, and then a three-entry buffer with a
-registered ready, so both directions of the partition port are one flop
-at the top plus one route. The arbiter grants one non-empty buffer per cycle, round robin
+Each partition stream enters a two-entry buffer with a registered ready,
+so both directions of the partition port are one flop at the top plus
+one route. The arbiter grants one non-empty buffer per cycle, round robin
 from the partition after the last grant, while the 16-entry output FIFO
 has room. ``evt_data`` is a registered copy of the oldest entry, and
 ``evt_ready`` drives only load enables. When the FIFO and the buffers are
@@ -1079,10 +1070,7 @@ BUFx4_ASAP7_75t_R and the load 5 fF.
 The partition's budgets follow from these and from the top's routes. The
 slot bus enters the top at the north edge and runs south on M7 over the
 upper row. The top's port buffer (about 20 ps) and a BUFx4 into 160 um of
-M7 and a pin (95 ps) add about 120 ps to the top's 500 ps. That route now
-ends at the top's slot input stage in the central channel, and the
-partition's 620 ps holds the stage flop's clock to output and a few
-microns of wire. The ring,
+M7 and a pin (95 ps) add about 120 ps to the top's 500 ps. The ring,
 event and BIST ports and the reset are registered at the partition edge,
 and the top must fit one repeated route of up to 700 um between a
 partition and the east strip. That route takes 456 ps with BUFx8

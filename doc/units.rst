@@ -162,8 +162,8 @@ levels itself.
 
 ``oht_evt_merge`` takes the eight event streams on ``part_valid[7:0]``,
 ``part_data[255:0]`` (partition ``p`` in bits ``32 p + 31`` to ``32 p``)
-and ``part_ready[7:0]``, through one ``oht_top_event_buffer`` each (input
-register, three entries, registered ready). It arbitrates round robin into the 16-entry
+and ``part_ready[7:0]``, through one ``oht_top_event_buffer`` each (two
+entries, registered ready). It arbitrates round robin into the 16-entry
 FIFO and drives the ``evt_*`` ports.
 
 ``oht_tap`` holds the TAP controller, the IR and the IDCODE, BYPASS,

@@ -102,7 +102,7 @@ reason = "scan data: a partition's scan inputs reach only the SI pins of its cha
 [[crossing]]
 scheme = "static"
 from = ["u_part*.evt_data"]
-to = ["u_evt_merge.g_input[*].u_buffer.in_word"]
+to = ["u_evt_merge.g_input[*].u_buffer.entry0", "u_evt_merge.g_input[*].u_buffer.entry1"]
 reason = "the partitions tie evt_data[7] to [15] to 0, so their views have no arc for those bits; the other bits are timed and are no crossing"
 
 [[crossing]]

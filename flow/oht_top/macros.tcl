@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^part_(reset_n|bist_en)\\?\[([0-7])\\?\]} $name -> signal part]} {
     lappend stage_flops [list $inst $signal $part]
     dict set near $name 1
-  } elseif {[string match u_evt_merge.g_input* $name] || [string match g_slot_stage* $name]} {
+  } elseif {[string match u_evt_merge.g_input* $name]} {
     dict set near $name 1
   }
 }
@@ -113,24 +113,6 @@ while {$changed} {
       dict set near $name 1
       set changed 1
     }
-  }
-}
-
-# The clock gates of those flops stand with them.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads [[[$inst findITerm GCLK] getNet] getITerms]
-  set beside 1
-  foreach iterm $loads {
-    if {[$iterm getInst] ne $inst && ![dict exists $near [[$iterm getInst] getName]]} {
-      set beside 0
-      break
-    }
-  }
-  if {$beside} {
-    dict set near [$inst getName] 1
   }
 }
 
@@ -204,114 +186,3 @@ foreach item $stage_flops {
   }
 }
 utl::info FLW 928 "Placed regions for [llength $stage_flops] partition stage flops."
-
-# SLOT AND EVENT INPUT STAGES
-# Each partition's slot input stage stands in the channel in front of its
-# slot pins and its event input stage in front of its event pins, with
-# their clock gates and the inverters behind the flops' QN, so that the
-# partition's side of each is a few microns of wire. The event band stops
-# short of the bist_en stage region.
-proc pin_span {part_inst pattern} {
-  set low ""
-  set high ""
-  foreach iterm [$part_inst getITerms] {
-    if {![string match $pattern [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$low eq "" || $x < $low} { set low $x }
-    if {$high eq "" || $x > $high} { set high $x }
-  }
-  list $low $high
-}
-
-proc place_band {block part_inst name x_low x_high depth halo members} {
-  if {[$part_inst getOrient] eq "R0"} {
-    set y_high [expr {[[$part_inst getBBox] yMin] - $halo}]
-    set y_low [expr {$y_high - [ord::microns_to_dbu $depth]}]
-  } else {
-    set y_low [expr {[[$part_inst getBBox] yMax] + $halo}]
-    set y_high [expr {$y_low + [ord::microns_to_dbu $depth]}]
-  }
-  set band_region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $band_region $x_low $y_low $x_high $y_high
-  set band_group [odb::dbGroup_create $band_region $name]
-  foreach inst $members {
-    $band_group addInst $inst
-  }
-}
-
-set band_members [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^g_slot_stage\\?\[([0-7])\\?\]} $name -> part]} {
-    dict set band_members $name slot_stage_$part
-  } elseif {[regexp {^u_evt_merge\.g_input\\?\[([0-7])\\?\]\.u_buffer\.(in_word|taken)} $name -> part]} {
-    dict set band_members $name event_stage_$part
-  }
-}
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[dict exists $band_members $name] || [$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
-      continue
-    }
-    set bands {}
-    set beside 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "GCLK"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} {
-          continue
-        }
-        if {![dict exists $band_members [$other_inst getName]]} {
-          set beside 0
-        } else {
-          lappend bands [dict get $band_members [$other_inst getName]]
-        }
-      }
-    }
-    set bands [lsort -unique $bands]
-    if {$beside && [llength $bands] == 1} {
-      dict set band_members $name [lindex $bands 0]
-      set changed 1
-    }
-  }
-}
-
-set site [ord::microns_to_dbu 0.054]
-for {set part 0} {$part < 8} {incr part} {
-  set part_inst [$block findInst u_part$part]
-  foreach band [list slot_stage_$part event_stage_$part] {
-    set members {}
-    dict for {name member_band} $band_members {
-      if {$member_band eq $band} {
-        lappend members [$block findInst $name]
-      }
-    }
-    if {[llength $members] == 0} {
-      utl::error FLW 934 "No cells for the $band band."
-    }
-    if {[string match slot* $band]} {
-      lassign [pin_span $part_inst slot_*] x_low x_high
-    } else {
-      lassign [pin_span $part_inst evt_*] x_low x_high
-      set bist_x [lindex [pin_span $part_inst bist_en] 0]
-      set x_high [expr {min($x_high, $bist_x - [ord::microns_to_dbu [expr {$stage_width / 2}]] - $site)}]
-    }
-    place_band $block $part_inst $band $x_low $x_high $stage_depth $halo $members
-    utl::info FLW 935 [format "%s: %d cells from x = %.2f to %.2f um." $band [llength $members] \
-      [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $x_high]]
-  }
-}

@@ -1,8 +1,7 @@
 # SLOT INPUT BUFFERS
 # Each deframer port's buffer stands in the central channel right in front
-# of its partition pin, or beside its slot input stage flop there, at the
-# end of the port's straight M7 route, and the route from the port is kept
-# from repair. Left to the placer and repair, a
+# of its partition pin, at the end of the port's straight M7 route, and the
+# route from the port is kept from repair. Left to the placer and repair, a
 # third of u_part0's bits ran through two to four repeaters in the channel
 # beside it (run 26). Legalization takes each buffer out of the rows'
 # halo to the first row in front of the pin. The placer may have put a
@@ -10,33 +9,6 @@
 set block [ord::get_db_block]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-proc stage_valid_pin {net} {
-  set nets [list $net]
-  for {set level 0} {$level < 4} {incr level} {
-    set next {}
-    foreach search_net $nets {
-      foreach load [$search_net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set inst [$load getInst]
-        if {[string match g_slot_stage*valid* [$inst getName]]} {
-          return $load
-        }
-        if {[string match {[BH][UB]*} [[$inst getMaster] getName]]} {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-              lappend next [$iterm getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return ""
-}
-
 set slot_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match slot* [$bterm getName]]} {
@@ -56,18 +28,12 @@ foreach bterm [$block getBTerms] {
         set out_net [$iterm getNet]
       }
     }
-    if {$out_net eq ""} {
-      break
-    }
-    # slot_valid also enables the stage's clock gates, and repair may have
-    # split that net; the buffer goes to the stage's valid flop.
-    if {[llength [$out_net getITerms]] != 2} {
-      set pin [stage_valid_pin $out_net]
+    if {$out_net eq "" || [llength [$out_net getITerms]] != 2} {
       break
     }
     foreach load [$out_net getITerms] {
       if {[$load isInputSignal]} {
-        if {[[[$load getInst] getMaster] isBlock] || [string match g_slot_stage* [[$load getInst] getName]]} {
+        if {[[[$load getInst] getMaster] isBlock]} {
           set pin $load
         } else {
           lappend chain [$load getInst]
@@ -76,19 +42,15 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$pin eq ""} {
-    utl::error FLW 932 "Port [$bterm getName] does not reach a partition pin or slot stage flop through single buffers."
+    utl::error FLW 932 "Port [$bterm getName] does not reach a partition pin through single buffers."
   }
-  set end_inst [$pin getInst]
-  if {[[$end_inst getMaster] isBlock]} {
-    set pin_box [$pin getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$end_inst getOrient] eq "R0"} {
-      set y [expr {[[$end_inst getBBox] yMin] - $row_height}]
-    } else {
-      set y [[$end_inst getBBox] yMax]
-    }
+  set part_inst [$pin getInst]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$part_inst getOrient] eq "R0"} {
+    set y [expr {[[$part_inst getBBox] yMin] - $row_height}]
   } else {
-    lassign [$end_inst getLocation] x y
+    set y [[$part_inst getBBox] yMax]
   }
   foreach buffer $chain {
     $buffer setLocation $x $y
@@ -97,7 +59,7 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr slot_buffers
 }
-utl::info FLW 933 "Placed $slot_buffers slot input buffers in front of their partition pins or stage flops."
+utl::info FLW 933 "Placed $slot_buffers slot input buffers in front of their partition pins."
 
 source $::env(PARTITION_FLOW)/scan_enable.tcl
 global_connect

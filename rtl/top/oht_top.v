@@ -162,91 +162,18 @@ module oht_top (
             part_bist_en <= {8{bist_en}};
     end
 
-    // SLOT INPUT STAGE
-    // Each deframer word is registered in the central channel in front of its
-    // partition. The slot budget counts from the top's mean clock arrival, which
-    // lay 0.67 ns after the partitions' clock pins at SS and 0.12 ns at FF (run
-    // 44), and no pin delay meets setup at SS and hold at FF on a path from the
-    // port straight into the partition. Words move only when valid, so the
-    // stage follows the deframer's valid cycles and nothing else.
-    wire [7:0]    slot_valid_in;
-    wire [7:0]    slot_sof_in;
-    wire [1023:0] slot_data_in;
-    wire [127:0]  slot_dflag_in;
-    wire [63:0]   slot_mfas_in;
-    wire [63:0]   slot_omfi_in;
-    wire [63:0]   slot_psi_in;
-    wire [7:0]    part_slot_valid;
-    wire [7:0]    part_slot_sof;
-    wire [1023:0] part_slot_data;
-    wire [127:0]  part_slot_dflag;
-    wire [63:0]   part_slot_mfas;
-    wire [63:0]   part_slot_omfi;
-    wire [63:0]   part_slot_psi;
-
-    assign slot_valid_in = {slot7_valid, slot6_valid, slot5_valid, slot4_valid,
-                            slot3_valid, slot2_valid, slot1_valid, slot0_valid};
-    assign slot_sof_in   = {slot7_sof, slot6_sof, slot5_sof, slot4_sof,
-                            slot3_sof, slot2_sof, slot1_sof, slot0_sof};
-    assign slot_data_in  = {slot7_data, slot6_data, slot5_data, slot4_data,
-                            slot3_data, slot2_data, slot1_data, slot0_data};
-    assign slot_dflag_in = {slot7_dflag, slot6_dflag, slot5_dflag, slot4_dflag,
-                            slot3_dflag, slot2_dflag, slot1_dflag, slot0_dflag};
-    assign slot_mfas_in  = {slot7_mfas, slot6_mfas, slot5_mfas, slot4_mfas,
-                            slot3_mfas, slot2_mfas, slot1_mfas, slot0_mfas};
-    assign slot_omfi_in  = {slot7_omfi, slot6_omfi, slot5_omfi, slot4_omfi,
-                            slot3_omfi, slot2_omfi, slot1_omfi, slot0_omfi};
-    assign slot_psi_in   = {slot7_psi, slot6_psi, slot5_psi, slot4_psi,
-                            slot3_psi, slot2_psi, slot1_psi, slot0_psi};
-
-    genvar part;
-    generate
-        for (part = 0; part < 8; part = part + 1) begin : g_slot_stage
-            reg         valid;
-            reg         sof;
-            reg [127:0] data;
-            reg [15:0]  dflag;
-            reg [7:0]   mfas;
-            reg [7:0]   omfi;
-            reg [7:0]   psi;
-
-            always @(posedge core_clk) begin
-                valid <= slot_valid_in[part];
-            end
-
-            always @(posedge core_clk) begin
-                if (slot_valid_in[part]) begin
-                    sof   <= slot_sof_in[part];
-                    data  <= slot_data_in[128*part +: 128];
-                    dflag <= slot_dflag_in[16*part +: 16];
-                    mfas  <= slot_mfas_in[8*part +: 8];
-                    omfi  <= slot_omfi_in[8*part +: 8];
-                    psi   <= slot_psi_in[8*part +: 8];
-                end
-            end
-
-            assign part_slot_valid[part]             = valid;
-            assign part_slot_sof[part]               = sof;
-            assign part_slot_data[128*part +: 128]   = data;
-            assign part_slot_dflag[16*part +: 16]    = dflag;
-            assign part_slot_mfas[8*part +: 8]       = mfas;
-            assign part_slot_omfi[8*part +: 8]       = omfi;
-            assign part_slot_psi[8*part +: 8]        = psi;
-        end
-    endgenerate
-
     // PARTITIONS
     oht_part u_part0 (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[0]),
         .part_id        (3'd0),
-        .slot_valid     (part_slot_valid[0]),
-        .slot_sof       (part_slot_sof[0]),
-        .slot_data      (part_slot_data[127:0]),
-        .slot_dflag     (part_slot_dflag[15:0]),
-        .slot_mfas      (part_slot_mfas[7:0]),
-        .slot_omfi      (part_slot_omfi[7:0]),
-        .slot_psi       (part_slot_psi[7:0]),
+        .slot_valid     (slot0_valid),
+        .slot_sof       (slot0_sof),
+        .slot_data      (slot0_data),
+        .slot_dflag     (slot0_dflag),
+        .slot_mfas      (slot0_mfas),
+        .slot_omfi      (slot0_omfi),
+        .slot_psi       (slot0_psi),
         .ring_in_valid  (ring_from_part1[56]),
         .ring_in_write  (ring_from_part1[55]),
         .ring_in_done   (ring_from_part1[54]),
@@ -279,13 +206,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[1]),
         .part_id        (3'd1),
-        .slot_valid     (part_slot_valid[1]),
-        .slot_sof       (part_slot_sof[1]),
-        .slot_data      (part_slot_data[255:128]),
-        .slot_dflag     (part_slot_dflag[31:16]),
-        .slot_mfas      (part_slot_mfas[15:8]),
-        .slot_omfi      (part_slot_omfi[15:8]),
-        .slot_psi       (part_slot_psi[15:8]),
+        .slot_valid     (slot1_valid),
+        .slot_sof       (slot1_sof),
+        .slot_data      (slot1_data),
+        .slot_dflag     (slot1_dflag),
+        .slot_mfas      (slot1_mfas),
+        .slot_omfi      (slot1_omfi),
+        .slot_psi       (slot1_psi),
         .ring_in_valid  (ring_from_part2[56]),
         .ring_in_write  (ring_from_part2[55]),
         .ring_in_done   (ring_from_part2[54]),
@@ -318,13 +245,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[2]),
         .part_id        (3'd2),
-        .slot_valid     (part_slot_valid[2]),
-        .slot_sof       (part_slot_sof[2]),
-        .slot_data      (part_slot_data[383:256]),
-        .slot_dflag     (part_slot_dflag[47:32]),
-        .slot_mfas      (part_slot_mfas[23:16]),
-        .slot_omfi      (part_slot_omfi[23:16]),
-        .slot_psi       (part_slot_psi[23:16]),
+        .slot_valid     (slot2_valid),
+        .slot_sof       (slot2_sof),
+        .slot_data      (slot2_data),
+        .slot_dflag     (slot2_dflag),
+        .slot_mfas      (slot2_mfas),
+        .slot_omfi      (slot2_omfi),
+        .slot_psi       (slot2_psi),
         .ring_in_valid  (ring_from_part3[56]),
         .ring_in_write  (ring_from_part3[55]),
         .ring_in_done   (ring_from_part3[54]),
@@ -357,13 +284,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[3]),
         .part_id        (3'd3),
-        .slot_valid     (part_slot_valid[3]),
-        .slot_sof       (part_slot_sof[3]),
-        .slot_data      (part_slot_data[511:384]),
-        .slot_dflag     (part_slot_dflag[63:48]),
-        .slot_mfas      (part_slot_mfas[31:24]),
-        .slot_omfi      (part_slot_omfi[31:24]),
-        .slot_psi       (part_slot_psi[31:24]),
+        .slot_valid     (slot3_valid),
+        .slot_sof       (slot3_sof),
+        .slot_data      (slot3_data),
+        .slot_dflag     (slot3_dflag),
+        .slot_mfas      (slot3_mfas),
+        .slot_omfi      (slot3_omfi),
+        .slot_psi       (slot3_psi),
         .ring_in_valid  (ring_from_top[56]),
         .ring_in_write  (ring_from_top[55]),
         .ring_in_done   (ring_from_top[54]),
@@ -396,13 +323,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[4]),
         .part_id        (3'd4),
-        .slot_valid     (part_slot_valid[4]),
-        .slot_sof       (part_slot_sof[4]),
-        .slot_data      (part_slot_data[639:512]),
-        .slot_dflag     (part_slot_dflag[79:64]),
-        .slot_mfas      (part_slot_mfas[39:32]),
-        .slot_omfi      (part_slot_omfi[39:32]),
-        .slot_psi       (part_slot_psi[39:32]),
+        .slot_valid     (slot4_valid),
+        .slot_sof       (slot4_sof),
+        .slot_data      (slot4_data),
+        .slot_dflag     (slot4_dflag),
+        .slot_mfas      (slot4_mfas),
+        .slot_omfi      (slot4_omfi),
+        .slot_psi       (slot4_psi),
         .ring_in_valid  (ring_from_part0[56]),
         .ring_in_write  (ring_from_part0[55]),
         .ring_in_done   (ring_from_part0[54]),
@@ -435,13 +362,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[5]),
         .part_id        (3'd5),
-        .slot_valid     (part_slot_valid[5]),
-        .slot_sof       (part_slot_sof[5]),
-        .slot_data      (part_slot_data[767:640]),
-        .slot_dflag     (part_slot_dflag[95:80]),
-        .slot_mfas      (part_slot_mfas[47:40]),
-        .slot_omfi      (part_slot_omfi[47:40]),
-        .slot_psi       (part_slot_psi[47:40]),
+        .slot_valid     (slot5_valid),
+        .slot_sof       (slot5_sof),
+        .slot_data      (slot5_data),
+        .slot_dflag     (slot5_dflag),
+        .slot_mfas      (slot5_mfas),
+        .slot_omfi      (slot5_omfi),
+        .slot_psi       (slot5_psi),
         .ring_in_valid  (ring_from_part4[56]),
         .ring_in_write  (ring_from_part4[55]),
         .ring_in_done   (ring_from_part4[54]),
@@ -474,13 +401,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[6]),
         .part_id        (3'd6),
-        .slot_valid     (part_slot_valid[6]),
-        .slot_sof       (part_slot_sof[6]),
-        .slot_data      (part_slot_data[895:768]),
-        .slot_dflag     (part_slot_dflag[111:96]),
-        .slot_mfas      (part_slot_mfas[55:48]),
-        .slot_omfi      (part_slot_omfi[55:48]),
-        .slot_psi       (part_slot_psi[55:48]),
+        .slot_valid     (slot6_valid),
+        .slot_sof       (slot6_sof),
+        .slot_data      (slot6_data),
+        .slot_dflag     (slot6_dflag),
+        .slot_mfas      (slot6_mfas),
+        .slot_omfi      (slot6_omfi),
+        .slot_psi       (slot6_psi),
         .ring_in_valid  (ring_from_part5[56]),
         .ring_in_write  (ring_from_part5[55]),
         .ring_in_done   (ring_from_part5[54]),
@@ -513,13 +440,13 @@ module oht_top (
         .core_clk       (core_clk),
         .core_rst_n     (part_reset_n[7]),
         .part_id        (3'd7),
-        .slot_valid     (part_slot_valid[7]),
-        .slot_sof       (part_slot_sof[7]),
-        .slot_data      (part_slot_data[1023:896]),
-        .slot_dflag     (part_slot_dflag[127:112]),
-        .slot_mfas      (part_slot_mfas[63:56]),
-        .slot_omfi      (part_slot_omfi[63:56]),
-        .slot_psi       (part_slot_psi[63:56]),
+        .slot_valid     (slot7_valid),
+        .slot_sof       (slot7_sof),
+        .slot_data      (slot7_data),
+        .slot_dflag     (slot7_dflag),
+        .slot_mfas      (slot7_mfas),
+        .slot_omfi      (slot7_omfi),
+        .slot_psi       (slot7_psi),
         .ring_in_valid  (ring_from_part6[56]),
         .ring_in_write  (ring_from_part6[55]),
         .ring_in_done   (ring_from_part6[54]),

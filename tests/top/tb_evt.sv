@@ -151,7 +151,7 @@ module tb_evt;
         drain();
     endtask
 
-    // With evt_ready low the output FIFO takes 16 events and each input buffer three.
+    // With evt_ready low the output FIFO takes 16 events and each input buffer two.
     task automatic test_backpressure();
         $display("backpressure");
         set_sources(100, 8'hFF);
@@ -159,7 +159,7 @@ module tb_evt;
         taken_in      = 0;
         for (int i = 0; i < 300; i++)
             cycle();
-        check(taken_in == 16 + 8 * 3, $sformatf("%0d events taken with evt_ready low, expected 40", taken_in));
+        check(taken_in == 16 + 8 * 2, $sformatf("%0d events taken with evt_ready low, expected 32", taken_in));
         check(source_ready == 8'd0, "a partition is still ready with the queue full");
         check(evt_valid, "no event offered");
         for (int i = 0; i < 2000; i++) begin
