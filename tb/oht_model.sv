@@ -99,6 +99,10 @@ package oht_model;
     bit hold;
     int stuff_permille;
     int lead_bytes;
+    int trace_frames;   // under 64, MFAS jumps to 63 after trace_frames - 1 frames
+    int fas_cut;        // 5 or 6: stuff the rest of the slot word after that FAS byte
+    int word_byte;      // byte of the current slot word, set by the partition
+    bit cutting;
 
     int frame;
     int row;
@@ -133,6 +137,10 @@ package oht_model;
       stat = 1;
       bdi = 0;
       bei = 0;
+      trace_frames = 64;
+      fas_cut = 0;
+      word_byte = 0;
+      cutting = 0;
       for (int i = 0; i < 64; i++)
         tti[i] = 8'h00;
       restart();
@@ -212,18 +220,29 @@ package oht_model;
           bip_acc = 8'h00;
           frame++;
           mfas++;
+          if (trace_frames < 64 && mfas[5:0] == 6'(trace_frames - 1))
+            mfas[5:0] = 6'd63;
         end
       end
       return value;
     endfunction
 
+    // A cut after the fifth FAS byte stuffs with 0x28, so that the stuffed tail of the word looks
+    // like the end of the FAS.
     function void next_byte(output logic [7:0] data, output logic flag);
-      if (!active || hold || (stuff_permille > 0 && $urandom_range(999) < stuff_permille)) begin
+      if (word_byte == 0)
+        cutting = 0;
+      if (cutting) begin
+        data = fas_cut == 5 ? 8'h28 : random.next();
+        flag = 1'b0;
+      end else if (!active || hold || (stuff_permille > 0 && $urandom_range(999) < stuff_permille)) begin
         data = random.next();
         flag = 1'b0;
       end else begin
         data = odu_byte();
         flag = 1'b1;
+        if (fas_cut != 0 && row == 0 && col == fas_cut)
+          cutting = 1;
       end
     endfunction
   endclass
@@ -380,6 +399,7 @@ package oht_model;
     int stat_run;
     logic [2:0] stat;
     int frames_in_frame;
+    longint lof_cycle;    // input cycle of the last change of dLOF
 
     // The two trace models differ only in the TTI index of the frame that enters IN_FRAME, whose
     // MFAS byte may share a word with the FAS.
@@ -553,6 +573,8 @@ package oht_model;
         if (col == 5) begin
           if (align == CONFIRM) begin
             align = fas_ok ? IN_FRAME : SEARCH;
+            if (fas_ok)
+              lof_cycle = cycle;
             miss = 0;
             age = 0;
             entry_frame = 1;
@@ -563,6 +585,7 @@ package oht_model;
             miss++;
             if (miss == 5) begin
               align = SEARCH;
+              lof_cycle = cycle;
               note();
             end
           end
@@ -1027,6 +1050,7 @@ package oht_model;
         slot = 16 * (block_word % 5) + b;
         channel = slot_owner[slot];
         if (channel >= 0 && !in_reset && !restart_blocks) begin
+          source[channel].word_byte = block_word / 5;
           source[channel].next_byte(value, flag);
           if (flag)
             receiver[channel].receive(value, cycle);

@@ -20,6 +20,7 @@ module oht_tb;
   localparam int GATE_HOLD_CYCLES = 256;
   localparam int MULTIFRAME_CYCLES = 2793;  // 8-slot channel, 64-byte frames, 11 words in 12 cycles
   localparam int RING_CYCLES = 24;          // ring latency ahead of a snapshot and behind a read
+  localparam int LOF_CYCLES = 300;          // slot input to event output, two blocks and the pipeline
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -204,6 +205,8 @@ module oht_tb;
   longint tim_cycle [8][80];
   longint quiet_until [8][80];
   bit wild [8][80];
+  bit lof_timed [8][80];
+  longint lof_latency = 0;
   bit ecc_allowed [8];
   int ecc_unreported [8];
   int slip_unreported [8];
@@ -376,6 +379,19 @@ module oht_tb;
     if (!wild[p][c] && !rx.value_possible(value))
       fail($sformatf("event P%0d ch%0d code 0x%02x: value 0x%04x is not a state the channel had",
                      p, c, code, value));
+
+    // A timed channel's dLOF change must follow the model's by no more than the path through the
+    // partition, so an alignment that comes a frame late fails.
+    if (lof_timed[p][c] && value[0] != last_value[p][c][0]) begin
+      if (value[0] != (rx.align != IN_FRAME))
+        fail($sformatf("event P%0d ch%0d: dLOF %0d, but the channel is in alignment state %0d", p, c, value[0],
+                       rx.align));
+      else if (cycle - rx.lof_cycle > LOF_CYCLES)
+        fail($sformatf("event P%0d ch%0d: dLOF %0d reported %0d cycles after the channel's change", p, c, value[0],
+                       cycle - rx.lof_cycle));
+      if (cycle - rx.lof_cycle > lof_latency)
+        lof_latency = cycle - rx.lof_cycle;
+    end
     if (value[5] != last_value[p][c][5])
       tim_cycle[p][c] = cycle;
     last_value[p][c] = value & 16'h003F;
@@ -1178,14 +1194,62 @@ module oht_tb;
     check_final_states();
   endtask
 
+  // TIM CLUSTER
+  // Two-frame trace multiframes (MFAS 0 and 63) close often, and ODU0 channels in phase with
+  // neighbouring places in the read schedule bring their index 63 bytes to the trace unit within a
+  // few cycles of each other. Every channel raises dTIM when its first trace is accepted, since
+  // byte 0 differs from the expected zero.
+  task automatic tim_cluster_setup(int p, int channels [$], int first_slot);
+    foreach (channels[i]) begin
+      logic [7:0] tti [64];
+      odu0(p, channels[i], first_slot + i, 0);
+      make_tti(channels[i] + 40, tti);
+      tti[0] = 8'hA5;
+      part[p].source[channels[i]].tti = tti;
+      part[p].source[channels[i]].trace_frames = 2;
+    end
+  endtask
+
+  task automatic tim_cluster_run(int p, int channels [$]);
+    foreach (channels[i])
+      while (!part[p].receiver[channels[i]].dtim_certain() || !part[p].receiver[channels[i]].dtim())
+        @(negedge core_clk);
+    wait_cycles(300);
+    foreach (channels[i])
+      if (!last_value[p][channels[i]][5])
+        fail($sformatf("P%0d ch%0d: dTIM rose on acceptance, but no event reported it", p, channels[i]));
+  endtask
+
+  // Accepted word 15 of each channel, which holds its own byte 63, read in schedule order so that
+  // every read follows one of another channel.
+  task automatic tim_cluster_reads(int p, int channels [$]);
+    foreach (channels[i]) begin
+      odu_receiver rx;
+      rx = part[p].receiver[channels[i]];
+      if (rx.acc_word_certain(15))
+        expect_reg(p, trace_word(channels[i], TTI_ACC + 15), rx.acc_word(15), 32'hFFFF_FFFF,
+                   $sformatf("ch%0d TTI_ACC[15]", channels[i]));
+      else
+        fail($sformatf("P%0d ch%0d TTI_ACC[15] not settled in the model", p, channels[i]));
+    end
+  endtask
+
   // MULTISLOT
   task automatic run_multislot();
     int slots [$];
     int bip_read;
     int bei_read;
     int reads;
+    int cluster_parts [3];
+    int cluster [3][$];
+    int clusters_done;
     logic [31:0] data;
     odu_receiver rx;
+    cluster_parts = '{2, 3, 5};
+    cluster[0] = '{40, 44, 48, 49, 53, 57, 58, 62, 66, 67, 71, 75};
+    cluster[1] = cluster[0];
+    cluster[2] = '{0, 3, 4, 7, 8, 9, 10, 11};
+    clusters_done = 0;
     start_run(250.0);
 
     // P0: 8-slot, 2-slot and 3-slot channels back to back, with PM changes on the 8-slot one. Its
@@ -1234,9 +1298,24 @@ module oht_tb;
     for (int c = 0; c < 10; c++)
       oduflex(6, 60 + c, '{c, c + 40}, 30);
 
+    // P2, P3 and P5: TIM events of many channels at once on slots 40 and up. On P2 and P3 the three
+    // channels of each trace SRAM are neighbours in the read schedule, and on P5 the four SRAMs'
+    // events meet.
+    configure(5, 950, 256, 16);
+    foreach (cluster_parts[i])
+      tim_cluster_setup(cluster_parts[i], cluster[i], 40);
+
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle_all();
+    foreach (cluster_parts[i])
+      fork
+        automatic int q = i;
+        begin
+          tim_cluster_run(cluster_parts[q], cluster[q]);
+          clusters_done++;
+        end
+      join_none
 
     // BIP, BEI, BDI and STAT on every frame of channel 10
     rx = part[0].receiver[10];
@@ -1264,6 +1343,13 @@ module oht_tb;
       reads++;
       if (reads % 8 == 0)
         check_status_live(2, $urandom_range(4));
+
+      // accepted TTI of the clusters, read while their updates queue
+      begin
+        int q;
+        q = reads % 3;
+        check_acc_reads(cluster_parts[q], cluster[q][$urandom_range(cluster[q].size() - 1)], 1);
+      end
     end
 
     // throughput with scrambled slots
@@ -1280,6 +1366,10 @@ module oht_tb;
         fail($sformatf("P%0d scrambled slots: %0d slot words per kcycle, below 916", p, figure));
     end
 
+    while (clusters_done < 3)
+      @(negedge core_clk);
+    foreach (cluster_parts[i])
+      tim_cluster_reads(cluster_parts[i], cluster[i]);
     quiesce();
     reg_read(0, channel_word(10, CH_BIP_CNT), data);
     bip_read += int'(data);
@@ -1439,6 +1529,10 @@ module oht_tb;
     check_msi(2, 0, 20);
     check_msi(3, 0, 1);
     check_msi(6, 0, 20);
+
+    // the word with slot 40 + p, which every partition provisions
+    for (int p = 0; p < 8; p++)
+      check_msi(p, 10 + p / 4, 1);
 
     // with evt_ready high every dLOOMFI rise has its own event
     for (int p = 0; p < 8; p++)
@@ -1704,6 +1798,15 @@ module oht_tb;
       slots.push_back(s);
     oduflex(7, 9, slots, 0);
 
+    // P7: ODU0 channels 30 to 45, whose searches are timed. The rest of the slot word is stuffed
+    // after the sixth FAS byte (channels 30 to 37), or after the fifth with stuff bytes of 0x28 (38
+    // to 45), so that the FAS ends words of every flag count.
+    for (int c = 30; c < 46; c++) begin
+      odu0(7, c, c, 60);
+      part[7].source[c].fas_cut = c < 38 ? 6 : 5;
+      lof_timed[7][c] = 1;
+    end
+
     // P1: slip in mid-block under multi-slot channels
     configure(1, 950, 256, 16);
     slots.delete();
@@ -1754,6 +1857,9 @@ module oht_tb;
     // search falls at a new byte of the word every time.
     for (int k = 0; k < 7; k++)
       plan_fas(7, 9, frame_of(7, 9) + 8 + 8 * k, 5);
+    for (int c = 30; c < 46; c++)
+      for (int k = 0; k < 3; k++)
+        plan_fas(7, c, frame_of(7, c) + 2 + c % 4 + 8 * k, 5);
     begin
       int f3;
       int f2;
@@ -1821,17 +1927,26 @@ module oht_tb;
       check_partition(p);
     drain_events();
     check_final_states();
+    note($sformatf("timed dLOF changes reported within %0d cycles", lof_latency));
   endtask
 
   // ECC
   // Arms one injection per partition and waits for the arm bit to clear.
   task automatic inject(int p, logic [31:0] setting, bit uncorrectable);
-    logic [31:0] data;
+    arm_injection(p, setting, uncorrectable);
+    injection_done(p, setting, uncorrectable);
+  endtask
+
+  task automatic arm_injection(int p, logic [31:0] setting, bit uncorrectable);
     if (uncorrectable) begin
       ecc_allowed[p] = 1;
       ecc_unreported[p]++;
     end
     reg_write(p, REG_ERR_INJ, setting | 32'h8000_0000);
+  endtask
+
+  task automatic injection_done(int p, logic [31:0] setting, bit uncorrectable);
+    logic [31:0] data;
     for (int i = 0; i < 60; i++) begin
       reg_read(p, REG_ERR_INJ, data);
       if (!data[31])
@@ -1891,6 +2006,8 @@ module oht_tb;
     logic [31:0] round2 [8];
     bit bad1 [8];
     bit bad2 [8];
+    int sweep_bits [3];
+    sweep_bits = '{0, 19, 50};
     start_run(200.0);
     for (int p = 0; p < 8; p++) begin
       configure(p, 950, 256, 16);
@@ -1944,10 +2061,25 @@ module oht_tb;
       settle_wild();
       resume();
     end
+
+    // Single flips of data bits 0, 19 and 50 in each row of every partition. Their columns (0x07,
+    // 0x38 and 0xC1) set every syndrome bit between them, so a decoder that loses one bit turns one
+    // of them into an uncorrectable error.
+    foreach (sweep_bits[i])
+      for (int row = 0; row < 3; row++) begin
+        for (int p = 0; p < 8; p++)
+          arm_injection(p, flips(sweep_bits[i], -1, row), 0);
+        for (int p = 0; p < 8; p++)
+          injection_done(p, flips(sweep_bits[i], -1, row), 0);
+      end
+
     wait_frames(7, 38, 2);
     quiesce();
-    for (int p = 0; p < 8; p += 7)
-      check_partition(p);
+    for (int p = 0; p < 8; p++)
+      if (p == 0 || p == 7)
+        check_partition(p);
+      else
+        check_counts(p);
     drain_events();
     check_final_states();
   endtask
@@ -2110,6 +2242,9 @@ module oht_tb;
     if (resp != OKAY || data != 950)
       fail($sformatf("read in the first cycle after core reset: 0x%08x response %0d, expected FRAME_LEN 950 OKAY",
                      data, resp));
+
+    // a trace read that meets the zero sweep waits for it
+    expect_reg(3, trace_word(1, TTI_EXP), 32'd0, 32'hFFFF_FFFF, "TTI_EXP[0] during the zero sweep");
     ahb_access(1'b1, part_address(0, REG_ROW_LEN), 3'd2, 32'd16, 1'b0, data, resp);
     if (resp != OKAY)
       fail("write right after core reset refused");
