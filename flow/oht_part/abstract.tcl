@@ -58,6 +58,33 @@ for {set row 0} {0.016 + 0.192 * $row + 0.144 <= $height} {incr row} {
   }
 }
 
+# The partition's own M6 wires are closed where they lie. Rows that hold
+# supply straps stay open above, and the corner turn's extra pairs end at
+# the register files, where the partition routes its own wires along the
+# same tracks; open there, they took the top's wires into shorts with them
+# (sign-off's LVS of run 44).
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $wire_shapes begin [$net getWire]
+  while {[$wire_shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || "M6" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+        continue
+      }
+    } elseif {[[$shape getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    append stripes [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
+      [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+      [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+  }
+}
+
 set handle [open $out/oht_part.full.lef]
 set text [read $handle]
 close $handle
