@@ -1,5 +1,8 @@
 include = ["signoff/oht_top.limits.toml", "signoff/oht_top_bumps.toml"]
 design = "designs/oht_top.json"
+# The gate-level runs hold eight partitions' final netlists, so every
+# time-out is doubled, as for the partition.
+patience = 2
 
 [files]
 synth = "build/oht_top/synth/oht_top.v"
