@@ -338,4 +338,8 @@ stopped to drop that row, and a second was ended by the machine running
 out of memory after 25 minutes (its python process held 15.4 GB while the
 top's pictures were drawn beside it), with lock, placement, size,
 structure, grid, design, crossings, LVS and equivalence passed. The third
-was still running at this commit.
+had passed those and coverage, bench, macros, parasitics, electrical,
+slack, corners, rtl, exceptions, constrained, clocks and sdc, and its DRC
+had judged 82 of 88 windows, when the machine it ran on was shut down. It
+gave no verdict; run 40 repeats it on a rebuild of the same layout
+(``runs/40-partition-rebuild-and-top-repair.rst``).

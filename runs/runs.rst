@@ -453,7 +453,7 @@ the design area and its utilization at the stage reached.
    * - 38
      - 5577133
      - oht_part
-     - whole sign-off of run 35 (running at this commit)
+     - whole sign-off of run 35: stopped in DRC (82 of 88 windows) by a machine shutdown, no verdict
      -
      -
      -
@@ -469,6 +469,106 @@ the design area and its utilization at the stage reached.
      - +7.6
      -
      - not run
+     -
+   * - 40
+     - a698964 (partition as 2bd7a29)
+     - oht_part
+     - whole sign-off of run 35: killed for memory in IR after 25 passed checks; gatesim failed on a time-out
+     - +7.4 (sign-off slack passed)
+     - 0
+     - met (sign-off)
+     -
+     - 0 beyond stock rules (88 of 437 windows)
+     - 21,825 (52%)
+   * - 41
+     - a698964 without the 290 ps slew aim (not committed)
+     - oht_top
+     - GDS on run 35's partition, cell list in the routed repair, port buffers
+     - -165.6 (flow), -146.5 (sign-off)
+     - -91,300 (flow), -61,300 (sign-off)
+     - +14.1 (sign-off)
+     -
+     - 0 (router)
+     -
+   * - 42
+     - run 41 with a 10% slew and capacitance margin (not committed)
+     - oht_top
+     - GDS on run 35's partition
+     - -173.3 (flow), -145.5 (sign-off)
+     - -87,800 (flow), -59,300 (sign-off)
+     - +6.6 (sign-off)
+     -
+     - 0 (router)
+     -
+   * - 43
+     - a698964
+     - oht_top
+     - GDS on run 35's partition, 290 ps slew aim in the routed repair
+     - -163.2 (flow), -145.2 (sign-off)
+     - -87,600 (flow), -59,010 (sign-off)
+     - +6.1 (sign-off)
+     -
+     - 0 (router)
+     -
+   * - 44
+     - 4fca718
+     - oht_top
+     - GDS on run 35's partition, no buffer on unused ports
+     - -211.4 (flow), -177.8 (sign-off)
+     - -132,375 (flow), -87,900 (sign-off)
+     - +9.5 (sign-off)
+     - 647 tracks (global route)
+     - 0 (router)
+     - 345,452 (93%)
+   * - 45
+     - 3a64871
+     - oht_top
+     - stopped in global routing: slot input stage in the channel
+     -
+     -
+     -
+     - 138,118 tracks after 40 rounds
+     -
+     -
+   * - 46
+     - abstract closing strap tracks outside the straps (not committed)
+     - oht_top
+     - GDS on run 35's partition
+     - -612.7 (flow), -538.7 (sign-off)
+     - -144,235 (flow), -102,100 (sign-off)
+     - +13.3 (sign-off)
+     -
+     - 0 (router); LVS passes
+     -
+   * - 47
+     - the same with the strap ends open (not committed)
+     - oht_top
+     - GDS on run 35's partition
+     - -580.4 (flow)
+     - -171,495 (flow)
+     -
+     -
+     - 0 (router)
+     -
+   * - 48
+     - f9b7b81
+     - oht_top
+     - GDS on run 35's partition, each partition M6 wire closed in the abstract
+     - -365.6 (flow), -215.3 (sign-off)
+     - -193,908 (flow), -115,100 (sign-off)
+     - +2.8 (sign-off)
+     - 2,487 tracks (global route)
+     - 0 (router); LVS passes
+     -
+   * - 49
+     - f4224d5
+     - oht_part
+     - whole sign-off of run 35 with doubled time-outs (running at this commit)
+     -
+     -
+     -
+     -
+     -
      -
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
@@ -508,7 +608,10 @@ tried and taken out, the slot input buffers and the repair on routed
 wires), ``32-whole-signoff.rst`` (the whole sign-off runs 32 and 33 and the
 project's checks on the final layouts), ``34-grids-for-ir.rst`` (the top's
 whole run 34, the grids of both levels for the IR drop in runs 35 to 37,
-and sign-off runs 38 and 39), and
+and sign-off runs 38 and 39), ``40-partition-rebuild-and-top-repair.rst``
+(the partition's whole runs 40 and 49 on a rebuild, the top's routed
+repair in runs 41 to 44, the slot stage tried in run 45 and the
+partition abstract's M6 in runs 46 to 48), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 15 and 19, written by ``make
