@@ -614,8 +614,9 @@ repair in runs 41 to 44, the slot stage tried in run 45 and the
 partition abstract's M6 in runs 46 to 48), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
-images``; the routed ones are of runs 15 and 19, written by ``make
-images-route`` and the top's rule in ``flow/oht_top/layout.mk``. Runs 12 and
+images``; the routed ones are of runs 35 (partition) and 48 (top), written
+by ``make images-route`` and the top's rule in ``flow/oht_top/layout.mk``,
+and the IR maps of runs 32 (partition) and 34 (top) by ``make ir-maps``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
 16 in the ``scan_en`` tree, delay cells free in every repair); the record of
 run 14 gives them.
