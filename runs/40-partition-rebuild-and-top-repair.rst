@@ -56,7 +56,8 @@ final netlist gave no verdict: the workload run on it did not end within
 the 20 minutes allowed, on a machine that ran the top's layout and up to
 eight gate-level simulations at once. Run 32 had passed the same check on
 run 25's layout. f4224d5 doubles every time-out (``patience = 2``) at
-both levels, and run 49 repeats the whole run with it; the killing of run
+both levels, and run 49 repeats the whole run with it (and shows that the
+workload run needs the longer time-out even on a quieter machine); the killing of run
 40 shows that two whole runs of the partition can't share this machine's
 47 GB.
 
@@ -415,6 +416,15 @@ Run 49, the partition's whole sign-off again
 --------------------------------------------
 
 Run 49 (``signoff run --record -j 10 signoff/oht_part.toml`` at
-f4224d5, with every time-out doubled) was started on the same layout in
-another build, with the top's work stopped, and was running at this
-commit.
+f4224d5, with every time-out doubled and the new bench of 46e9ac8) was
+started on the same layout in another build, with the top's work stopped.
+When this record was written, 2 h 21 min in, it had passed 23 checks,
+lock, placement, size, structure, design, grid, equiv, crossings, LVS,
+macros, parasitics, electrical, slack, corners, coverage, bench, rtl,
+exceptions, constrained, clocks, sdc, routing and DRC (88 windows, no
+marker beyond the stock rules), and was in gatesim; power, mutants, the
+IR drop and the record had not run. The final netlist's workload run had
+passed from every seed, in 1,255 to 1,512 s each, so the time-out of run
+40 was not only the shared machine: that run now needs more than the 20
+minutes that were allowed. Run 49 was stopped there, before its verdict,
+so that this work could land.

@@ -563,7 +563,7 @@ the design area and its utilization at the stage reached.
    * - 49
      - f4224d5
      - oht_part
-     - whole sign-off of run 35 with doubled time-outs (running at this commit)
+     - whole sign-off of run 35 with doubled time-outs: stopped in gatesim after 23 passed checks (DRC, LVS, slack among them); no verdict
      -
      -
      -

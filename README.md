@@ -32,10 +32,12 @@ run in every mode (func, shift and mbist at SS, TT and FF); see
   layout read +7.4 ps of setup at SS and +14.1 ps of hold at FF when it
   was built), electrical, power, mutants, bench and coverage among them;
   gatesim failed, since the final netlist's workload run did not end
-  within its 20 minutes on a shared machine; and the run was killed for
-  memory in its IR check. Run 49 (f4224d5) repeats it with doubled
-  time-outs, alone on the machine but for light work, and was running at
-  this commit. On run 25's layout the whole
+  within its 20 minutes (it takes 21 to 25 minutes, run 49); and the run
+  was killed for memory in its IR check. Run 49 (f4224d5) repeats it with doubled
+  time-outs and the new bench: 23 checks had passed, DRC, LVS and slack
+  among them, and the final netlist's workload run had passed in 21 to 25
+  minutes, when it was stopped in gatesim so that this work could land,
+  before power, mutants and the IR drop; it has no verdict. On run 25's layout the whole
   run 32 had ended SIGNOFF OPEN on the IR drop alone (0.871% of VDD
   against 0.8%).
 - `oht_top`, layout of run 31 (commit 4bc191b): whole run 34 (eabd9ea)
@@ -144,11 +146,13 @@ netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition's whole run: run 40 gave no verdict (gatesim timed out on a shared
-  machine, and the run was killed for memory in its IR check); run 49
-  repeats it and was running at this commit, so the partition's IR drop
-  on run 35's layout has no sign-off figure yet (the project's own
-  reading with sign-off's model is 0.70% of VDD and 0.66% of VSS).
+- The partition's whole run: neither run 40 nor run 49 on run 35's layout gave a
+  verdict (run 40: gatesim timed out and the run was killed for memory in
+  its IR check; run 49: 23 checks passed before it was stopped in
+  gatesim), so the partition's IR drop, power and mutants on this layout
+  have no sign-off figure from a whole run (the project's own IR reading
+  with sign-off's model is 0.70% of VDD and 0.66% of VSS). The next whole
+  run, alone on the machine, is the next work.
 - Setup at the top: -215.3 ps at SS in func and mbist on run 48 (1,302
   endpoints) and -17.4 ps at TT, met at FF. The slot inputs of every
   partition miss: their 0.50 ns budget counts from the top's mean clock
