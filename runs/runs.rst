@@ -570,6 +570,16 @@ the design area and its utilization at the stage reached.
      -
      -
      -
+   * - 50
+     - 7e59295
+     - oht_part
+     - whole sign-off of run 35's layout, rebuilt: SIGNOFF PASS, 27 checks
+     - +7.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     -
+     - no marker beyond the stock rules (88 windows)
+     - 42,926 (die)
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -587,7 +597,7 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (the partition's of run 32, the top's of run 34); it is
+from a whole run (the partition's of run 50, the top's of run 34); it is
 generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
@@ -611,12 +621,13 @@ whole run 34, the grids of both levels for the IR drop in runs 35 to 37,
 and sign-off runs 38 and 39), ``40-partition-rebuild-and-top-repair.rst``
 (the partition's whole runs 40 and 49 on a rebuild, the top's routed
 repair in runs 41 to 44, the slot stage tried in run 45 and the
-partition abstract's M6 in runs 46 to 48), and
+partition abstract's M6 in runs 46 to 48), ``50-partition-whole-signoff.rst``
+(the partition's whole run 50, SIGNOFF PASS), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 35 (partition) and 48 (top), written
 by ``make images-route`` and the top's rule in ``flow/oht_top/layout.mk``,
-and the IR maps of runs 32 (partition) and 34 (top) by ``make ir-maps``. Runs 12 and
+and the IR maps of runs 50 (partition) and 34 (top) by ``make ir-maps``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
 16 in the ``scan_en`` tree, delay cells free in every repair); the record of
 run 14 gives them.

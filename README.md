@@ -27,19 +27,15 @@ run in every mode (func, shift and mbist at SS, TT and FF); see
 
 - `oht_part`, layout of run 35 (commit 2bd7a29, the corner turn's
   register files under two more M6 supply pairs), rebuilt from the
-  committed files to the same DEF (sha256 31d5da21...): whole run 40
-  (a698964) gave no verdict. 25 checks passed, DRC, LVS, slack (the same
-  layout read +7.4 ps of setup at SS and +14.1 ps of hold at FF when it
-  was built), electrical, power, mutants, bench and coverage among them;
-  gatesim failed, since the final netlist's workload run did not end
-  within its 20 minutes (it takes 21 to 25 minutes, run 49); and the run
-  was killed for memory in its IR check. Run 49 (f4224d5) repeats it with doubled
-  time-outs and the new bench: 23 checks had passed, DRC, LVS and slack
-  among them, and the final netlist's workload run had passed in 21 to 25
-  minutes, when it was stopped in gatesim so that this work could land,
-  before power, mutants and the IR drop; it has no verdict. On run 25's layout the whole
-  run 32 had ended SIGNOFF OPEN on the IR drop alone (0.871% of VDD
-  against 0.8%).
+  committed files to the same DEF (sha256 31d5da21...): whole run 50
+  (`signoff run --record -j 12 signoff/oht_part.toml` at 7e59295, alone on
+  the machine, 2 h 8 min) ends **SIGNOFF PASS**: 27 checks pass, among
+  them DRC (88 windows), LVS, slack (setup +7.4 ps at SS, hold +14.1 ps),
+  electrical, gatesim, mutants (29 of 30, control 20 of 20), power
+  (67.58 mW at TT on the workload) and the IR drop (0.614% of VDD, 0.661%
+  of VSS against 0.8%); levels, goals, faults, frozen, antenna, rebuilt
+  and record do not apply. Runs 40 and 49 on the same layout gave no
+  verdict (a time-out since doubled, a kill for memory, a stop at landing).
 - `oht_top`, layout of run 31 (commit 4bc191b): whole run 34 (eabd9ea)
   ends **SIGNOFF FAIL**: 25 checks pass; the IR drop fails (10.5% of VDD
   and 17.3% of VSS against 1.6%, with the partitions' 68 mW each); DRC is
@@ -107,7 +103,7 @@ timing, and SRAM power is the specified budget per access.
 | bench, RTL | 12 runs pass | 12 of 12 at both levels | sign-off `bench`, runs 32 and 34 | closed |
 | throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, run 32 | closed |
 | coverage | 90% of lines and branches | partition 99.25% and 98.46% | sign-off `coverage`, run 32 (the top's passes in run 33) | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 (2 others proved equivalent) | sign-off `mutants`, run 32 | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (2 others proved equivalent) on run 50; 28 of 30 on run 32 | sign-off `mutants`, runs 50 and 32 | closed |
 | mutants, top draw | the same bars | bars met, with the same eight survivors | sign-off `mutants`, runs 33 and 34 | closed |
 | partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,299 cells, 17,610 flops | synthesis, run 15 | plan corrected |
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
@@ -123,8 +119,8 @@ timing, and SRAM power is the specified budget per access.
 | idle power | <= 15% of full load | 3.50% (3.98 of 113.50 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
 | partial power (20 of 80) | <= 40% of full load | 36.38% (partitions 38.46 of 110.97 mW, the top's own cells 2.84 of 2.54 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
 | SRAM access on idle cycles | none | 0 | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed |
-| IR drop | 0.8% partition, 1.6% top | partition on run 25's layout 0.871% VDD, 0.763% VSS (run 32); on run 35's layout the project's own reading with sign-off's model 0.70% VDD, 0.66% VSS, sign-off's own not reached (run 40 killed in it); top on run 31's grid 10.5% VDD, 17.3% VSS (run 34); top on run 37's grid 1.03% VDD, 0.89% VSS by the project's own run of sign-off's IR script with the partitions' 68 mW | sign-off `ir`, runs 32 and 34; own readings, runs 35 and 37 | open |
-| DRC | no class beyond a stock block's | partition on run 35: no marker beyond the stock rules in 88 of 437 windows (run 40); top on run 31: 4 V5.S.1-2-3 markers beyond the stock rules, where the central channel meets the partitions' edges, in 757 of 3,783 windows (run 34); top on runs 37 to 48: not judged | sign-off `drc`, runs 40 and 34 | open (top) |
+| IR drop | 0.8% partition, 1.6% top | partition on run 35's layout 0.614% VDD, 0.661% VSS (run 50; run 32 on run 25's layout read 0.871% VDD); top on run 31's grid 10.5% VDD, 17.3% VSS (run 34); top on run 37's grid 1.03% VDD, 0.89% VSS by the project's own run of sign-off's IR script with the partitions' 68 mW | sign-off `ir`, runs 50 and 34; own reading, run 37 | partition closed (run 50), top open |
+| DRC | no class beyond a stock block's | partition on run 35: no marker beyond the stock rules in 88 of 437 windows (runs 40 and 50); top on run 31: 4 V5.S.1-2-3 markers beyond the stock rules, where the central channel meets the partitions' edges, in 757 of 3,783 windows (run 34); top on runs 37 to 48: not judged | sign-off `drc`, runs 40 and 34 | open (top) |
 | LVS | clean | partition passes (run 40); top passes on run 48, and on run 44 found 7 shorts between top nets through the partition's M6 wires, which the abstract then let the top cross (mended in f9b7b81) | sign-off `lvs`, runs 40, 48 and 44 | closed |
 | four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 25 and 31 | closed |
 | scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 25 and 31 | closed |
@@ -135,24 +131,16 @@ timing, and SRAM power is the specified budget per access.
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 (frozen), the bench with its reference model and 99% coverage, the
 constraints of three modes at both levels, the partition's layout to GDS at
-52% with every check of its whole run 40 that ended passed but gatesim, the
+52% with SIGNOFF PASS in its whole run 50 (every check, mode and corner), the
 top's layout to a merged GDS with no router marker, LVS clean and hold met
 in every mode and corner, a whole sign-off run of each level in every mode
-(run 32 for the partition, 34 for the top; run 40 of the partition ended
-early), the floorplan check, and the project's own checks but flat timing
+(run 50 for the partition, 34 for the top), the floorplan check, and the project's own checks but flat timing
 (on the layouts of runs 25 and 31): power at idle and partial load, clock
 gating, SLVT share, utilization, reset from X, scan and MBIST on the final
 netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition's whole run: neither run 40 nor run 49 on run 35's layout gave a
-  verdict (run 40: gatesim timed out and the run was killed for memory in
-  its IR check; run 49: 23 checks passed before it was stopped in
-  gatesim), so the partition's IR drop, power and mutants on this layout
-  have no sign-off figure from a whole run (the project's own IR reading
-  with sign-off's model is 0.70% of VDD and 0.66% of VSS). The next whole
-  run, alone on the machine, is the next work.
 - Setup at the top: -215.3 ps at SS in func and mbist on run 48 (1,302
   endpoints) and -17.4 ps at TT, met at FF. The slot inputs of every
   partition miss: their 0.50 ns budget counts from the top's mean clock
@@ -219,7 +207,13 @@ Open, each with its figure in `signoff/pending`:
     survivor was not reproduced.
   - partition draw of run 40 (on the bench before 46e9ac8), in control
     logic: bit 1 of `good_run + 2'd1` inverted in the multiframe unit
-    (`rtl/part/oht_mfu.v`); not yet examined, and no test written for it.
+    (`rtl/part/oht_mfu.v`). No test was written, since we believe none can
+    kill it: the run of good frames counts 0, 1, 2 and stays at 2, and the
+    mutant counts 0, 3, 2 and stays at 2; a bad frame sets both to 0, and
+    the count's only reader is the test `good_run != 2'd0` that clears
+    dLOOMFI, which is false at 0 and true at 1, 2 and 3 in both. The count
+    is not an output, and on the RTL it is on no scan chain. This is
+    reasoning over the four values, not a proof by a tool.
 - The partition's equivalence proof rests 628 of its 55,112 compare points
   (the context counters) on 20,000 random cycles rather than a full proof;
   sign-off passes it with that note (run 32).
