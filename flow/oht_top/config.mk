@@ -81,6 +81,12 @@ export PART_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # tracks. The router gets more rounds to spread the east-west buses over the
 # partitions' M6 tracks.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The partitions' clock pins are delayed again on the global routes, until
+# the slot inputs' setup slack there reaches the aim or meets the slack of
+# the partition's outputs (align.tcl). Global routes read the slot slack 10
+# to 90 ps worse than the routed layout did (runs 48 and 52).
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/align.tcl
+export PART_CLOCK_SLOT_AIM = -60
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # The long routes are repaired once more on their extracted wires after
 # detailed routing.

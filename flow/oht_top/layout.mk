@@ -35,7 +35,7 @@ oht_top-cts: oht_top-place
 	@$(call orfs,oht_top) $(TOP_RESULTS)/4_cts.odb
 
 oht_top-route: oht_top-cts
-	$(call stage_key,oht_top,5_1_grt,$(TOP_FLOW)/eco.tcl $(ROUTED_REPAIR_TCL),ROUTE)
+	$(call stage_key,oht_top,5_1_grt,$(TOP_FLOW)/align.tcl $(TOP_FLOW)/eco.tcl $(ROUTED_REPAIR_TCL),ROUTE)
 	@$(call orfs,oht_top) $(TOP_RESULTS)/5_route.odb
 
 oht_top-final: oht_top-route
