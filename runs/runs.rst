@@ -580,6 +580,76 @@ the design area and its utilization at the stage reached.
      -
      - no marker beyond the stock rules (88 windows)
      - 42,926 (die)
+   * - 51
+     - a6e9cc1 (its legalization hook alone)
+     - oht_top
+     - GDS; legalization's repair with the flow's excluded cells
+     - -105.5 (flow)
+     - -14,423 (flow)
+     - met (flow)
+     - not recorded
+     - 0 (router)
+     -
+   * - 52
+     - a6e9cc1, without the balance
+     - oht_top
+     - GDS; partition pins delayed on global routes to a slot slack of -60 ps
+     - -130.3 (flow)
+     - -5,410 (flow)
+     - met (flow)
+     - not recorded
+     - 0 (router)
+     -
+   * - 53
+     - a6e9cc1
+     - oht_top
+     - GDS; partition pins balanced between slot inputs and outputs on global routes
+     - -138.9 (flow), -94.7 (sign-off)
+     - -7,736 (flow), -4,056 (sign-off)
+     - +5.2 (sign-off)
+     - 833 tracks (global route)
+     - 0 (router)
+     -
+   * - 54
+     - not committed (event part of 3a64871 on run 53's flow)
+     - oht_top
+     - stopped in detailed routing (8,784 violations after 7 passes)
+     -
+     -
+     -
+     - 11,607 tracks (global route)
+     - not finished
+     -
+   * - 55
+     - 30c89af
+     - oht_part
+     - whole sign-off of run 35's layout, rebuilt: SIGNOFF PASS, 27 checks, figures as run 50
+     - +7.4 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     -
+     - no marker beyond the stock rules (88 windows)
+     - 42,926 (die)
+   * - 56
+     - 2d4cfaf
+     - oht_top
+     - whole sign-off of run 53: SIGNOFF OPEN, 27 checks pass (levels and IR among them); open DRC and slack
+     - -94.7 (sign-off)
+     - -4,056 (sign-off)
+     - +5.2 (sign-off)
+     -
+     - 3 V5.S.1-2-3 markers beyond the stock rules (757 windows)
+     - 375,517 (die), 93.5%
+   * - 57
+     - 6a3834b
+     - oht_top
+     - GDS; routed repair with -all_gains, up to 8 rounds
+     - -33.9 (flow), -66.7 (sign-off)
+     - -528 (flow), -634 (sign-off)
+     - +10.0 (sign-off)
+     - 833 tracks (global route)
+     - 0 (router)
+     -
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
