@@ -11,10 +11,34 @@ set handle [open $source_lef]
 set lines [split [read $handle] "\n"]
 close $handle
 
+# CLOSED V5
+# The partition drops its own V5 onto each M5 pin within the pin's first
+# 0.384 um, and the abstract shows no cut layer, so the top's router put its
+# V5 on the same pins 0.032 um from the partition's, against 0.033 um (three
+# V5.S.1-2-3 markers at u_part2's and u_part3's lower edges in run 56). V5 is
+# closed over the whole partition: the top reaches the pins on M5 from the
+# channel, and over the partitions it routes on M6 and M7 only.
+set size ""
+foreach line $lines {
+  if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+    set size [list $width $height]
+    break
+  }
+}
+if {$size eq ""} {
+  error "No SIZE in $source_lef."
+}
+
 set output {}
 set layer ""
 set split 0
+set obs 0
 foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    lappend output $line "    LAYER V5 ;" [format "     RECT  0 0 %s %s ;" {*}$size]
+    incr obs
+    continue
+  }
   if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     lappend output $line
     continue
@@ -36,4 +60,7 @@ foreach line $lines {
 set handle [open $target_lef w]
 puts -nonewline $handle [join $output "\n"]
 close $handle
-puts "$split M6 obstructions drawn one track at a time"
+if {$obs != 1} {
+  error "Expected one OBS section in $source_lef, found $obs."
+}
+puts "$split M6 obstructions drawn one track at a time, V5 closed over the partition"
