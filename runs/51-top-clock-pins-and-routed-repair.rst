@@ -174,8 +174,11 @@ and sign-off -62.3 ps on 80 endpoints (TNS -1.76 ns). With up to eight
 rounds (6a3834b) the rounds read -93.9, -70.0, -49.3 and -42.8 ps and the
 fifth was taken back for too little gain: flow -33.9 ps (TNS -0.53 ns),
 sign-off -66.7 ps at SS on 41 endpoints (TNS -0.63 ns), hold +10.0 ps,
-electrical passing. The layout came out the same with two, three, four
-and eight threads.
+electrical passing. The eight-round layout came out the same with three
+and eight threads, and the three-round one the same with ``-more_rounds``
+as without (a try not kept). A try on run 59's flow with the place-and-route
+tool's setting for wide late nets given in the environment came out with
+run 59's flow figures, and was not kept.
 
 Run 58, the top's whole sign-off of run 57
 ------------------------------------------
@@ -211,7 +214,30 @@ of this run (1.02% and 0.88% at their worst pins), and
 Run 59, V5 closed over the partitions
 -------------------------------------
 
-RUN59
+The three V5 markers of runs 56 and 58 sit where the top's V5 meets a
+partition's M5 pin 0.032 um from the partition's own V5 on that pin.
+``flow/oht_top/tracks.tcl``, which writes the top's copy of the partition
+abstract, now also closes V5 over the whole partition (7d5c5f6), so the
+top reaches the pins on M5 from the channel; over the partitions it
+routes on M6 and M7 only. It stops on an abstract with no SIZE or without
+exactly one OBS section (both seen to fail on such copies). A KLayout
+count of the top's own V5 cuts inside the partitions' outlines in the
+merged GDS read 151 on run 57 and 0 on run 59.
+
+Flow setup at SS -32.0 ps (TNS -768.2 ps), hold met. Sign-off
+(``--only slack,electrical,routing,lvs -j 4``): setup -62.2 ps at SS on 79
+endpoints (TNS -2.08 ns, ``u_part0/evt_valid`` into its event buffer),
+hold +10.1 ps; electrical, routing and LVS pass. The rebuild in the main
+build with 12 threads gave the same DEF as the trial with 4.
+
+Flat timing on run 59 (``make check-flat CHECKS_FLAT_SIGNOFF=build/signoff``
+on run 60's extraction of the top and run 55's of the partition): setup
+-72.8 ps at SS in func and mbist (TNS -43.2 ns; ``slot0_sof`` into
+``u_part0``'s slot input stage, and the event paths), met at FF; hold
+-24.1 ps at SS and -16.6 ps at FF in every mode on three of the top's scan
+outputs (``u_evt_merge.g_input[7].u_buffer.entry0[10]`` into
+``scan_out[65]`` the worst), whose output budget flat timing counts from a
+mean over both levels' registers.
 
 Run 60, the top's whole sign-off of run 59
 ------------------------------------------
