@@ -206,10 +206,8 @@ TT; hold +10.0 ps; power 543.1 mW at TT; IR drop 1.021% (7.1 mV) against
 1.6%; mutants 27 of 30 and 16 of 20 in control logic, with the seven
 survivors of the top's draw listed in the README (their equivalence was
 not tried: the proof's process was killed); clock latency 1.041 ns, port
-skew 25.4 ps. ``signoff.csv`` holds this run's recorded figures. The IR
-maps ``oht_top_ir_vdd.png`` and ``oht_top_ir_vss.png`` in ``images/`` are
-of this run (1.02% and 0.88% at their worst pins), and
-``oht_top_route.png`` is run 57's layout.
+skew 25.4 ps. ``signoff.csv`` holds this run's recorded figures. Its IR
+maps (1.02% and 0.88% at their worst pins) were redrawn from run 60.
 
 Run 59, V5 closed over the partitions
 -------------------------------------
@@ -242,4 +240,36 @@ mean over both levels' registers.
 Run 60, the top's whole sign-off of run 59
 ------------------------------------------
 
-RUN60
+``signoff run --record -j 10 signoff/oht_top.toml`` at 7d5c5f6, in the
+build of run 55, in 67 min 6 s beside a CI run from a fresh clone, ends
+**SIGNOFF OPEN** with 28 checks passing and slack alone open::
+
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        61 of 63 items passed, 522 s
+           fail setup/func/SS: -0.062166 ns (at least 0), u_part0/evt_valid to u_evt_merge.g_input[0].u_buffer.entry0[14]$_DFFE_PP_/D; 79 of 5116 endpoints miss, by 2.082 ns in all
+           fail setup/mbist/SS: -0.062166 ns (at least 0), the same path
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  lvs          7 of 7 items passed, 1117 s
+   PASS  routing      6 of 6 items passed, 1709 s
+   PASS  mutants      2 of 2 items passed, 2434 s
+   PASS  drc          3 of 3 items passed, 4018 s
+           note: the deck ran on 757 of the die's 3783 windows; --seed draws others
+           note: 845625 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN oht_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other passed checks: lock, placement, size, structure, design, equiv,
+rtl, crossings, grid, parasitics, corners, macros, coverage, bench,
+gatesim, power, clocks, constrained, exceptions and sdc. Figures: setup
+-62.2 ps at SS (79 endpoints, TNS -2.08 ns), +136.2 ps at TT; hold +10.1
+ps; power 543.1 mW at TT; IR drop 1.021% (7.1 mV); mutants 27 of 30 and 16
+of 20 in control logic, with the seven survivors of runs 56 and 58; clock
+latency 1.031 ns, port skew 23.1 ps; DRC with no marker beyond the stock
+rules in the same 757 windows that held runs 56's and 58's three.
+``signoff.csv`` holds this run's recorded figures, and the top's IR maps
+in ``images/`` are redrawn from it (1.02% of VDD and 0.88% of VSS at their
+worst pins).
+
+CI from a fresh clone of 7d5c5f6 (``.ci/run`` with an empty HOME) passed
+in 32 min 51 s beside run 60.

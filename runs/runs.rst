@@ -650,6 +650,36 @@ the design area and its utilization at the stage reached.
      - 833 tracks (global route)
      - 0 (router)
      -
+   * - 58
+     - 8eb141f
+     - oht_top
+     - whole sign-off of run 57: SIGNOFF OPEN, 27 checks pass; open DRC and slack
+     - -66.7 (sign-off)
+     - -634 (sign-off)
+     - +10.0 (sign-off)
+     -
+     - 3 V5.S.1-2-3 markers beyond the stock rules (757 windows)
+     - 375,517 (die), 93.5%
+   * - 59
+     - 7d5c5f6
+     - oht_top
+     - GDS; V5 closed over the partitions in the abstract's copy
+     - -32.0 (flow), -62.2 (sign-off)
+     - -768 (flow), -2,082 (sign-off)
+     - +10.1 (sign-off)
+     - 833 tracks (global route)
+     - 0 (router); LVS passes
+     -
+   * - 60
+     - 7d5c5f6
+     - oht_top
+     - whole sign-off of run 59: SIGNOFF OPEN, 28 checks pass (DRC among them); open slack
+     - -62.2 (sign-off)
+     - -2,082 (sign-off)
+     - +10.1 (sign-off)
+     -
+     - no marker beyond the stock rules (757 windows)
+     - 375,517 (die), 93.5%
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -667,8 +697,8 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (the partition's of run 50, the top's of run 34); it is
-generated, not edited.
+from a whole run (the partition's of runs 50 and 55, the top's of run
+60); it is generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
@@ -692,12 +722,17 @@ and sign-off runs 38 and 39), ``40-partition-rebuild-and-top-repair.rst``
 (the partition's whole runs 40 and 49 on a rebuild, the top's routed
 repair in runs 41 to 44, the slot stage tried in run 45 and the
 partition abstract's M6 in runs 46 to 48), ``50-partition-whole-signoff.rst``
-(the partition's whole run 50, SIGNOFF PASS), and
+(the partition's whole run 50, SIGNOFF PASS),
+``51-top-clock-pins-and-routed-repair.rst`` (runs 51 to 60: the top's
+repair cells, the partition clock pins on global routes, the event input
+register tried again, the routed repair's rounds, V5 closed over the
+partitions, the partition's whole run 55 and the top's whole runs 56, 58
+and 60), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
-images``; the routed ones are of runs 35 (partition) and 48 (top), written
+images``; the routed ones are of runs 35 (partition) and 59 (top), written
 by ``make images-route`` and the top's rule in ``flow/oht_top/layout.mk``,
-and the IR maps of runs 50 (partition) and 34 (top) by ``make ir-maps``. Runs 12 and
+and the IR maps of runs 50 (partition) and 60 (top) by ``make ir-maps``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
 16 in the ``scan_en`` tree, delay cells free in every repair); the record of
 run 14 gives them.

@@ -27,16 +27,16 @@ oht_top,bench_partial_start_ns,12131
 oht_top,bench_slot_words_per_kcycle,916
 oht_top,bench_workload_end_ns,36206
 oht_top,bench_workload_start_ns,32101
-oht_top,cell_area_um2,1934.71
+oht_top,cell_area_um2,1915.2
 oht_top,core_area_um2,369622
 oht_top,die_area_um2,375517
 oht_top,excepted_endpoints,1645
 oht_top,exceptions,43
-oht_top,hold_slack_ns,0.009965
+oht_top,hold_slack_ns,0.010129
 oht_top,max_delays_ns,11.333
 oht_top,period_ns,1.111
-oht_top,power_mw,543.118
-oht_top,setup_slack_ns,-0.066728
+oht_top,power_mw,543.112
+oht_top,setup_slack_ns,-0.062166
 oht_top,synth_cells,4633
 oht_top,timed_endpoints,15717
-oht_top,wire_length_um,843135
+oht_top,wire_length_um,851631

@@ -13,65 +13,56 @@ memory BIST.
 
 ![oht_part routed, run 35](runs/images/oht_part_route.png)
 
-![oht_top routed, its own wires with the partitions as frames, run 48](runs/images/oht_top_route.png)
+![oht_top routed, its own wires with the partitions as frames, run 59](runs/images/oht_top_route.png)
 
-![oht_part VDD drop, run 32 (run 25's layout, before the corner turn's extra supply pairs)](runs/images/oht_part_ir_vdd.png)
+![oht_part VDD drop, run 50 (run 35's layout)](runs/images/oht_part_ir_vdd.png)
 
-![oht_top VDD drop with the partitions' power, run 34 (the grid of run 31, since replaced)](runs/images/oht_top_ir_vdd.png)
+![oht_top VDD drop with the partitions' power, run 60 (run 59's layout)](runs/images/oht_top_ir_vdd.png)
 
-The design is **not signed off**. Both levels are routed to GDS, the top
-with the eight partitions merged, and each level has had a whole sign-off
-run in every mode (func, shift and mbist at SS, TT and FF); see
-`runs/32-whole-signoff.rst`, `runs/34-grids-for-ir.rst` and
-`runs/40-partition-rebuild-and-top-repair.rst`:
+The design is **not signed off**: the partition is, the top is not. Both
+levels are routed to GDS, the top with the eight partitions merged, and
+each level has had whole sign-off runs in every mode (func, shift and
+mbist at SS, TT and FF); see `runs/50-partition-whole-signoff.rst` and
+`runs/51-top-clock-pins-and-routed-repair.rst`:
 
-- `oht_part`, layout of run 35 (commit 2bd7a29, the corner turn's
-  register files under two more M6 supply pairs), rebuilt from the
-  committed files to the same DEF (sha256 31d5da21...): whole run 50
-  (`signoff run --record -j 12 signoff/oht_part.toml` at 7e59295, alone on
-  the machine, 2 h 8 min) ends **SIGNOFF PASS**: 27 checks pass, among
+- `oht_part`, layout of run 35 (commit 2bd7a29), rebuilt from the
+  committed files to the same DEF (sha256 31d5da21...): whole runs 50
+  (at 7e59295) and 55 (at 30c89af, in the build of the top's runs 56 and
+  58) end **SIGNOFF PASS** with the same figures: 27 checks pass, among
   them DRC (88 windows), LVS, slack (setup +7.4 ps at SS, hold +14.1 ps),
   electrical, gatesim, mutants (29 of 30, control 20 of 20), power
   (67.58 mW at TT on the workload) and the IR drop (0.614% of VDD, 0.661%
   of VSS against 0.8%); levels, goals, faults, frozen, antenna, rebuilt
-  and record do not apply. Runs 40 and 49 on the same layout gave no
-  verdict (a time-out since doubled, a kill for memory, a stop at landing).
-- `oht_top`, layout of run 31 (commit 4bc191b): whole run 34 (eabd9ea)
-  ends **SIGNOFF FAIL**: 25 checks pass; the IR drop fails (10.5% of VDD
-  and 17.3% of VSS against 1.6%, with the partitions' 68 mW each); DRC is
-  open on 4 V5 spacing markers where the central channel meets the
-  partitions' edges (757 of 3,783 windows judged); slack is open (setup
-  -78.3 ps at SS, and -752 ps of hold in shift from a constraint removed
-  in 3ab388d); levels is open, as the partition's run 32 was.
-- `oht_top`, layout of run 48 (commit f9b7b81: run 37's grid over run
-  35's partition, the routed repair of a698964 and 4fca718, and the
-  partition abstract that closes each of the partition's M6 wires): not
-  through a whole run. Its LVS and routing checks pass; setup at SS
-  misses by 215.3 ps (slot inputs, and the event buffers' ready into four
-  partitions) and at TT by 17.4 ps; hold is met in every mode (+2.8 ps);
-  electrical fails on 278 slew pins at SS. Run 44 (4fca718), one abstract
-  earlier, passed 19 checks in a partial run (all but drc, ir, levels,
-  mutants, gatesim, bench, coverage and record) with electrical met and
-  setup -177.8 ps, but its LVS found 7 shorts between top nets through
-  the partition's own M6 wires, which f9b7b81 mends. The project's own IR
-  reading of run 37's grid, with sign-off's generated script and the
-  partitions' 68 mW each, is 1.03% of VDD and 0.89% of VSS against 1.6%.
+  and record do not apply.
+- `oht_top`, layout of run 57 (commit 6a3834b): whole run 58 (at 8eb141f,
+  53 minutes) ends **SIGNOFF OPEN**: 27 checks pass, among them levels
+  (it reads run 55's passing report), LVS, routing, electrical, gatesim,
+  mutants, power (543.1 mW at TT) and the IR drop (1.021% against 1.6%);
+  two are open: slack (setup -66.7 ps at SS in func and mbist on 41 of
+  5,116 endpoints, a partition's event outputs into the top's event
+  buffers; met at TT and FF, hold +10.0 ps) and DRC (3 V5.S.1-2-3 markers
+  at two partitions' pins, 757 of 3,783 windows judged). Run 56 on run
+  53's layout ended the same way with setup -94.7 ps.
+- `oht_top`, layout of run 59 (commit 7d5c5f6, V5 closed over the
+  partitions so that the top no longer puts its V5 on their pins): whole
+  run 60 (at 7d5c5f6, 67 minutes) ends **SIGNOFF OPEN** with 28 checks
+  passing, DRC now among them (no marker beyond the stock rules in 757 of
+  3,783 windows), and slack alone open: setup -62.2 ps at SS in func and
+  mbist on 79 of 5,116 endpoints (TNS -2.08 ns, `u_part0/evt_valid` into
+  its event buffer), met at TT (+136.2 ps) and FF; hold +10.1 ps. This is
+  the top's layout at the head.
 
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
-clone with an empty HOME) last passed at eabd9ea, in 56 minutes. It has
-not been run from a fresh clone on the later commits, which change both
-levels' grids, the partition's feed list and abstract, the top's flow and
-shift constraints, the sign-off time-outs, the bench (46e9ac8) and the
-records; of CI's steps, the early sign-off of both levels and the
-floorplan check passed on f048ad4, and the bench and coverage checks of
-both levels passed on the new bench.
+clone with an empty HOME) passed at 7d5c5f6 in 33 minutes; the commits
+after it change only records, pictures, the pending list's text and this
+file.
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit a2bce5d. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Two such
-changes were tried and taken out again, so the RTL at the head is that of
+change needs a reason from a report, a review or a failing test. Three such
+changes were tried and none kept, so the RTL at the head is that of
 a2bce5d:
 
 - An event relay in front of each partition's event pins (3188260, called
@@ -82,10 +73,16 @@ a2bce5d:
   called for by the top's slack in runs 39 and 44), could not be routed:
   its clock gates and hold buffers filled the channel (run 45); 406d8de
   removed it.
+- The input register in front of each event buffer alone, with a third
+  entry behind it (the event part of 3a64871, called for by the top's
+  slack in run 53, where a partition's `evt_valid` into its event buffer
+  was the worst path), raised the top's global-route overflow from 833 to
+  11,607 tracks and was not routed (run 54); it was not committed.
 
-The top's slack now calls for a change inside the partition, a shorter
-path behind its slot inputs, whose input registers load through the
-provisioned-slot mask and `slot_sof` (`runs/40-partition-rebuild-and-top-repair.rst`).
+The top's remaining setup miss lies on those event paths (run 58); the
+changes on record are an event input stage that fits the channels, or a
+shorter path behind the partition's slot inputs, whose budget the event
+outputs now share through the partition's clock pin delay.
 
 | outline | width (um) | height (um) | area (um2) | basis |
 |---|---|---|---|---|
@@ -100,18 +97,18 @@ timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12 at both levels | sign-off `bench`, runs 32 and 34 | closed |
-| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, run 32 | closed |
-| coverage | 90% of lines and branches | partition 99.25% and 98.46% | sign-off `coverage`, run 32 (the top's passes in run 33) | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (2 others proved equivalent) on run 50; 28 of 30 on run 32 | sign-off `mutants`, runs 50 and 32 | closed |
-| mutants, top draw | the same bars | bars met, with the same eight survivors | sign-off `mutants`, runs 33 and 34 | closed |
+| bench, RTL | 12 runs pass | 12 of 12 at both levels | sign-off `bench`, runs 55 and 58 | closed |
+| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, runs 55 and 58 | closed |
+| coverage | 90% of lines and branches | partition 99.25% and 98.46%, top 99.38% and 98.79% | sign-off `coverage`, runs 55 and 58 | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (2 others proved equivalent) | sign-off `mutants`, runs 50 and 55 | closed |
+| mutants, top draw | the same bars | 27 of 30, 16 of 20 in control logic, with the seven survivors listed below | sign-off `mutants`, runs 56, 58 and 60 | closed |
 | partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,299 cells, 17,610 flops | synthesis, run 15 | plan corrected |
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
-| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +7.4 ps at SS, +191.2 ps at FF; hold +14.1 ps at FF (run 35); +15.1 and +16.8 ps on run 25 (run 32) | sign-off `slack`, runs 35 and 32 | closed |
-| routed timing, `oht_top` | the same | run 48: setup -215.3 ps at SS in func and mbist (1,302 endpoints, TNS -115.1 ns) and -17.4 ps at TT, met at FF; hold met in every mode (+2.8 ps). Run 44: -177.8 ps, met at TT. Run 31: -78.3 ps | sign-off `slack`, runs 48, 44 and 34 | open |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | partition met (runs 35 and 40); top met on runs 43 and 44, and on run 48 278 pins over the slew limit at SS (worst 0.4815 ns on an event buffer's entry input) and one output at 23.2 fF against 23.04 fF | sign-off `electrical`, runs 40, 44 and 48 | open (top, run 48) |
-| flat timing | met across the hierarchy | run 48 on run 35: setup -216.9 ps at SS in func and mbist (TNS -60.6 ns, an event buffer's ready into `u_part5`'s event queue), met at FF; hold -63.3 ps at FF in func and mbist (`scan_in[65]` into an event buffer entry's scan input) and -84.0 ps at FF in shift (`evt_ready` into the merger's count); on runs 37 and 35: setup -130.6 ps | `make check-flat CHECKS_FLAT_SIGNOFF=...` on sign-off's extraction of runs 48 and 40 | open |
+| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +7.4 ps at SS, +191.2 ps at FF; hold +14.1 ps at FF | sign-off `slack`, runs 50 and 55 | closed |
+| routed timing, `oht_top` | the same | run 59: setup -62.2 ps at SS in func and mbist (79 endpoints, TNS -2.08 ns), met at TT and FF; hold +10.1 ps. Run 57: -66.7 ps (41 endpoints, TNS -0.63 ns), +135.2 ps at TT, hold +10.0 ps. Run 53: -94.7 ps (120). Run 48: -215.3 ps (1,302) | sign-off `slack`, runs 60, 58, 56 and 48 | open |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met at both levels: partition (runs 50 and 55), top on runs 53, 57 and 59 (278 slew pins on run 48 came from repeaters that the repair after legalization had sized down) | sign-off `electrical`, runs 55, 56, 58 and 59 | closed |
+| flat timing | met across the hierarchy | run 59: setup -72.8 ps at SS in func and mbist (TNS -43.2 ns, `slot0_sof` into `u_part0`'s slot input stage, and the event paths), met at FF; hold -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs, whose budget flat timing counts from a mean over both levels' registers. Run 53: setup -87.9 ps, hold -6.7 ps. Run 48: setup -216.9 ps, hold -84.0 ps | `make check-flat CHECKS_FLAT_SIGNOFF=build/signoff` on sign-off's extraction of both levels | open |
 | partition utilization | 52% routed | 51.9% | `make check-ratios`, run 25 | closed |
 | flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 25 and 31 | closed |
 | SLVT share | <= 25% of cells | 3.0% (partition 2.7%, the top's own cells 16.1%) | `make check-ratios`, runs 25 and 31 | closed |
@@ -119,9 +116,10 @@ timing, and SRAM power is the specified budget per access.
 | idle power | <= 15% of full load | 3.50% (3.98 of 113.50 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
 | partial power (20 of 80) | <= 40% of full load | 36.38% (partitions 38.46 of 110.97 mW, the top's own cells 2.84 of 2.54 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
 | SRAM access on idle cycles | none | 0 | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed |
-| IR drop | 0.8% partition, 1.6% top | partition on run 35's layout 0.614% VDD, 0.661% VSS (run 50; run 32 on run 25's layout read 0.871% VDD); top on run 31's grid 10.5% VDD, 17.3% VSS (run 34); top on run 37's grid 1.03% VDD, 0.89% VSS by the project's own run of sign-off's IR script with the partitions' 68 mW | sign-off `ir`, runs 50 and 34; own reading, run 37 | partition closed (run 50), top open |
-| DRC | no class beyond a stock block's | partition on run 35: no marker beyond the stock rules in 88 of 437 windows (runs 40 and 50); top on run 31: 4 V5.S.1-2-3 markers beyond the stock rules, where the central channel meets the partitions' edges, in 757 of 3,783 windows (run 34); top on runs 37 to 48: not judged | sign-off `drc`, runs 40 and 34 | open (top) |
-| LVS | clean | partition passes (run 40); top passes on run 48, and on run 44 found 7 shorts between top nets through the partition's M6 wires, which the abstract then let the top cross (mended in f9b7b81) | sign-off `lvs`, runs 40, 48 and 44 | closed |
+| IR drop | 0.8% partition, 1.6% top | partition 0.614% VDD, 0.661% VSS (runs 50 and 55); top 1.021% with the partitions' power from run 55 (runs 56, 58 and 60; the VDD and VSS maps of run 60 read 1.02% and 0.88% at their worst pins) | sign-off `ir`, runs 55 and 60 | closed |
+| power, workload at TT | estimate | partition 67.58 mW (SRAMs 54.50 mW); top 543.1 mW with the eight partitions (540.6 mW) | sign-off `power`, runs 55, 58 and 60 | reported (estimate) |
+| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in 88 of 437 windows (runs 50 and 55); top on runs 53 and 57: 3 V5.S.1-2-3 markers at two partitions' pins in 757 of 3,783 windows (runs 56 and 58); top on run 59 (V5 closed over the partitions): no marker beyond the stock rules in the same 757 windows (run 60) | sign-off `drc`, runs 55, 58 and 60 | closed (sampled windows) |
+| LVS | clean | partition passes (runs 50 and 55); top passes on runs 53, 57 and 59 | sign-off `lvs`, runs 55, 56, 58 and 60 | closed |
 | four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 25 and 31 | closed |
 | scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 25 and 31 | closed |
 | MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 25 and 31 | closed |
@@ -131,39 +129,36 @@ timing, and SRAM power is the specified budget per access.
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 (frozen), the bench with its reference model and 99% coverage, the
 constraints of three modes at both levels, the partition's layout to GDS at
-52% with SIGNOFF PASS in its whole run 50 (every check, mode and corner), the
-top's layout to a merged GDS with no router marker, LVS clean and hold met
-in every mode and corner, a whole sign-off run of each level in every mode
-(run 50 for the partition, 34 for the top), the floorplan check, and the project's own checks but flat timing
-(on the layouts of runs 25 and 31): power at idle and partial load, clock
-gating, SLVT share, utilization, reset from X, scan and MBIST on the final
-netlists.
+52% with SIGNOFF PASS in its whole runs 50 and 55 (every check, mode and
+corner), the top's layout to a merged GDS with no router marker, and at the
+top every sign-off check but slack: levels (on run 55's passing
+partition), DRC, LVS, routing, electrical, gatesim, mutants, power and the
+IR drop (1.021% against 1.6%) pass in its whole run 60 on the layout at
+the head (run 59); hold is met
+in every mode and corner at both levels. Also closed: the floorplan check
+and the project's own checks but flat timing (on the layouts of runs 25 and
+31): power at idle and partial load, clock gating, SLVT share,
+utilization, reset from X, scan and MBIST on the final netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the top: -215.3 ps at SS in func and mbist on run 48 (1,302
-  endpoints) and -17.4 ps at TT, met at FF. The slot inputs of every
-  partition miss: their 0.50 ns budget counts from the top's mean clock
-  arrival, which on the routed tree lies 0.67 ns after the partitions'
-  clock pins at SS but 0.12 ns at FF, where the same inputs' hold has
-  about 10 ps (run 44). The event outputs leave no room to move the pins,
-  and a register stage in the channel did not route (run 45). On run 48
-  the event buffers' ready into four partitions misses as well (-83.5 to
-  -215.3 ps). The change on record is a shorter path behind the
-  partition's slot inputs.
-- Electrical at the top on run 48: 278 pins over the slew limit at SS,
-  worst on the event buffers' entry inputs, where the routed repair undid
-  two of its three rounds; run 44's layout passed.
-- DRC at the top: 4 V5.S.1-2-3 markers on run 31 where the central channel
-  meets the partitions' edges (run 34); the layouts since run 37 are not
-  judged.
-- The top's IR drop and `levels` check: both read the partition's whole
-  run in the same build, and none has ended since run 32. The project's
-  own IR reading of run 37's grid is 1.03% of VDD and 0.89% of VSS.
-- Flat timing across the hierarchy on runs 48 and 35: setup -216.9 ps at
-  SS, hold -63.3 ps at FF in func (a scan input into an event buffer
-  entry) and -84.0 ps in shift (`evt_ready` into the merger's count).
-- CI from a fresh clone has not run since eabd9ea.
+- Setup at the top, at SS only: -62.2 ps in func and mbist on run 59 (79
+  of 5,116 endpoints, TNS -2.08 ns), -66.7 ps on run 57 (41 endpoints),
+  met at TT and FF. The worst paths are a partition's event outputs into
+  the top's event buffers (about 720 um of repeated route from `u_part0`,
+  then the buffer's write enable and data multiplexer) and the slot
+  inputs, whose 0.50 ns budget counts from the top's mean clock arrival.
+  The flow delays each partition's clock pin on the global routes until
+  the two miss alike (runs 52 and 53), and the routed repair moves late
+  registers' clocks (run 57). An input register in front of each event
+  buffer did not route (run 54).
+- Flat timing across the hierarchy on run 59: setup -72.8 ps at SS, hold
+  -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs,
+  whose budget flat timing counts from a mean over both levels' registers.
+- The project's own checks other than flat timing (power ratios, clock
+  gating, SLVT share, utilization, reset from X, scan and MBIST on the
+  final netlists) last ran on the layouts of runs 25 and 31, not on the
+  layouts at the head (runs 35 and 59).
 
 ## Known weaknesses
 
@@ -181,8 +176,11 @@ Open, each with its figure in `signoff/pending`:
   2,793-cycle multiframe constant) that an RTL change could move.
 - Mutant survivors of the draws of runs 32 to 34, and the bench runs added
   for them in 46e9ac8 (each test was seen to fail on a mutated copy of the
-  RTL and to pass on the RTL; sign-off's `mutants` check itself has not
-  been run on the new bench at this commit):
+  RTL and to pass on the RTL). On the new bench sign-off's `mutants`
+  check drew the partition's survivor 17 again (runs 50 and 55), and at the
+  top the seven survivors below that sit in the partition's RTL (runs 56
+  and 58), so the bench runs added for the top's draw kill other forms of
+  those mutations but not the ones drawn:
   - partition draw, the trace queue's close entry in bank 3 (`close_entry[2]`
     inverted): killed by TIM clusters of two-frame trace multiframes in
     run multislot;
@@ -233,11 +231,15 @@ Open, each with its figure in `signoff/pending`:
   against that reading. The router's older extraction versions read 125.0
   pF.
 - The top's clock tree step balances the partitions' clock pins on
-  placement estimates; on the routed wires the pins come 76 to 163 ps
-  earlier than the balance aimed at (run 29), which the slot inputs pay.
-  On run 35's partition the top's own registers came out later still:
-  their mean arrival in the flow's reports rose from 0.95 ns (run 31) to
-  1.24 to 1.27 ns (runs 36 and 37) with the pins near 0.5 ns.
+  placement estimates, which put the top's registers 200 to 270 ps too
+  early against the routed layout (run 48 rebuilt). The pins are delayed
+  again on the global routes, which read the slot inputs' slack within 10
+  to 90 ps of the routed layout (runs 52 and 53); the figure depends on
+  that reading, and the aim and balance in `flow/oht_top/align.tcl` are set
+  from these two runs.
+- The detailed placement step of the flow sets no excluded cells; any hook
+  there that resizes or buffers must set them itself, as
+  `flow/oht_top/legalized.tcl` now does (run 51).
 - Sign-off's IR check of the top takes each partition's power from the
   partition's whole run in the same build. Run 33 ran before run 32 had
   its figure and read the abstracts' placeholder power, which is how the
@@ -251,8 +253,12 @@ Open, each with its figure in `signoff/pending`:
 - The top's setup depends strongly on small changes: one cell of difference
   in synthesis moved the flow's worst setup from -651 ps (run 19) to -321 ps
   (run 23), one buffer on an unused port moved sign-off's from -145.2 to
-  -177.8 ps (runs 43 and 44), and 558 small obstructions in the partition's
-  abstract moved it to -215.3 ps with 278 slew pins (run 48).
+  -177.8 ps (runs 43 and 44), 558 small obstructions in the partition's
+  abstract moved it to -215.3 ps with 278 slew pins (run 48), and closing
+  V5 over the partitions moved it from -66.7 to -62.2 ps but from 41 to 79
+  endpoints (runs 57 and 59).
+- The top's mutant survivors were not tried for equivalence in run 58: the
+  proof's process was killed.
 
 ## Building and testing
 
@@ -278,11 +284,12 @@ with little else on the machine: the top's IR and levels checks read the
 partition's run, and each run takes most of the machine's memory (the
 partition's main process held 15.8 GB, and two whole partition runs side
 by side had one killed for memory, run 40; each of the top's two mutant
-proofs takes up to 14 GB). The layouts of runs 35 and 48 were built with
-`make oht_part-views NUM_CORES=4` and `make
-build/oht_top/final/timing.txt NUM_CORES=4`; with the same count a
-rebuild gave the same DEF (runs 35 and 37, twice), and other counts were
-not compared.
+proofs takes up to 14 GB). The partition's whole run took 70 minutes
+and the top's 50 to 54 on this machine (runs 55, 56 and 58). The layouts
+of runs 35 and 59 were built with `make oht_part-views NUM_CORES=4` and
+`make build/oht_top/final/timing.txt`; with the same count a rebuild gave
+the same DEF (runs 35 and 37, twice, and run 55), and the top's layout
+came out the same with 3 and 8 threads (run 57) and with 4 and 12 (run 59).
 `signoff/oht_part_feeds.toml` and `signoff/oht_top_bumps.toml` are
 generated from the layouts (`make signoff/oht_part_feeds.toml
 signoff/oht_top_bumps.toml`) and committed.
