@@ -25,8 +25,8 @@ Reading run 48's misses
 -----------------------
 
 On run 48's rebuild, with the flow's extraction, 1,414 endpoints missed
-setup at SS. laypnr's ``report_failing_paths`` splits each worst path
-into launch, logic, buffers, wire and skew:
+setup at SS. The place-and-route tool's report of failing paths splits
+each worst path into launch, logic, buffers, wire and skew:
 
 - the slot inputs of all eight partitions (about 1,300 endpoints, worst
   ``slot4_sof`` -265.0 ps): the path is the port, one buffer and 200 um
@@ -55,12 +55,13 @@ ns and 0.70 to 0.93 ns. A global route of the tree step's database, timed
 on its own estimates, read the mean less each pin 41 to 77 ps larger than
 the routed layout, against 200 to 270 ps smaller at the tree step.
 
-Tried and not kept, on the same databases: ``clock_tree_synthesis`` with
-``-max_skew 30``, ``-no_timing`` or ``-useful_skew 0`` (skew of 512 to 628
-ps between the partition pins and the top's registers in every case), and
-``repair_clock_tree -useful_skew 300`` on the routed layout (its one round
-changed only ``ahb_hclk`` and ``jtag_tck`` and was taken back; ``core_clk``
-stayed at -365.3 ps).
+Tried and not kept, on the same databases: the tree builder with a skew
+bound of 30 ps, without timing, and with no skew spent on data paths
+(skew of 512 to 628 ps between the partition pins and the top's registers
+in every case), and the tool's repair of a routed clock tree with 300 ps of
+skew to spend (its one round changed only ``ahb_hclk`` and ``jtag_tck``
+and was taken back; ``core_clk`` stayed at -365.3 ps). The commands and
+options are named in ``tools/README.rst``.
 
 Runs 51 to 53, the repair's cells and the partition pins
 --------------------------------------------------------
@@ -168,15 +169,15 @@ Run 57, more rounds of the routed repair
 ----------------------------------------
 
 The routed repair on run 53 stopped after its three rounds still gaining.
-With ``-all_gains`` (keep a round for any gain, and at a narrow miss move
-the clock of a late register) and three rounds, the flow read -49.4 ps
+Set to keep a round for any gain, and at a narrow miss to move the clock
+of a late register (``tools/routed_repair.tcl``), with three rounds the flow read -49.4 ps
 and sign-off -62.3 ps on 80 endpoints (TNS -1.76 ns). With up to eight
 rounds (6a3834b) the rounds read -93.9, -70.0, -49.3 and -42.8 ps and the
 fifth was taken back for too little gain: flow -33.9 ps (TNS -0.53 ns),
 sign-off -66.7 ps at SS on 41 endpoints (TNS -0.63 ns), hold +10.0 ps,
 electrical passing. The eight-round layout came out the same with three
-and eight threads, and the three-round one the same with ``-more_rounds``
-as without (a try not kept). A try on run 59's flow with the place-and-route
+and eight threads, and the three-round one the same with the tool's
+extra rounds as without (a try not kept). A try on run 59's flow with the place-and-route
 tool's setting for wide late nets given in the environment came out with
 run 59's flow figures, and was not kept.
 

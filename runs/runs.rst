@@ -643,7 +643,7 @@ the design area and its utilization at the stage reached.
    * - 57
      - 6a3834b
      - oht_top
-     - GDS; routed repair with -all_gains, up to 8 rounds
+     - GDS; routed repair keeping any gain, up to 8 rounds
      - -33.9 (flow), -66.7 (sign-off)
      - -528 (flow), -634 (sign-off)
      - +10.0 (sign-off)
