@@ -55,7 +55,7 @@ mbist at SS, TT and FF); see `runs/50-partition-whole-signoff.rst` and
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
 clone with an empty HOME) passed at 7d5c5f6 in 33 minutes; the commits
-after it change only records, pictures, the pending list's text and this
+after it change only records, notes, pictures, the pending list's text and this
 file.
 
 ## RTL freeze
