@@ -274,3 +274,19 @@ worst pins).
 
 CI from a fresh clone of 7d5c5f6 (``.ci/run`` with an empty HOME) passed
 in 32 min 51 s beside run 60.
+
+The project's own checks on the layouts at the head
+---------------------------------------------------
+
+``make check-xreset check-scan check-mbist check-ratios check-clock
+check-power CHECKS_STAGE=final`` (with the routed partition's LEF and
+typical view) on runs 35 and 59 passes every check: no control output
+unknown after reset as RTL, synthesis and final netlists; 68 chains with
+all 17,610 and 1,567 scan flops, 24,765 output bits; every macro passes
+MBIST and each of three injected faults shows in its own result bit;
+99.3% of flops behind clock gates, 2.4% SLVT cells, 51.7% partition
+utilization; ``core_clk`` insertion 503.4 ps in the partition (spread
+61.2 ps) and 1,173.0 ps at the top (spread 493.1 ps between the
+partitions' pins and the top's registers); idle 3.69% and partial 36.44%
+of the full load at TT (4.06, 40.13 and 110.11 mW of standard cells), no
+SRAM access in the idle window. The power runs took 14.5 minutes.

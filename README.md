@@ -109,20 +109,20 @@ timing, and SRAM power is the specified budget per access.
 | routed timing, `oht_top` | the same | run 59: setup -62.2 ps at SS in func and mbist (79 endpoints, TNS -2.08 ns), met at TT and FF; hold +10.1 ps. Run 57: -66.7 ps (41 endpoints, TNS -0.63 ns), +135.2 ps at TT, hold +10.0 ps. Run 53: -94.7 ps (120). Run 48: -215.3 ps (1,302) | sign-off `slack`, runs 60, 58, 56 and 48 | open |
 | slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met at both levels: partition (runs 50 and 55), top on runs 53, 57 and 59 (278 slew pins on run 48 came from repeaters that the repair after legalization had sized down) | sign-off `electrical`, runs 55, 56, 58 and 59 | closed |
 | flat timing | met across the hierarchy | run 59: setup -72.8 ps at SS in func and mbist (TNS -43.2 ns, `slot0_sof` into `u_part0`'s slot input stage, and the event paths), met at FF; hold -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs, whose budget flat timing counts from a mean over both levels' registers. Run 53: setup -87.9 ps, hold -6.7 ps. Run 48: setup -216.9 ps, hold -84.0 ps | `make check-flat CHECKS_FLAT_SIGNOFF=build/signoff` on sign-off's extraction of both levels | open |
-| partition utilization | 52% routed | 51.9% | `make check-ratios`, run 25 | closed |
-| flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 25 and 31 | closed |
-| SLVT share | <= 25% of cells | 3.0% (partition 2.7%, the top's own cells 16.1%) | `make check-ratios`, runs 25 and 31 | closed |
-| clock trees | insertion and skew recorded | partition 510.5 ps, mean 479.3 ps, spread 58.6 ps; top `core_clk` 1,032.4 ps, mean 945.0 ps, spread 557.7 ps (between the partitions' pins and the top's flops); `ahb_hclk` 217.0 and 46.1 ps; `jtag_tck` 220.3 and 6.5 ps; sign-off `clocks` passes at both levels (partition port skew 23.1 ps at SS, clock slew 25.5 ps) | `make check-clock`, runs 25 and 31 | reported |
-| idle power | <= 15% of full load | 3.50% (3.98 of 113.50 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
-| partial power (20 of 80) | <= 40% of full load | 36.38% (partitions 38.46 of 110.97 mW, the top's own cells 2.84 of 2.54 mW) | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed (estimate) |
-| SRAM access on idle cycles | none | 0 | `check-power`, runs 25 and 31 (power step run by hand, `runs/32-whole-signoff.rst`) | closed |
+| partition utilization | 52% routed | 51.7% | `make check-ratios`, run 35 | closed |
+| flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 35 and 59 | closed |
+| SLVT share | <= 25% of cells | 2.4% (partition 2.4%, the top's own cells 2.9%) | `make check-ratios`, runs 35 and 59 | closed |
+| clock trees | insertion and skew recorded | partition 503.4 ps, mean 476.9 ps, spread 61.2 ps; top `core_clk` 1,173.0 ps, mean 1,120.7 ps, spread 493.1 ps (between the partitions' pins and the top's flops); `ahb_hclk` 214.6 and 16.3 ps; `jtag_tck` 196.5 and 8.0 ps; sign-off `clocks` passes at both levels (runs 55 and 60) | `make check-clock`, runs 35 and 59 | reported |
+| idle power | <= 15% of full load | 3.69% (4.06 of 110.11 mW) | `make check-power`, runs 35 and 59 | closed (estimate) |
+| partial power (20 of 80) | <= 40% of full load | 36.44% (partitions 37.04 of 107.39 mW, the top's own cells 3.09 of 2.72 mW) | `make check-power`, runs 35 and 59 | closed (estimate) |
+| SRAM access on idle cycles | none | 0 | `make check-power`, runs 35 and 59 | closed |
 | IR drop | 0.8% partition, 1.6% top | partition 0.614% VDD, 0.661% VSS (runs 50 and 55); top 1.021% with the partitions' power from run 55 (runs 56, 58 and 60; the VDD and VSS maps of run 60 read 1.02% and 0.88% at their worst pins) | sign-off `ir`, runs 55 and 60 | closed |
 | power, workload at TT | estimate | partition 67.58 mW (SRAMs 54.50 mW); top 543.1 mW with the eight partitions (540.6 mW) | sign-off `power`, runs 55, 58 and 60 | reported (estimate) |
 | DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in 88 of 437 windows (runs 50 and 55); top on runs 53 and 57: 3 V5.S.1-2-3 markers at two partitions' pins in 757 of 3,783 windows (runs 56 and 58); top on run 59 (V5 closed over the partitions): no marker beyond the stock rules in the same 757 windows (run 60) | sign-off `drc`, runs 55, 58 and 60 | closed (sampled windows) |
 | LVS | clean | partition passes (runs 50 and 55); top passes on runs 53, 57 and 59 | sign-off `lvs`, runs 55, 56, 58 and 60 | closed |
-| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 25 and 31 | closed |
-| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 25 and 31 | closed |
-| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 25 and 31 | closed |
+| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 35 and 59 | closed |
+| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 35 and 59 | closed |
+| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 35 and 59 | closed |
 
 ## What is closed and what is open
 
@@ -136,9 +136,10 @@ partition), DRC, LVS, routing, electrical, gatesim, mutants, power and the
 IR drop (1.021% against 1.6%) pass in its whole run 60 on the layout at
 the head (run 59); hold is met
 in every mode and corner at both levels. Also closed: the floorplan check
-and the project's own checks but flat timing (on the layouts of runs 25 and
-31): power at idle and partial load, clock gating, SLVT share,
-utilization, reset from X, scan and MBIST on the final netlists.
+and the project's own checks but flat timing, on the layouts at the head
+(runs 35 and 59, `make checks` with `CHECKS_STAGE=final`): power at idle
+and partial load, clock gating, SLVT share, utilization, reset from X,
+scan and MBIST on the final netlists.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -155,10 +156,6 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing across the hierarchy on run 59: setup -72.8 ps at SS, hold
   -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs,
   whose budget flat timing counts from a mean over both levels' registers.
-- The project's own checks other than flat timing (power ratios, clock
-  gating, SLVT share, utilization, reset from X, scan and MBIST on the
-  final netlists) last ran on the layouts of runs 25 and 31, not on the
-  layouts at the head (runs 35 and 59).
 
 ## Known weaknesses
 
