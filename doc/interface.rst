@@ -124,7 +124,10 @@ Partition ports
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - clock, synchronous reset (active low) from the top's synchronizer
+     - clock, and synchronous reset (active low) from the top's
+       synchronizer. The reset is registered at the edge, so words are
+       taken from the second edge that samples it high, and outputs follow
+       its fall one cycle later.
    * - ``part_id``
      - in
      - 3
@@ -176,13 +179,14 @@ The slave takes a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. Byte, halfword and word transfers must be aligned
 to their size. A larger ``ahb_hsize``, an unaligned address and a top
 address other than the three registers get a two-cycle ERROR response
-after one wait state. A partition access that the node refuses, that no
+with no wait state. A partition access that the node refuses, that no
 node answers, or that meets the core domain in reset also ends with a
 two-cycle ERROR. A write that ends with ERROR has no effect, except around
 the start of a core reset (see Requests that meet).
 
 The wait states below were measured in the top unit bench with the
-partition RTL.
+partition RTL. They count the OKAY cycles with ``ahb_hreadyout`` low
+before the response.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +203,14 @@ partition RTL.
    * - partition region 0
      - 15 to 17
      - OKAY, or ERROR
-   * - partition regions 1 and 2, partition idle
+   * - partition region 1, partition idle
      - 18 to 19
      - OKAY, or ERROR
+   * - partition region 2, partition idle
+     - 17 to 18
+     - OKAY, or ERROR
    * - size, alignment or top address error
-     - 1
+     - 0
      - ERROR
    * - partition access while the core domain is in reset
      - at least 3
@@ -250,7 +257,8 @@ Partition ``p`` word ``a`` is at ``ahb_haddr = {1'b0, p[2:0], a[13:0],
 2'b00}``. Region 0 (``a[13:12] = 0``) holds partition registers, region 1
 per-channel context and region 2 trace memory. Region 3 and every word
 not listed give an ERROR response with no effect, and so does a read of a
-write-only register or a write of a read-only one. RW registers reset to
+write-only register or a write of a read-only one. A write of an RC
+register is refused like that of an RO one. RW registers reset to
 the value given on a core reset, and fields not listed read 0 and ignore
 writes. An RC register returns its value and clears in the same access.
 An increment in the cycle of the read-clear starts the new count, so none
@@ -317,8 +325,9 @@ Region 0
    * - 0x00C
      - PERF_WORDS
      - RO
-     - slot words counted up to the last whole 12-cycle period, snapshot,
-       32 bits
+     - 16-byte slot words that leave the demultiplexer (provisioned slots
+       only), counted up to the last whole 12-cycle period, snapshot, 32
+       bits
    * - 0x00D
      - PERF_PERIODS
      - RO
@@ -344,21 +353,24 @@ Region 0
        byte ``k``
 
 The ERR_INJ arm bit clears when the pipeline applies the injection,
-unless a write of byte 3 in the same cycle arms it again. The 16-bit
+unless a write of byte 3 in the same cycle arms it again. When A equals B
+and both flip bits are set, that bit is flipped once. The 16-bit
 counters saturate at 0xFFFF and the performance counters at 2^32 - 1. The
 live performance counts start with the first slot word after reset and
 stop while the partition's root clock gate is closed, which happens 256
 cycles after the last slot word of an idle partition.
 
-A SLOT_MAP write changes the entry only with byte 0 enabled. A write with
-the valid bit set and a channel above 79 is refused, and so is every
-SLOT_MAP write while ``bist_en`` is high. An accepted write with byte 0
+A SLOT_MAP write changes the entry only with byte 0 enabled, and a write
+without byte 0 is answered OKAY and changes nothing. A write with byte 0
+enabled, the valid bit set and a channel above 79 is refused, and so is
+every SLOT_MAP write while ``bist_en`` is high. An accepted write with byte 0
 and the valid bit set also clears the channel's context, its trace state
 and its event state, even if the channel was already provisioned on
 other slots, and its ring answer leaves only after the clear. A write that
 clears the valid bit clears nothing. The new map reaches the write side
 of the demultiplexer at a block end after the schedule build, and the
-read side one block later (``STATUS.SCHED_PEND`` is high until then).
+read side one block later. ``STATUS.SCHED_PEND`` is high until then, and
+from reset until the first schedule build has finished.
 
 Region 1
 ~~~~~~~~
@@ -499,9 +511,13 @@ Requests that meet
        instruction register. A DR scan from there returns
        ``32'h10A70001``.
    * - slot words in the first cycles after a core reset
-     - They are taken from the first cycle out of reset, and nothing is
-       written until the first ``slot_sof``. A release in mid-frame
-       raises no slip and no frame error.
+     - They are taken from the second edge that samples the partition's
+       ``core_rst_n`` high, which at the top is the fifth ``core_clk``
+       edge after the ``core_rst_n`` pin rises (the sixth when the rise
+       comes too close to the first edge). A word at an earlier edge is
+       lost, ``slot_sof`` included. Nothing is written until the first
+       ``slot_sof``, and a release in mid-frame raises no slip and no
+       frame error.
    * - events while ``evt_ready`` is low
      - ``evt_valid`` and ``evt_data`` hold. The top takes exactly 32 more
        events (16 in its FIFO, 2 for each partition), then each partition
@@ -512,8 +528,9 @@ Requests that meet
    * - events of several partitions in one cycle
      - They are taken round robin, and each partition's order is kept.
    * - ``bist_en`` rising under traffic
-     - The slot map clears, slot words are ignored, and the reader
-       flushes. Regions 1 and 2 and SLOT_MAP writes are refused with
+     - The slot map clears and the reader flushes. The demultiplexer
+       ignores slot words, while the HO frame check and the multiframe
+       unit go on. Regions 1 and 2 and SLOT_MAP writes are refused with
        ERROR, and other region 0 accesses are served. The map clear can
        change ``dMSIM`` and raise an MSIM event.
    * - ``bist_en`` falling
