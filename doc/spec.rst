@@ -146,7 +146,7 @@ consecutive good frames. It is set after reset.
 
 The PSI byte of the frame with MFAS ``m`` is PSI[m]. PSI[2] to PSI[81]
 are the MSI bytes of slots 0 to 79, each ``{occupied, port[6:0]}``. The
-unit writes each MSI byte of a good frame received while ``dLOOMFI`` is
+unit writes each MSI byte of a good frame after which ``dLOOMFI`` is
 clear into a candidate table and compares it with the byte that it
 replaces. A changed byte resets a persistence count to zero at once. A
 multiframe whose 80 MSI frames were all good in sequence, with no byte
@@ -226,9 +226,10 @@ the write side at the next block end, and on the read side at the block
 end after that, so that a block is always read with the schedule that
 wrote it. With no block in progress (before the first ``slot_sof``, and
 after BIST) both sides take it at once. A map change that arrives while a
-schedule is committed to the write side waits for the read side to take
-it. ``STATUS.SCHED_PEND`` is high from a map write until the read side
-uses the new schedule.
+schedule is committed to the write side starts its build only after the
+read side has taken the committed schedule. ``STATUS.SCHED_PEND`` is high
+from a map write until the read side uses the new schedule, and from reset
+until the first schedule build has finished.
 
 Slip
 ~~~~
@@ -307,9 +308,8 @@ below 16), and the position ``P`` of a byte runs from 0 to
 
 Frame alignment has three states. In SEARCH, the channel looks for the six
 FAS bytes at any place in its stream, across word boundaries. The first
-hit in a word wins, and the next byte is given position 6 (column 6 of
-row 0, or of row 1 when ``ROW_LEN`` is below 22 and the hit falls early in
-the word). The channel then moves to CONFIRM. In CONFIRM, the next FAS
+hit in a word wins, and the next byte is given position 6. The channel
+then moves to CONFIRM. In CONFIRM, the next FAS
 (positions 0 to 5 of the next frame) either matches, which moves the
 channel to IN_FRAME, or does not, which returns it to SEARCH. In IN_FRAME,
 a frame whose six FAS bytes do not all match adds one to a miss count, a
@@ -517,7 +517,8 @@ to ``ECC_CORR_CNT``.
 operation, of any channel) that is encoded after the arm bit is seen. The
 selected row's check bits are formed with ``channel ^ mask``, and bits A
 and B are flipped on the way to the memory only, never in the forwarded
-copy. The arm bit then clears. Row value 3 selects no row, and the arm bit
+copy. When A equals B and both flip bits are set, that bit is flipped
+once. The arm bit then clears. Row value 3 selects no row, and the arm bit
 stays set.
 
 Register operations
@@ -578,7 +579,8 @@ clear only starts the count at 0. Otherwise a change clears the count and
 a multiframe with no change raises it, to at most two. When it rises from
 one to two (three identical multiframes) the pointer swaps, so the
 candidate becomes the accepted TTI. At every close with no change that
-leaves the count at two, ``dTIM`` takes the multiframe's TIM bit, so a
+leaves the count at two, including the close at which it rises to two,
+``dTIM`` takes the multiframe's TIM bit, so a
 change of the expected TTI on a stable channel shows. A change of
 ``dTIM`` raises a TIM event. The changed and TIM bits clear at each index
 0. One channel's bytes must be at least 3 cycles apart, which any
@@ -641,7 +643,8 @@ The channel state value has ``dLOF`` in bit 0, ``dBDI`` in bit 1, the
 accepted STAT in bits 4:2, ``dTIM`` in bit 5 and ECC (an uncorrectable
 error not yet reported) in bit 6. The partition state value has
 ``dLOOMFI`` in bit 0, ``dMSIM`` in bit 1 and SLIP (a slip not yet
-reported) in bit 2. Other bits are 0.
+reported) in bit 2. An ECC event's own word has bit 6 set, and a SLIP
+event's own word bit 2. Other bits are 0.
 
 The event queue registers every input first. It keeps each channel's
 state (``dLOF``, ``dBDI``, STAT, ``dTIM``) and the partition's state in
@@ -653,7 +656,8 @@ STATE service. An event that finds no room, or loses the write to a
 higher priority, sets its channel's pending bit (or the partition's) and
 adds to the coalesce count. When there is room
 and no new event, the first pending channel after the last candidate,
-wrapping, sends a STATE event with its current state.
+wrapping, sends a STATE event with its current state. The partition comes
+after channel 79 in this order.
 
 - A channel event and a TIM event of the same channel in one cycle are
   merged into one value.
@@ -718,9 +722,28 @@ The project's own models of ``fakeregfile_64x64``, ``fakeregfile_128x64``
 and ``fakeram_256x128`` use the LEF pin names. A two-port read of the row
 that is written in the same cycle returns the old data. The single-port
 macro's ``rd_out`` keeps its value on a write cycle and on a cycle with
-``ce_in`` low. Writes replace the masked bits. A plusarg can force one
-read data bit of one named instance, so that a test can show a BIST
-failure.
+``ce_in`` low. Writes replace the masked bits. Four plusargs force one
+read data bit of one instance, so that a test can show a BIST failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+     - default
+   * - ``mbist_fault``
+     - the end of the macro instance's hierarchical path, for example
+       ``u_sdm.g_bank[5].u_bank.u_macro``
+     - none, no fault
+   * - ``mbist_fault_bit``
+     - read data bit
+     - 0
+   * - ``mbist_fault_value``
+     - value that the bit reads
+     - 0
+   * - ``mbist_fault_addr``
+     - address at which the bit is forced
+     - every address
 
 Clock gating
 ~~~~~~~~~~~~
@@ -772,7 +795,8 @@ Latencies
 ~~~~~~~~~
 
 These are design values at ``FWD_DEPTH`` 3 to 5. At 6 the pipeline's
-figures are one cycle longer.
+figures are one cycle longer. A figure counts from the cycle in which the
+input is at the port to the cycle in which the result is at the output.
 
 .. list-table::
    :header-rows: 1
@@ -806,7 +830,7 @@ figures are one cycle longer.
      - 6
    * - ``bist_en`` rising
      - ``bist_done``
-     - 2,565
+     - 2,566
 
 Top
 ---
@@ -1242,12 +1266,11 @@ core), from the first synthesis of the partition:
      - 21,860
      - core of 42,000 at 52%
 
-The core is 224.208 x 186.03 um (4,152 sites by 689 rows), 41,710
-um2, inside a die of 226.368 x 188.192 um. The die height is 0.032 um
+The core is 225.936 x 186.03 um (4,184 sites by 689 rows), 42,031
+um2, inside a die of 228.096 x 188.192 um. The die height is 0.032 um
 over 980 times 0.192 um, so that the mirrored copies keep their reserved
 M6 tracks on the top's tracks. At placement, before hold cells, tree and
-repair, 45.6% is expected. The floorplan check on the partition's detailed
-placement measured 47.3%.
+repair, 45.6% is expected. The routed layout measures 51.7%.
 
 .. list-table::
    :header-rows: 1
@@ -1314,15 +1337,15 @@ along the east edge, beside the AHB, event, JTAG and scan ports.
      - 8.80 um
      - upper row at y = 2.304 + 188.192 + 8.64, rounded up to 0.192 um
    * - east strip
-     - x = 937.87 to 953.91 um
+     - x = 944.78 to 960.82 um
      - from the middle of the last channel
    * - core
-     - 951.75 x 385.56 um
+     - 958.66 x 385.56 um
      - four partitions and three channels wide, two rows high, plus the
        strip
    * - die
-     - 956.07 x 389.952 um
-     - core plus 2.16 um
+     - 962.982 x 389.952 um
+     - core plus 2.16 um, the height rounded up to 0.192 um
 
 Each partition's deframer bus enters on the north edge above its own
 column, on M7, and runs south over the upper row to the central channel.
