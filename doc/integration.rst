@@ -3,7 +3,7 @@ Treherne-OHT integration notes
 
 Treherne-OHT is handed to chip integration as one hard block, ``oht_top``,
 which holds eight placed copies of the partition ``oht_part`` and a strip
-of shared logic on its east edge. The block is 956.07 x 389.952 um, routes
+of shared logic on its east edge. The block is 962.982 x 389.952 um, routes
 signals up to M7 and takes its supply on M9. The functional rules are in
 the Treherne-OHT specification and the ports and registers in the
 Treherne-OHT interface.
@@ -18,24 +18,25 @@ Hand-off views
      - level
      - state
    * - GDS
-     - ``oht_top`` with the partitions merged
-     - not yet built, since neither level is routed
+     - ``oht_part``, and ``oht_top`` with the partitions merged
+     - built from the routed layouts
    * - LEF abstract
      - ``oht_top``
      - not yet built
    * - LEF abstract
      - ``oht_part``
-     - built from the placed partition for the top's own flow
+     - built from the routed partition by ``make oht_part-views``
    * - Liberty timing view
      - ``oht_part``
-     - built from the placed partition at the slow corner only. The top's
-       sign-off needs slow, typical and fast views.
+     - built from the routed partition on its extracted wires by ``make
+       oht_part-views``, at the slow, typical and fast corners, one corner
+       a session. The top's sign-off reads all three.
    * - Liberty timing view
      - ``oht_top``
      - not yet built
    * - Verilog netlist, SPEF
      - both
-     - placed netlists exist, SPEF waits for routing
+     - written from the routed layouts
    * - SDC
      - both
      - one file for each of ``func``, ``shift`` and ``mbist``
@@ -62,7 +63,8 @@ Clocks and resets
      - 50 MHz at most
    * - ``core_rst_n``
      - Asserted asynchronously. Release is synchronized inside the block,
-       which bounds the pin to its synchronizers by one core period.
+       and the path from the pin to its synchronizers is bounded by
+       3,000 ps.
    * - ``ahb_hresetn``
      - Released synchronously to ``ahb_hclk``, as AMBA requires. It is
        timed as an AHB input.
@@ -90,7 +92,7 @@ above them, and the JTAG and scan ports below them.
 Partition abstract
 ------------------
 
-The partition abstract is 226.368 x 188.192 um with all 358 signal pins on
+The partition abstract is 228.096 x 188.192 um with all 358 signal pins on
 its south edge on M5. It blocks M1 to M6 except the M6 tracks that it
 leaves to the top (track 3k, one in three) and its own one-track M6
 supply straps, which are its VDD and VSS pins on a 0.96 um pitch, with
@@ -125,8 +127,7 @@ Scan
      - flops per chain
      - clock domains
    * - 0 to 63, chain ``c`` of partition ``p`` at ``8 p + c``
-     - 2,037 or 2,038 (floorplan check on the partition's detailed
-       placement)
+     - 2,201 or 2,202 (17,610 scan flops)
      - ``core_clk``
    * - 64 to 67, the top's own flops
      - about 390 (plan figure, equal within one flop)
@@ -170,9 +171,5 @@ Known limits
 - A partition drops a multi-slot channel for one block when a deframer
   stall spreads its slot words over more than 16 cycles (Treherne-OHT
   specification, section Known limits).
-- The synthesized reset synchronizer bypass leaves ``core_rst_n`` live
-  past the synchronizer with ``test_mode`` low, so the raw reset reaches
-  56 loads. The crossing check fails on it until the bypass is built from
-  a cell that synthesis keeps whole.
 - The cell counts differ from the plan (Treherne-OHT specification,
   section Cells).
