@@ -130,7 +130,7 @@ Scan
      - 2,201 or 2,202 (17,610 scan flops)
      - ``core_clk``
    * - 64 to 67, the top's own flops
-     - about 390 (plan figure, equal within one flop)
+     - 391 or 392 (1,567 scan flops)
      - ``core_clk``, ``ahb_hclk`` and ``jtag_tck``, with a lockup latch at
        each change
 
@@ -139,7 +139,7 @@ synchronizer and holds every SRAM access off, so a shift never writes a
 memory. Both are static in functional use. The TAP controller, its
 instruction register, the BIST request and TDO flops and the reset
 synchronizers are asynchronous-reset flops and are not in any chain.
-Until the top's chains are stitched in layout, ``scan_out[67:64]`` is tied
+The top's chains are stitched in layout, so ``scan_out[67:64]`` is tied
 low in the RTL.
 
 Memory BIST through the TAP

@@ -860,7 +860,7 @@ module oht_tb;
     bist_wait_result(expected);
   endtask
 
-  // The run takes 2,565 core cycles, so the first result scan waits for it.
+  // The run takes 2,566 core cycles, so the first result scan waits for it.
   task automatic bist_wait_result(logic [14:0] expected [8]);
     logic [127:0] result;
     bit done;

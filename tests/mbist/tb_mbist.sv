@@ -209,7 +209,7 @@ module tb_mbist;
         shift_data(1, 128'd1, result);
         $display("%0t ps: BIST started", $time);
 
-        // The run takes 2,565 core cycles, about 2.85 us, and each read about 2.8 us.
+        // The run takes 2,566 core cycles, about 2.85 us, and each read about 2.8 us.
         load_instruction(MBIST_RESULT);
         polls = 0;
         do begin
