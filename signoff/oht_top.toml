@@ -104,9 +104,9 @@ reason = "scan data: a partition's scan inputs reach only the SI pins of its cha
 
 [[crossing]]
 scheme = "static"
-from = ["u_part*.evt_data"]
+from = ["u_part*.evt_data[7]", "u_part*.evt_data[8]", "u_part*.evt_data[9]", "u_part*.evt_data[10]", "u_part*.evt_data[11]", "u_part*.evt_data[12]", "u_part*.evt_data[13]", "u_part*.evt_data[14]", "u_part*.evt_data[15]"]
 to = ["u_evt_merge.g_input[*].u_buffer.entry0", "u_evt_merge.g_input[*].u_buffer.entry1"]
-reason = "the partitions tie evt_data[7] to [15] to 0, so their views have no arc for those bits; the other bits are timed and are no crossing"
+reason = "the partitions tie evt_data[7] to [15] to 0, so their views have no arc for those bits"
 
 [[crossing]]
 scheme = "other"
