@@ -22,7 +22,7 @@ Hand-off views
      - built from the routed layouts
    * - LEF abstract
      - ``oht_top``
-     - not yet built
+     - built from the routed top by ``make oht_top-views``
    * - LEF abstract
      - ``oht_part``
      - built from the routed partition by ``make oht_part-views``
@@ -33,7 +33,9 @@ Hand-off views
        a session. The top's sign-off reads all three.
    * - Liberty timing view
      - ``oht_top``
-     - not yet built
+     - built from the routed top on its extracted wires by ``make
+       oht_top-views``, with the partitions' views of the same corner, at
+       the slow, typical and fast corners, one corner a session
    * - Verilog netlist, SPEF
      - both
      - written from the routed layouts

@@ -74,3 +74,23 @@ signoff/oht_top_bumps.toml: $(TOP_FINAL)/oht_top.def flow/oht_top/bumps.tcl
 	@ODB_FILE=$(TOP_RESULTS)/6_final.odb BUMPS_FILE=$(abspath $@) $(PNR_RUN) flow/oht_top/bumps.tcl \
 	  > $(TOP_FINAL)/bumps.log 2>&1 || { tail -20 $(TOP_FINAL)/bumps.log; exit 1; }
 	@grep FLW-0943 $(TOP_FINAL)/bumps.log
+
+# HAND-OFF VIEWS
+# The top's LEF and timing views for chip integration, written like the
+# partition's from the routed layout, one corner a session.
+TOP_VIEW_NAME_slow    := oht_top_slow.lib
+TOP_VIEW_NAME_typical := oht_top_typical.lib
+TOP_VIEW_NAME_fast    := oht_top_fast.lib
+
+$(TOP_FINAL)/oht_top_slow.lib: $(TOP_FINAL)/oht_top.def constraints/oht_top_func.sdc $(TOP_FLOW)/views.tcl
+	@grep -v set_driving_cell constraints/oht_top_func.sdc > $(@D)/view.sdc
+	@$(foreach corner,slow typical fast,\
+	  ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(TOP_FINAL))/oht_top.spef \
+	  OUT_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath $(@D))/view.sdc \
+	  VIEW_LIB=$(TOP_VIEW_NAME_$(corner)) $(if $(filter slow,$(corner)),VIEW_LEF=oht_top.lef) \
+	  LIB_FILES='$(CORNER_LIBS_$(corner)) $(abspath $(PART_FINAL))/oht_part_$(corner).lib' \
+	  $(PNR_RUN) $(TOP_FLOW)/views.tcl > $(@D)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/views_$(corner).log; exit 1; };)
+
+.PHONY: oht_top-views
+oht_top-views: $(TOP_FINAL)/oht_top_slow.lib
