@@ -18,11 +18,11 @@ status=0
 # LINT
 # SYNCASYNCNET comes from the clock gate model, whose latch samples the
 # wrapper's chip enable that the macro model also samples.
-verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module oht_ttu $ttu_rtl $lib_rtl $models || status=1
-verilator --lint-only -Wall --top-module oht_bist $bist_rtl $lib_rtl $models || status=1
+verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module oht_ttu "$here/lint.vlt" $ttu_rtl $lib_rtl $models || status=1
+verilator --lint-only -Wall --top-module oht_bist "$here/lint.vlt" $bist_rtl $lib_rtl $models || status=1
 
 for top in oht_ttu oht_bist; do
-    if ! yosys -q -p "read_verilog -sv $(echo $ttu_rtl $bist_rtl $lib_rtl); read_verilog -lib $(echo $models); hierarchy -top $top; proc" \
+    if ! yosys -q -p "read_verilog -sv $(echo $ttu_rtl $bist_rtl $lib_rtl); hierarchy -top $top; proc" \
             > "$out/yosys_$top.log" 2>&1; then
         echo "$top: not readable by yosys, see $out/yosys_$top.log"
         status=1

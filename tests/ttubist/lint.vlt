@@ -1,0 +1,4 @@
+`verilator_config
+
+// The macro and cell models are linted by their own benches.
+lint_off -file "*tb/*"
