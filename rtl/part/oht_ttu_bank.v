@@ -55,8 +55,6 @@ module oht_ttu_bank #(
     reg  [4:0]  s_slot;
     reg  [5:0]  s_idx;
     reg  [7:0]  s_byte;
-    reg         s_pointer;
-    reg         s_fresh;
 
     // READ DATA STAGE
     reg         d_valid;
@@ -66,8 +64,6 @@ module oht_ttu_bank #(
     reg  [5:0]  d_idx;
     reg  [7:0]  d_byte;
     reg  [7:0]  d_addr;
-    reg         d_pointer;
-    reg         d_fresh;
     reg         d_expected;
     reg         d_high;
     reg         d_half;
@@ -87,20 +83,14 @@ module oht_ttu_bank #(
     wire        clear_data;
 
     wire        pick_valid;
-    wire [19:0] pick_onehot;
     wire [4:0]  pick_slot;
     wire [5:0]  pick_idx;
     wire [7:0]  pick_byte;
-    wire        pick_pointer;
-    wire        pick_fresh;
     wire [3:0]  s_row;
     wire [7:0]  s_addr;
     wire        take;
     wire        s_close;
     wire        d_close;
-    wire        close_busy;
-    wire [4:0]  close_slot;
-    wire [19:0] block;
     wire        block_close;
     wire        queue_busy;
 
@@ -118,7 +108,8 @@ module oht_ttu_bank #(
     wire [127:0] mem_rdata;
 
     wire        update_data;
-    wire        ring_pointer;
+    wire        chan_pointer;
+    wire        chan_fresh;
     wire [3:0]  cand_lane;
     wire [3:0]  compare_lane;
     wire [3:0]  expected_lane;
@@ -140,19 +131,14 @@ module oht_ttu_bank #(
     assign clear_data   = clear_hit & (clear_slot == d_slot);
 
     // UPDATE QUEUE
-    // Updates of one channel may follow each other through the pipeline,
-    // because the state stage handles them in order. Only an index 63 update
-    // in flight holds back its channel, since it may swap the pointer that
-    // the next pick reads, and it holds back every other index 63 update so
-    // that the event register is always free when it is needed.
+    // An index 63 update starts only when no other is in flight. Its event is
+    // then raised at least four cycles after the last one, which the TIM
+    // event arbiter has taken by then or takes in that cycle.
     assign take        = ~s_valid | issue_queue;
     assign update_data = d_valid & ~d_ring;
     assign s_close     = s_valid & (&s_idx);
     assign d_close     = update_data & (&d_idx);
-    assign close_busy  = s_close | d_close | (u_valid & u_close);
-    assign close_slot  = s_close ? s_slot : (d_close ? d_slot : u_slot);
-    assign block       = {20{close_busy}} & (20'd1 << close_slot);
-    assign block_close = evt_offer | close_busy;
+    assign block_close = s_close | d_close | (u_valid & u_close);
 
     oht_ttu_queue u_queue (
         .clk         (clk),
@@ -163,21 +149,16 @@ module oht_ttu_bank #(
         .write_byte  (tti_byte),
         .clear_valid (clear_hit),
         .clear_slot  (clear_slot),
-        .block       (block),
         .block_close (block_close),
         .take        (take),
         .pick_valid  (pick_valid),
-        .pick_onehot (pick_onehot),
         .pick_slot   (pick_slot),
         .pick_idx    (pick_idx),
         .pick_byte   (pick_byte),
         .busy        (queue_busy)
     );
 
-    // PICKED UPDATE
-    assign pick_pointer = |(pick_onehot & pointer);
-    assign pick_fresh   = |(pick_onehot & fresh);
-
+    // STAGED UPDATE
     always @(posedge clk) begin
         if (rst)
             s_valid <= 1'b0;
@@ -192,8 +173,6 @@ module oht_ttu_bank #(
             s_slot    <= pick_slot;
             s_idx     <= pick_idx;
             s_byte    <= pick_byte;
-            s_pointer <= pick_pointer;
-            s_fresh   <= pick_fresh;
         end
     end
 
@@ -203,11 +182,12 @@ module oht_ttu_bank #(
     // PORT SEQUENCER
     // Every update and every expected TTI write is a read followed by a write
     // of the same row in the next cycle, so nothing else reaches the row in
-    // between. Ring accesses take only cycles with no staged update. After
-    // reset the sweep writes every row with zeros before any access starts.
+    // between. Ring accesses take only cycles with no update staged or ready,
+    // so that they never delay an update. After reset the sweep writes every
+    // row with zeros before any access starts.
     assign write_cycle = d_valid & d_write;
     assign issue_queue = ~sweep & ~write_cycle & s_valid;
-    assign issue_ring  = ~sweep & ~write_cycle & ~s_valid & ring_req;
+    assign issue_ring  = ~sweep & ~write_cycle & ~s_valid & ~pick_valid & ring_req;
     assign issue       = issue_queue | issue_ring;
     assign ring_issue  = issue_ring;
 
@@ -230,8 +210,6 @@ module oht_ttu_bank #(
             d_idx      <= s_idx;
             d_byte     <= s_byte;
             d_addr     <= mem_addr;
-            d_pointer  <= s_pointer;
-            d_fresh    <= s_fresh;
             d_expected <= ring_expected;
             d_high     <= ring_high;
             d_half     <= ring_half;
@@ -239,9 +217,12 @@ module oht_ttu_bank #(
     end
 
     // BYTE LANES
-    assign ring_pointer  = pointer[d_slot];
-    assign cand_lane     = d_idx[5] ? {d_idx[2:0], ~d_pointer} : {d_idx[1:0], 1'b0, ~d_pointer};
-    assign compare_lane  = {cand_lane[3:1], cand_lane[0] ^ d_fresh};
+    // The channel's pointer and fresh bit are read here and not at the pick,
+    // so an update right behind its channel's index 63 update sees the swap.
+    assign chan_pointer  = pointer[d_slot];
+    assign chan_fresh    = fresh[d_slot];
+    assign cand_lane     = d_idx[5] ? {d_idx[2:0], ~chan_pointer} : {d_idx[1:0], 1'b0, ~chan_pointer};
+    assign compare_lane  = {cand_lane[3:1], cand_lane[0] ^ chan_fresh};
     assign expected_lane = {d_idx[1:0], 2'b10};
     assign low_rows      = d_ring | ~d_idx[5];
 
@@ -291,9 +272,9 @@ module oht_ttu_bank #(
             if (d_expected)
                 read_word[8*k +: 8] = mem_rdata[8*(4*k + 2) +: 8];
             else if (d_high)
-                read_word[8*k +: 8] = mem_rdata[8*(8*d_half + 2*k + ring_pointer) +: 8];
+                read_word[8*k +: 8] = mem_rdata[8*(8*d_half + 2*k + chan_pointer) +: 8];
             else
-                read_word[8*k +: 8] = mem_rdata[8*(4*k + ring_pointer) +: 8];
+                read_word[8*k +: 8] = mem_rdata[8*(4*k + chan_pointer) +: 8];
         end
     end
 

@@ -1,4 +1,4 @@
-// Pending TTI byte updates of the 20 channels of one trace SRAM.
+// In-order queue of the TTI byte updates of one trace SRAM.
 module oht_ttu_queue (
     input  wire        clk,
     input  wire        rst,
@@ -14,96 +14,97 @@ module oht_ttu_queue (
     input  wire [4:0]  clear_slot,
 
     // PICK
-    input  wire [19:0] block,           // channel of an index 63 update in flight
     input  wire        block_close,     // no index 63 update may start
     input  wire        take,
     output wire        pick_valid,
-    output reg  [19:0] pick_onehot,
-    output reg  [4:0]  pick_slot,
-    output reg  [5:0]  pick_idx,
-    output reg  [7:0]  pick_byte,
+    output wire [4:0]  pick_slot,
+    output wire [5:0]  pick_idx,
+    output wire [7:0]  pick_byte,
 
     output wire        busy
 );
 
-    reg  [19:0]  pending;
-    reg  [119:0] entry_idx;
-    reg  [159:0] entry_byte;
-    reg  [4:0]   last_slot;
+    // Never more than 20 bytes are queued, whatever the bytes, because an
+    // update takes at most four cycles and the SRAM's channels bring at most
+    // one byte per four channel words beyond one each.
+    localparam DEPTH = 20;
 
-    wire [19:0]  write_hit;
-    wire [19:0]  clear_hit;
-    wire [19:0]  close_entry;
-    wire [19:0]  eligible;
-    wire [19:0]  after_last;
-    wire [19:0]  upper;
-    wire [19:0]  choice;
-    wire         pick;
+    reg  [DEPTH-1:0]   entry_valid;
+    reg  [5*DEPTH-1:0] entry_slot;
+    reg  [6*DEPTH-1:0] entry_idx;
+    reg  [8*DEPTH-1:0] entry_byte;
+    reg  [4:0]         head;
+    reg  [4:0]         tail;
+    reg                head_lap;
+    reg                tail_lap;
 
-    integer k;
+    wire               write;
+    wire               empty;
+    wire               head_live;
+    wire               head_clear;
+    wire               skip;
+    wire               pop;
+    wire [DEPTH-1:0]   clear_hit;
 
-    // SLOT DECODE
-    genvar slot;
-    generate
-        for (slot = 0; slot < 20; slot = slot + 1) begin : g_decode
-            assign write_hit[slot]   = write_valid & (write_slot == slot);
-            assign clear_hit[slot]   = clear_valid & (clear_slot == slot);
-            assign close_entry[slot] = &entry_idx[6*slot +: 6];
-        end
-    endgenerate
+    // HEAD
+    // A byte of a channel cleared in the cycle it arrives is dropped, as are
+    // the channel's queued bytes, which the head then skips.
+    assign write      = write_valid & ~(clear_valid & (clear_slot == write_slot));
+    assign empty      = (head == tail) & (head_lap == tail_lap);
+    assign head_live  = entry_valid[head];
+    assign pick_slot  = entry_slot[5*head +: 5];
+    assign pick_idx   = entry_idx[6*head +: 6];
+    assign pick_byte  = entry_byte[8*head +: 8];
+    assign head_clear = clear_valid & (clear_slot == pick_slot);
+    assign pick_valid = head_live & ~head_clear & ~(block_close & (&pick_idx));
+    assign skip       = ~empty & ~head_live;
+    assign pop        = (take & pick_valid) | skip;
+    assign busy       = ~empty;
 
-    // ROUND ROBIN PICK
-    assign eligible   = pending & ~block & ~clear_hit & ~(close_entry & {20{block_close}});
-    assign after_last = {20{1'b1}} << (last_slot + 5'd1);
-    assign upper      = eligible & after_last;
-    assign choice     = (|upper) ? upper : eligible;
-    assign pick_valid = |eligible;
-    assign pick       = take & pick_valid;
-
-    always @(*) begin
-        pick_onehot = choice & (~choice + 20'd1);
-        pick_slot   = 5'd0;
-        pick_idx    = 6'd0;
-        pick_byte   = 8'd0;
-        for (k = 0; k < 20; k = k + 1) begin
-            pick_slot = pick_slot | ({5{pick_onehot[k]}} & k[4:0]);
-            pick_idx  = pick_idx | ({6{pick_onehot[k]}} & entry_idx[6*k +: 6]);
-            pick_byte = pick_byte | ({8{pick_onehot[k]}} & entry_byte[8*k +: 8]);
+    // POINTERS
+    always @(posedge clk) begin
+        if (rst) begin
+            head     <= 5'd0;
+            head_lap <= 1'b0;
+        end else if (pop) begin
+            head     <= (head == DEPTH - 1) ? 5'd0 : head + 5'd1;
+            head_lap <= head_lap ^ (head == DEPTH - 1);
         end
     end
 
     always @(posedge clk) begin
-        if (rst)
-            last_slot <= 5'd19;
-        else if (pick)
-            last_slot <= pick_slot;
+        if (rst) begin
+            tail     <= 5'd0;
+            tail_lap <= 1'b0;
+        end else if (write) begin
+            tail     <= (tail == DEPTH - 1) ? 5'd0 : tail + 5'd1;
+            tail_lap <= tail_lap ^ (tail == DEPTH - 1);
+        end
     end
 
     // ENTRIES
-    // A byte for a slot that is still pending replaces the queued one. A byte
-    // arriving in the cycle its slot is picked stays pending behind it.
+    genvar entry;
     generate
-        for (slot = 0; slot < 20; slot = slot + 1) begin : g_entry
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            assign clear_hit[entry] = clear_valid & (entry_slot[5*entry +: 5] == clear_slot);
+
             always @(posedge clk) begin
                 if (rst)
-                    pending[slot] <= 1'b0;
-                else if (clear_hit[slot])
-                    pending[slot] <= 1'b0;
-                else if (write_hit[slot])
-                    pending[slot] <= 1'b1;
-                else if (pick & pick_onehot[slot])
-                    pending[slot] <= 1'b0;
+                    entry_valid[entry] <= 1'b0;
+                else if (write & (tail == entry))
+                    entry_valid[entry] <= 1'b1;
+                else if (clear_hit[entry] | (pop & (head == entry)))
+                    entry_valid[entry] <= 1'b0;
             end
 
             always @(posedge clk) begin
-                if (write_hit[slot]) begin
-                    entry_idx[6*slot +: 6]  <= write_idx;
-                    entry_byte[8*slot +: 8] <= write_byte;
+                if (write & (tail == entry)) begin
+                    entry_slot[5*entry +: 5] <= write_slot;
+                    entry_idx[6*entry +: 6]  <= write_idx;
+                    entry_byte[8*entry +: 8] <= write_byte;
                 end
             end
         end
     endgenerate
-
-    assign busy = |pending;
 
 endmodule

@@ -146,6 +146,65 @@ module ttu_tb;
         end
     endfunction
 
+    // QUEUE PROBES
+    // Fill of each SRAM's update queue, and any byte written into a full
+    // queue that is not read in the same cycle.
+    localparam int QUEUE_DEPTH = 20;
+
+    int queue_fills [4];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_probe
+        wire [4:0] head     = dut.g_bank[bank].u_bank.u_queue.head;
+        wire [4:0] tail     = dut.g_bank[bank].u_bank.u_queue.tail;
+        wire       head_lap = dut.g_bank[bank].u_bank.u_queue.head_lap;
+        wire       tail_lap = dut.g_bank[bank].u_bank.u_queue.tail_lap;
+        wire       write    = dut.g_bank[bank].u_bank.u_queue.write;
+        wire       pop      = dut.g_bank[bank].u_bank.u_queue.pop;
+        int        fill;
+
+        assign fill = (head_lap == tail_lap) ? int'(tail) - int'(head) : QUEUE_DEPTH + int'(tail) - int'(head);
+
+        always @(posedge clk) begin
+            queue_fills[bank] <= fill;
+            if (!rst && write && !pop && fill == QUEUE_DEPTH) begin
+                $display("ERROR cycle %0d: byte written into the full queue of SRAM %0d", cycle, bank);
+                errors++;
+            end
+        end
+    end
+
+    function automatic int queue_fill(int bank);
+        return queue_fills[bank];
+    endfunction
+
+    // Whether the queue of an SRAM holds a byte of the channel in a slot.
+    function automatic bit queued(int bank, int slot);
+        logic [19:0]  valid;
+        logic [99:0]  slots;
+        case (bank)
+            0: begin
+                valid = dut.g_bank[0].u_bank.u_queue.entry_valid;
+                slots = dut.g_bank[0].u_bank.u_queue.entry_slot;
+            end
+            1: begin
+                valid = dut.g_bank[1].u_bank.u_queue.entry_valid;
+                slots = dut.g_bank[1].u_bank.u_queue.entry_slot;
+            end
+            2: begin
+                valid = dut.g_bank[2].u_bank.u_queue.entry_valid;
+                slots = dut.g_bank[2].u_bank.u_queue.entry_slot;
+            end
+            default: begin
+                valid = dut.g_bank[3].u_bank.u_queue.entry_valid;
+                slots = dut.g_bank[3].u_bank.u_queue.entry_slot;
+            end
+        endcase
+        for (int entry = 0; entry < 20; entry++)
+            if (valid[entry] && slots[5*entry +: 5] == 5'(slot))
+                return 1;
+        return 0;
+    endfunction
+
     // TIM EVENT MONITOR
     int events_seen;
 
@@ -370,8 +429,8 @@ module ttu_tb;
         if (accepted[5][0] !== first_tti[0])
             fail("model accepted after two multiframes");
 
-        // Three cycles between bytes of one channel is the fastest that a
-        // frame of 48 bytes or more can give.
+        // Bytes of one channel three cycles apart, closer than the four that
+        // a frame of 64 bytes gives.
         events_before = events_seen;
         send_multiframe(5, second_tti, 1);
         drain();
@@ -464,7 +523,7 @@ module ttu_tb;
                         foreach (chans[n])
                             values.push_back(tti_set[version[n] % 4][idx] ^ 8'(n > 2 ? n : 0));
                         send_burst(chans, idx, values);
-                        wait_cycles($urandom_range(25, 60));
+                        wait_cycles($urandom_range(60, 90));
                     end
                 end
                 traffic_done = 1;
@@ -476,8 +535,8 @@ module ttu_tb;
             begin
                 while (!traffic_done) begin
                     @(negedge clk);
-                    if ($countones(dut.g_bank[0].u_bank.u_queue.pending) > queue_peak)
-                        queue_peak = $countones(dut.g_bank[0].u_bank.u_queue.pending);
+                    if (queue_fill(0) > queue_peak)
+                        queue_peak = queue_fill(0);
                 end
             end
         join
@@ -636,11 +695,13 @@ module ttu_tb;
         end
     endtask
 
-    // A clear drops the queued byte and restarts the acceptance count.
+    // A clear drops the channel's queued bytes, at the tail of the queue or
+    // amid others that are still written, and restarts the acceptance count.
     task automatic test_clear();
         logic [7:0] tti [64];
         int         chans [$];
         logic [7:0] values [$];
+        logic [7:0] stored;
 
         $display("TEST clear");
         make_tti(30, tti);
@@ -654,10 +715,19 @@ module ttu_tb;
         clear_chan = 7'd78;
         model_clear(78);
         @(negedge clk);
+        clear_chan = 7'd38;
+        model_clear(38);
+        @(negedge clk);
         clear_req = 0;
-        if (dut.g_bank[2].u_bank.u_queue.pending[19])
-            fail("clear left the queued byte of channel 78");
+        if (queued(2, 19) || queued(2, 9))
+            fail("clear left a queued byte of channel 78 or 38");
         drain();
+        if (dut.g_bank[2].u_bank.u_state.pointer[10])
+            stored = dut.g_bank[2].u_bank.u_sram.u_macro.mem[12 * 10 + 1][103:96];
+        else
+            stored = dut.g_bank[2].u_bank.u_sram.u_macro.mem[12 * 10 + 1][111:104];
+        if (stored !== 8'h11)
+            fail($sformatf("channel 42 candidate byte 7 holds %h after a clear ahead of it", stored));
 
         repeat (2)
             send_multiframe(78, tti, 2);
@@ -674,14 +744,15 @@ module ttu_tb;
         check_accepted(78);
     endtask
 
-    // A second byte for a channel whose entry is still queued replaces it.
-    task automatic test_replace();
+    // A second byte for a channel whose first is still queued behind the
+    // other 19 channels of its SRAM is written after it.
+    task automatic test_second_byte();
         int         chans [$];
         logic [7:0] values [$];
         int         updates;
         logic [7:0] stored;
 
-        $display("TEST replace");
+        $display("TEST second_byte");
         for (int slot = 0; slot < 20; slot++) begin
             chans.push_back(4 * slot + 1);
             values.push_back(8'h22);
@@ -700,14 +771,137 @@ module ttu_tb;
                 end
             end
         join
-        if (updates != 1)
-            fail($sformatf("channel 77 updated %0d times, expected once", updates));
+        if (updates != 2)
+            fail($sformatf("channel 77 updated %0d times, expected twice", updates));
         if (dut.g_bank[1].u_bank.u_state.pointer[19])
             stored = dut.g_bank[1].u_bank.u_sram.u_macro.mem[12 * 19 + 9][7:0];
         else
             stored = dut.g_bank[1].u_bank.u_sram.u_macro.mem[12 * 19 + 9][15:8];
         if (stored !== 8'h5C)
             fail($sformatf("channel 77 candidate byte 40 holds %h", stored));
+    endtask
+
+    // Channel words come from a block of 80 slots in channel order, one per
+    // cycle with no gap, and a channel gives a byte on every fourth of its
+    // words, as 64-byte frames of data bytes do. Indices follow a broken MFAS
+    // (63 alone, or 0 and 63 in turn) or count up, so index 63 updates queue
+    // back to back, and index 0 bytes that match and miss the expected byte
+    // by turns raise TIM events. The channels of one SRAM take one slot each
+    // and in phase, as in the trace run of the testbench, or share all 80
+    // slots, or have others' channels between them. No byte may find its
+    // queue full.
+    task automatic test_queue_bound();
+        int         schedule [80];
+        int         slots [80];
+        int         words [80];
+        int         phase [80];
+        int         mode [80];
+        int         next_idx [80];
+        int         closes [80];
+        bit         version [80];
+        int         bank;
+        int         kind;
+        int         chan;
+        int         spare;
+        int         place;
+        int         idx;
+        int         peak;
+        int         events_before;
+        logic [7:0] value;
+        logic [31:0] word_value;
+        bit          error;
+
+        $display("TEST queue_bound");
+        events_before = events_seen;
+        peak = 0;
+        for (int trial = 0; trial < 12; trial++) begin
+            bank = trial % 4;
+            kind = trial % 3;
+            for (int n = 0; n < 80; n++)
+                slots[n] = 0;
+            for (int slot = 0; slot < 19; slot++)
+                slots[4 * slot + bank] = 1;
+            if (kind == 0) begin
+                slots[76 + bank] = 8;
+            end else begin
+                slots[76 + bank] = 1;
+                spare = 60;
+                while (spare > 0) begin
+                    chan = kind == 1 ? 4 * $urandom_range(0, 19) + bank : $urandom_range(0, 79);
+                    if (slots[chan] < 8) begin
+                        slots[chan]++;
+                        spare--;
+                    end
+                end
+            end
+
+            place = 0;
+            for (int n = 0; n < 80; n++) begin
+                for (int k = 0; k < slots[n]; k++) begin
+                    schedule[place] = n;
+                    place++;
+                end
+                if (slots[n] > 0) begin
+                    clear_channel(n);
+                    words[n]    = 0;
+                    phase[n]    = kind == 2 ? $urandom_range(0, 3) : 0;
+                    mode[n]     = $urandom_range(0, 1) ? 1 : ($urandom_range(0, 2) == 0 ? 2 : 0);
+                    next_idx[n] = mode[n] == 2 ? $urandom_range(0, 63) : 0;
+                    closes[n]   = 0;
+                    version[n]  = 0;
+                end
+            end
+            for (; place < 80; place++)
+                schedule[place] = -1;
+
+            for (int block = 0; block < 24; block++)
+                foreach (schedule[w]) begin
+                    @(negedge clk);
+                    for (int b = 0; b < 4; b++)
+                        if (queue_fill(b) > peak)
+                            peak = queue_fill(b);
+                    chan = schedule[w];
+                    tti_valid = 0;
+                    if (chan >= 0) begin
+                        if (words[chan] % 4 == phase[chan]) begin
+                            idx = mode[chan] == 1 ? 63 : next_idx[chan];
+                            if (idx == 0)
+                                value = version[chan] ? ~expected[chan][0] : expected[chan][0];
+                            else
+                                value = 8'(chan * 7 + idx);
+                            tti_valid = 1;
+                            tti_chan  = chan[6:0];
+                            tti_idx   = idx[5:0];
+                            tti_byte  = value;
+                            model_byte(chan, idx, value);
+                            next_idx[chan] = mode[chan] == 2 ? (idx + 1) % 64 : 63 - idx;
+                            if (idx == 63) begin
+                                closes[chan]++;
+                                if (closes[chan] % 3 == 0)
+                                    version[chan] = ~version[chan];
+                            end
+                        end
+                        words[chan]++;
+                    end
+                end
+            @(negedge clk);
+            tti_valid = 0;
+            drain();
+
+            // accepted bytes 0 and 63, where the channel sends both
+            for (int n = 0; n < 80; n++)
+                if (slots[n] > 0 && known[n]) begin
+                    ring(0, n, 0, 4'hF, 32'd0, word_value, error);
+                    if (mode[n] != 1 && word_value[7:0] !== accepted[n][0])
+                        fail($sformatf("channel %0d accepted byte 0 %h, expected %h", n, word_value[7:0], accepted[n][0]));
+                    ring(0, n, 15, 4'hF, 32'd0, word_value, error);
+                    if (word_value[31:24] !== accepted[n][63])
+                        fail($sformatf("channel %0d accepted byte 63 %h, expected %h", n, word_value[31:24], accepted[n][63]));
+                end
+        end
+        $display("queue peak %0d of %0d, %0d TIM events", peak, QUEUE_DEPTH, events_seen - events_before);
+        if (peak < 12 || events_seen - events_before < 100)
+            fail("queue bound test too weak");
     endtask
 
     // A clear withdraws a TIM event of its channel, both in the event
@@ -922,12 +1116,13 @@ module ttu_tb;
         test_errors();
         test_expected_bytes();
         test_shared_sram();
-        test_replace();
+        test_second_byte();
         test_clear();
         test_clear_event();
         test_clear_staged();
         test_swap_boundary();
         test_event_storm();
+        test_queue_bound();
         test_random();
         test_idle_clock();
         test_reset_access();
