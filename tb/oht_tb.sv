@@ -1593,6 +1593,51 @@ module oht_tb;
     traces_done++;
   endtask
 
+  // Channels 0, 4, ... 72 of trace SRAM 0 on one slot each and channel 76 on eight slots behind them
+  // in the read schedule, all frames in phase at ROW_LEN 16: in every fourth block each single-slot
+  // channel queues a byte, and channel 76 gives two bytes four cycles apart while its first still
+  // waits behind the other 19. The phase ends once channel 76's trace is accepted, with P7 quiet
+  // again before it takes its own channels. No AHB access may start in the fork, which shares the
+  // bus with the run.
+  bit queue_burst_done = 0;
+
+  task automatic queue_burst_start(int p);
+    logic [7:0] tti [64];
+    int slots [$];
+    configure(p, 950, 256, 16);
+    for (int i = 0; i < 19; i++)
+      odu0(p, 4 * i, i, 0);
+    for (int s = 19; s < 27; s++)
+      slots.push_back(s);
+    oduflex(p, 76, slots, 0);
+    make_tti(76, tti);
+    part[p].source[76].tti = tti;
+    start_traffic(p);
+    settle(p);
+    fork
+      begin
+        while (!part[p].receiver[76].accepted_known())
+          @(negedge core_clk);
+        wait_cycles(300);
+        part[p].hold(1);
+        wait_cycles(420);
+        traffic[p] = 0;
+        part[p].hold(0);
+        queue_burst_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic queue_burst_check(int p);
+    logic [7:0] tti [64];
+    while (!queue_burst_done)
+      @(negedge core_clk);
+    tti = part[p].source[76].tti;
+    for (int w = 0; w < 16; w++)
+      expect_reg(p, trace_word(76, TTI_ACC + w), {tti[4 * w + 3], tti[4 * w + 2], tti[4 * w + 1], tti[4 * w]},
+                 32'hFFFF_FFFF, $sformatf("ch76 TTI_ACC[%0d] after the queue bursts", w));
+  endtask
+
   task automatic run_trace();
     int channels [7];
     int other_channels [5];
@@ -1610,6 +1655,7 @@ module oht_tb;
     other_channels = '{68, 26, 63, 2, 59};
     reads = 0;
     start_run(300.0);
+    queue_burst_start(7);
 
     // P0: seven channels in trace SRAMs 0, 1 and 2
     configure(0, 950, 256, 16);
@@ -1647,6 +1693,8 @@ module oht_tb;
     // starts in the middle, so that the set-up is over when channel 4 is accepted.
     traces_done = 0;
     for (int p = 1; p < 8; p++) begin
+      if (p == 7)
+        queue_burst_check(7);
       configure(p, 950, 256, 16);
       foreach (other_channels[i]) begin
         int slots [$];
