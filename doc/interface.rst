@@ -465,11 +465,11 @@ Requests that meet
      - The build restarts, and the schedule that takes effect holds both.
    * - trace queue and a ring access to the same trace SRAM
      - The queue has priority in every cycle that is not the write half
-       of a read-modify-write. The ring access takes the next free cycle,
-       and may wait for every update queued or arriving meanwhile (40
-       cycles for a full queue). Each update and each TTI_EXP write is a
-       whole read-modify-write, so neither loses the other's bytes in a
-       shared row.
+       of a read-modify-write. The ring access takes the next cycle in
+       which no update is staged or ready to start, and may wait for every
+       update queued or arriving meanwhile (40 cycles for a full queue).
+       Each update and each TTI_EXP write is a whole read-modify-write, so
+       neither loses the other's bytes in a shared row.
    * - ring access to trace memory after a core reset
      - It waits for the zero sweep, so the first answer comes about 242
        cycles after the reset.

@@ -563,11 +563,10 @@ and Y (64 bytes each) and the expected SAPI and DAPI (32 bytes):
 
 A per-channel state in flops holds the accepted-buffer pointer (0 selects
 X), a changed bit, a TIM bit for the current multiframe, a persistence
-count and ``dTIM``. Each TTI byte from the pipeline enters a queue for its
-SRAM (one entry per channel, 20 entries). A newer byte for a channel that
-is still queued replaces the older one. Bytes are written by
-read-modify-write, one update per two cycles per SRAM, picked round robin
-from the queue. The update writes the byte into the candidate buffer (the
+count and ``dTIM``. Each TTI byte from the pipeline enters an in-order
+queue for its SRAM (20 entries of channel, index and byte). Bytes are
+written in arrival order by read-modify-write, one update per two cycles
+per SRAM. The update writes the byte into the candidate buffer (the
 one the pointer does not select). It sets the changed bit if the byte
 differs from the byte last received at its index, which is the candidate
 byte, or the accepted byte in the first multiframe after a swap. For index
@@ -581,19 +580,32 @@ candidate becomes the accepted TTI. At every close with no change that
 leaves the count at two, ``dTIM`` takes the multiframe's TIM bit, so a
 change of the expected TTI on a stable channel shows. A change of
 ``dTIM`` raises a TIM event. The changed and TIM bits clear at each index
-0. One channel's bytes must be at least 3 cycles apart, which any
-``ROW_LEN`` of 12 or more gives.
+0.
+
+An index 63 update starts only after the previous one has left the
+pipeline, so two in a row take four cycles. The TIM event arbiter takes an
+event within three cycles of its offer, so the next close finds the event
+register free or being read. No other update waits. At ``ROW_LEN`` 16 or
+more a channel brings at most one byte per four of its channel words, and
+the pipeline takes at most one channel word per cycle, so in any W cycles
+the 20 channels of an SRAM bring at most W/4 + 20 bytes. A queue that holds
+bytes throughout those cycles starts an update at least every four cycles,
+so a new byte finds at most 19 queued, whatever the indices. No byte can
+arrive during the zero sweep after a core reset, because the slot map is
+then empty and a channel needs its map writes, a schedule build (at least
+82 cycles), a block (at least 87 cycles) and the FAS of two frames before
+its first TTI byte.
 
 A clear resets the channel's state (pointer 0, count at its start value,
-``dTIM`` 0) and drops its queued byte, its staged update and its pending
+``dTIM`` 0) and drops its queued bytes, its staged update and its pending
 TIM event, including one offered in the cycle of the clear. It does not
 touch the SRAM.
 
 After a core reset the unit writes zeros to rows 0 to 239 (240 cycles),
 and updates and ring accesses wait for it. Ring reads of accepted TTI and
-ring reads and writes of expected TTI take the SRAM port in cycles that
-the queue leaves free. An expected TTI write is a read-modify-write that
-changes only the enabled bytes.
+ring reads and writes of expected TTI take the SRAM port in cycles in
+which no update is staged or ready to start. An expected TTI write is a
+read-modify-write that changes only the enabled bytes.
 
 Events
 ~~~~~~
@@ -1137,8 +1149,8 @@ corrects the planned size. The measured figures are far from the plan:
      - 1,049, 1,293, 1,446, 1,950
      - unit syntheses of the context pipeline
    * - ``oht_ttu``, ``oht_bist``
-     - 9,454, 1,865
-     - 2,181, 102
+     - 13,335, 1,865
+     - 2,593, 102
      - unit syntheses of the trace unit and BIST engine
    * - ``oht_top`` without partitions
      - 4,638
