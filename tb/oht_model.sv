@@ -875,6 +875,16 @@ package oht_model;
         source[c].hold = on;
     endfunction
 
+    // A channel keeps its row and column when ROW_LEN changes.
+    function void change_row_len(int value);
+      row_len = value;
+      for (int c = 0; c < 80; c++) begin
+        source[c].row_len = value;
+        receiver[c].row_len = value;
+        receiver[c].pos = receiver[c].row * value + receiver[c].col;
+      end
+    endfunction
+
     function int slot_count(int channel);
       int n;
       n = 0;

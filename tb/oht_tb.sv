@@ -633,6 +633,48 @@ module oht_tb;
       part[p].hold(0);
   endtask
 
+  // Channels frame in 16-byte rows and then take the service row length. With every source held
+  // no channel byte is in flight at the write, and a channel goes on in its row and column, so it
+  // stays in frame. The return waits until every channel is past the overhead columns of its row
+  // and the pipeline holds only payload.
+  task automatic service_rows();
+    bit overhead;
+    quiesce();
+    for (int p = 0; p < 8; p++) begin
+      if (!traffic[p])
+        continue;
+      for (int c = 0; c < 80; c++)
+        if (part[p].provisioned[c] && part[p].receiver[c].align != IN_FRAME)
+          fail($sformatf("P%0d ch%0d not in frame before the rows lengthen", p, c));
+      reg_write(p, REG_ROW_LEN, 3824);
+      part[p].change_row_len(3824);
+    end
+    resume();
+    do begin
+      @(negedge core_clk);
+      overhead = 0;
+      for (int p = 0; p < 8; p++)
+        for (int c = 0; c < 80; c++)
+          if (traffic[p] && part[p].provisioned[c] && part[p].source[c].col < 14)
+            overhead = 1;
+    end while (overhead);
+    wait_cycles(LOF_CYCLES);
+  endtask
+
+  // Waits until every provisioned channel of the running partitions has been in frame for the
+  // given number of whole frames.
+  task automatic wait_in_frame(int frames);
+    bit waiting;
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int p = 0; p < 8; p++)
+        for (int c = 0; c < 80; c++)
+          if (traffic[p] && part[p].provisioned[c] && part[p].receiver[c].frames_in_frame < frames)
+            waiting = 1;
+    end while (waiting);
+  endtask
+
   task automatic set_expected(int p, int c, logic [7:0] value [32]);
     for (int w = 0; w < 8; w++) begin
       reg_write(p, trace_word(c, TTI_EXP + w),
@@ -714,6 +756,19 @@ module oht_tb;
     reg_read(p, channel_word(c, CH_STATUS), data);
     if (!wild[p][c] && !part[p].receiver[c].status_possible(data))
       fail($sformatf("P%0d ch%0d CH_STATUS 0x%03x is not a state the channel had", p, c, data));
+  endtask
+
+  // In service rows a short window holds no FAS and no overhead byte of a channel that is past
+  // them, so its state stands still and the read must return exactly that.
+  task automatic check_status_steady(int p, int c);
+    logic [31:0] data;
+    logic [31:0] expected;
+    odu_receiver rx;
+    rx = part[p].receiver[c];
+    expected = {22'd0, 2'(rx.align), 3'b000, rx.value()[4:0]};
+    reg_read(p, channel_word(c, CH_STATUS), data);
+    if (data != expected)
+      fail($sformatf("P%0d ch%0d CH_STATUS 0x%03x in service rows, expected 0x%03x", p, c, data, expected));
   endtask
 
   // dLOOMFI and dMSIM may change while the read travels, so either end of it is accepted.
@@ -933,7 +988,7 @@ module oht_tb;
       int c;
       p = parts[$urandom_range(parts.size() - 1)];
       c = channels[$urandom_range(channels.size() - 1)];
-      check_status_live(p, c);
+      check_status_steady(p, c);
     end
   endtask
 
@@ -1048,6 +1103,7 @@ module oht_tb;
   task automatic run_partial();
     int parts [$];
     int channels [$];
+    longint window_start;
     start_run(150.0);
     for (int p = 0; p < 8; p++) begin
       configure(p, 950, 256, 16);
@@ -1078,12 +1134,7 @@ module oht_tb;
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle_all();
-    wait_frames(0, 0, 6);
-
-    $display("FIGURE partial_start_ns %0d", longint'($realtime));
-    while (frame_of(0, 0) < 12)
-      random_reads(4, parts, channels);
-    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    wait_in_frame(1);
 
     // every channel changes STAT twice with evt_ready low, so that every event queue holds many
     ready_mode = READY_LOW;
@@ -1103,6 +1154,13 @@ module oht_tb;
         fail($sformatf("P%0d EVT_COAL_CNT 0 after a burst with evt_ready low", p));
     end
 
+    service_rows();
+    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+    window_start = cycle;
+    while (cycle - window_start < 1600)
+      random_reads(1, parts, channels);
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+
     quiesce();
     for (int c = 0; c < 20; c += 2)
       check_channel(0, c);
@@ -1119,6 +1177,7 @@ module oht_tb;
     int parts [$];
     int channels [$];
     longint lowest;
+    longint window_start;
     for (int c = 0; c < 80; c++)
       channels.push_back(c);
     start_run(400.0);
@@ -1131,18 +1190,22 @@ module oht_tb;
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle_all();
-    wait_frames(0, 0, 5);
+
+    // Three frames in frame give each channel its first BIP-8 compare before the rows lengthen.
+    wait_in_frame(3);
+    service_rows();
 
     // register traffic in the free cycles
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    while (frame_of(0, 0) < 14) begin
+    window_start = cycle;
+    while (cycle - window_start < 2500) begin
       int p;
       int c;
       logic [31:0] data;
       p = $urandom_range(7);
       c = $urandom_range(79);
       case ($urandom_range(3))
-        0: check_status_live(p, c);
+        0: check_status_steady(p, c);
         1: begin
           reg_read(p, channel_word(c, CH_BIP_CNT), data);
           if (data != 0)
