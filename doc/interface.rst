@@ -461,6 +461,11 @@ Requests that meet
        cleared context. Trace bytes and TIM events of the channel that
        are queued at the clear are dropped. An event of the channel in
        the cycle of the clear is applied after it.
+   * - ROW_LEN write and traffic
+     - Each channel word is placed with the length in force when it
+       reaches the update stage of the context pipeline. A channel keeps
+       its row and column across a change, so a longer row extends the
+       row in progress and a channel in frame stays in frame.
    * - two SLOT_MAP writes during one schedule build
      - The build restarts, and the schedule that takes effect holds both.
    * - trace queue and a ring access to the same trace SRAM
