@@ -1162,7 +1162,10 @@ SRAM power
 ~~~~~~~~~~
 
 The abstract views carry only a placeholder clock-pin energy, so power and
-IR use the budget per access instead. These are estimates.
+IR use the budget per access instead. These are estimates. Full load is
+the window of the bench's workload run: 80 ODU0 channels in each
+partition, in frame, in rows of 3824 bytes with random payload, and the
+deframer valid in 11 of every 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1186,12 +1189,15 @@ IR use the budget per access instead. These are estimates.
    * - ``fakeram_256x128``
      - 1.5 mW
      - 1.67 pJ
-     - 0.05 (one update per channel and LO frame, ring accesses)
-     - 0.08 mW
+     - 0.0008 (a read-modify-write for each of 20 channels per LO frame
+       of 83,433 cycles, and 0.0003 of ring accesses)
+     - 0.0012 mW
 
-A partition's 15 SRAMs thus take about 11.4 mW at full load, and the eight
-partitions about 91 mW. A read and a write on the two ports of a register
-file count as two accesses.
+A partition's 15 SRAMs thus take about 11.0 mW at full load, and the eight
+partitions about 88 mW. A read and a write on the two ports of a register
+file count as two accesses. The workload's window is shorter than an LO
+frame and holds no trace byte, so the trace SRAMs count only ring accesses
+in it.
 
 Throughput
 ~~~~~~~~~~

@@ -114,16 +114,18 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 # POWER
 # Each macro adds its mean power at full load: the budget at one access per cycle
 # times the accesses per cycle of the workload, counting both ports of a register file.
-#   fakeregfile_64x64:  4 of 8 banks written and all 8 read per valid word, 11 in 12 cycles:
+# The workload window has 80 ODU0 channels in frame, in 3824-byte rows of random payload,
+# with the deframer valid in 11 of 12 cycles.
+#   fakeregfile_64x64:  4 of 8 banks written and all 8 read per valid word:
 #                       1.375 accesses a cycle x 0.6 mW
 #   fakeregfile_128x64: a read and a write back of every context row per channel word:
 #                       1.83 accesses a cycle x 0.8 mW
-#   fakeram_256x128:    one read-modify-write per channel and LO frame, plus at most one
-#                       ring access in 20 cycles: 0.05 accesses a cycle x 1.5 mW
+#   fakeram_256x128:    a read-modify-write for each of its 20 channels per LO frame of
+#                       83,433 cycles, and ring accesses: 0.0008 accesses a cycle x 1.5 mW
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 macro_mw.fakeregfile_64x64 = 0.83
 macro_mw.fakeregfile_128x64 = 1.47
-macro_mw.fakeram_256x128 = 0.08
+macro_mw.fakeram_256x128 = 0.0012
