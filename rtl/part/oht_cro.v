@@ -188,12 +188,14 @@ module oht_cro (
         end
     end
 
+    // A write marks its entry full, also when the place 16 earlier leaves
+    // from it in that cycle, but not when its own place leaves by the bypass.
     always @(posedge gclk) begin
         if (rst) begin
             ring_valid <= {RING{1'b0}};
         end else begin
             for (integer slot = 0; slot < RING; slot = slot + 1) begin
-                if (ring_write[slot])
+                if (ring_write[slot] & ~(bypass & (out_entry == slot[3:0])))
                     ring_valid[slot] <= 1'b1;
                 else if (due_now & (out_entry == slot[3:0]))
                     ring_valid[slot] <= 1'b0;
