@@ -20,8 +20,6 @@ module oht_cro (
     output reg  [15:0]   cw_dflag
 );
 
-    // The ring holds the channel words of the last 16 slot words, so a channel
-    // may spread its slot words over 17 cycles and still leave in order.
     localparam RING = 16;
 
     wire           gclk;
@@ -41,7 +39,8 @@ module oht_cro (
     reg  [RING*7-1:0]   ring_chan;
     reg  [RING-1:0]     ring_valid;
     reg  [RING-1:0]     due;      // due[d]: a slot word arrived d + 1 cycles ago
-    reg  [4:0]          outdex;   // index of the slot word whose place is due
+    reg  [4:0]          outdex;   // index of the slot word whose place leaves next
+    reg  [2:0]          backlog;  // places due in earlier cycles that have not left
 
     wire           first;
     wire           last;
@@ -49,7 +48,9 @@ module oht_cro (
     wire           group_dropped;
     wire           transfer;
     wire           due_now;
-    wire           late;
+    wire           pending;
+    wire           hold;
+    wire           leave;
     wire           bypass;
     wire [3:0]     out_entry;
     wire [4:0]     out_offset;
@@ -71,7 +72,7 @@ module oht_cro (
 
     oht_icg u_branch_gate (
         .clk     (clk),
-        .en      (rst | sw_valid | sw_flush | (|due) | cw_valid),
+        .en      (rst | sw_valid | sw_flush | (|due) | (|backlog) | cw_valid),
         .test_en (scan_en),
         .gclk    (gclk)
     );
@@ -84,22 +85,27 @@ module oht_cro (
     );
 
     // GROUP TRACKING
-    // A slot word that continues a channel after a flush or a late start is
-    // part of a dropped channel.
+    // A slot word that continues a channel after a flush is part of a dropped
+    // channel.
     assign first         = (sw_idx == 3'd0);
     assign last          = ({1'b0, sw_idx} + 4'd1 == sw_n);
     assign group_base    = first ? arrival : base;
     assign group_dropped = ~first & (dropped | sw_flush | ~collecting);
     assign transfer      = sw_valid & last & ~group_dropped;
 
-    // The first channel word is due before the last slot word has come when
-    // the slot words of a channel are more than 16 cycles apart. Such a channel
-    // is dropped whole, and its places leave empty.
+    // PLACE ORDER
+    // A place is due 16 cycles after its slot word and leaves at once, unless
+    // it is the first place of a channel whose last slot word has not come.
+    // Then the place holds, and so does every place behind it, until the
+    // channel is complete or flushed. Only that channel's own places can fall
+    // due meanwhile, so at most seven wait and the 16 entries still suffice.
     assign due_now    = due[RING-1];
+    assign pending    = due_now | (|backlog);
+    assign hold       = collecting & ~dropped & (outdex == base) & ~(sw_valid & last);
+    assign leave      = pending & ~hold;
     assign out_entry  = outdex[3:0];
     assign out_offset = outdex - group_base;
-    assign late       = due_now & collecting & ~dropped & (outdex == base) & ~(sw_valid & last);
-    assign bypass     = due_now & transfer & (out_offset < {1'b0, sw_n});
+    assign bypass     = leave & transfer & (out_offset < {1'b0, sw_n});
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -111,14 +117,12 @@ module oht_cro (
             if (sw_flush) begin
                 collecting <= 1'b0;
                 dropped    <= 1'b1;
-            end else if (late) begin
-                dropped <= 1'b1;
             end
             if (sw_valid) begin
                 arrival    <= arrival + 5'd1;
                 base       <= group_base;
                 collecting <= ~last;
-                dropped    <= group_dropped | late;
+                dropped    <= group_dropped;
             end
         end
     end
@@ -197,7 +201,7 @@ module oht_cro (
             for (integer slot = 0; slot < RING; slot = slot + 1) begin
                 if (ring_write[slot] & ~(bypass & (out_entry == slot[3:0])))
                     ring_valid[slot] <= 1'b1;
-                else if (due_now & (out_entry == slot[3:0]))
+                else if (leave & (out_entry == slot[3:0]))
                     ring_valid[slot] <= 1'b0;
             end
         end
@@ -208,11 +212,13 @@ module oht_cro (
         if (rst) begin
             due      <= {RING{1'b0}};
             outdex   <= 5'd0;
+            backlog  <= 3'd0;
             cw_valid <= 1'b0;
         end else begin
             due      <= {due[RING-2:0], sw_valid};
-            cw_valid <= due_now & (bypass | ring_valid[out_entry]);
-            if (due_now)
+            backlog  <= backlog + {2'd0, due_now} - {2'd0, leave};
+            cw_valid <= leave & (bypass | ring_valid[out_entry]);
+            if (leave)
                 outdex <= outdex + 5'd1;
         end
     end
@@ -222,7 +228,7 @@ module oht_cro (
             cw_data  <= rotated[128*out_entry[2:0] +: 128];
             cw_dflag <= rotated_flags[16*out_entry[2:0] +: 16];
             cw_chan  <= sw_chan;
-        end else if (due_now & ring_valid[out_entry]) begin
+        end else if (leave & ring_valid[out_entry]) begin
             cw_data  <= ring_data[128*out_entry +: 128];
             cw_dflag <= ring_flags[16*out_entry +: 16];
             cw_chan  <= ring_chan[7*out_entry +: 7];

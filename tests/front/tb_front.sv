@@ -7,7 +7,7 @@ module tb_front;
     // One cycle of input registers, five in the demultiplexer and 17 in the
     // channel reorder stage, counted from the cycle the word is driven.
     localparam int LATENCY = 23;
-    localparam int SPREAD  = 16;
+    localparam int SPREAD  = 16;     // slot word span that the stage absorbs without holding
 
     // CLOCK AND RESET
     logic clk = 1'b0;
@@ -169,6 +169,7 @@ module tb_front;
     int valid_mode = 0;          // 0: 11 of 12 at a fixed phase, 1: random, 2: every cycle
     int gap_at     = -1;         // cycle from which extra empty cycles are inserted
     int gap_length = 0;
+    logic valid_plan [$];        // valid pattern that overrides the mode while it lasts
     int frame_word = 0;
     int frame_size = 950;        // words between two slot_sof
     int force_sof_at = -1;       // valid word count at which a slip slot_sof is sent
@@ -206,7 +207,8 @@ module tb_front;
     int          expect_time [$];
     int          slot_words_expected;
     int          channel_words_seen;
-    int          groups_dropped;
+    int          groups_held;
+    int          last_expect_time;
     int          slips_expected;
     int          slips_seen;
     int          flushes_seen;
@@ -226,6 +228,7 @@ module tb_front;
         read_sched.delete();
         expect_word.delete();
         expect_time.delete();
+        last_expect_time = 0;
     endfunction
 
     // BIST stops the block count and the reader, as a reset of the
@@ -250,8 +253,9 @@ module tb_front;
         end
     endfunction
 
-    // A slot word of the schedule enters the reorder model. A channel whose
-    // slot words span more than SPREAD cycles is dropped by the stage.
+    // A slot word of the schedule enters the reorder model. A channel word
+    // leaves LATENCY cycles after the slot word whose place it takes, but not
+    // before its channel is complete, nor in the cycle of the word before it.
     function automatic void model_slot_word(int entry, int time_stamp);
         int slot;
         int index;
@@ -269,21 +273,26 @@ module tb_front;
         group_time[index] = time_stamp;
         group_count++;
         if (index == size - 1 && group_count == size) begin
-            if (group_time[size-1] - group_time[0] > SPREAD) begin
-                groups_dropped++;
-            end else begin
-                for (int word = 0; word < size; word++) begin
-                    logic [127:0] data;
-                    logic [15:0]  flags;
-                    for (int u = 0; u < 16; u++) begin
-                        int position;
-                        position = 16 * word + u;
-                        data[8*u +: 8] = group_data[position % size][8*(position / size) +: 8];
-                        flags[u]       = group_flag[position % size][position / size];
-                    end
-                    expect_word.push_back({7'(read_sched[entry] >> 8), flags, data});
-                    expect_time.push_back(group_time[word] + LATENCY);
+            if (group_time[size-1] - group_time[0] > SPREAD)
+                groups_held++;
+            for (int word = 0; word < size; word++) begin
+                logic [127:0] data;
+                logic [15:0]  flags;
+                int           due;
+                for (int u = 0; u < 16; u++) begin
+                    int position;
+                    position = 16 * word + u;
+                    data[8*u +: 8] = group_data[position % size][8*(position / size) +: 8];
+                    flags[u]       = group_flag[position % size][position / size];
                 end
+                due = group_time[word] + LATENCY;
+                if (due < group_time[size-1] + LATENCY - SPREAD)
+                    due = group_time[size-1] + LATENCY - SPREAD;
+                if (due <= last_expect_time)
+                    due = last_expect_time + 1;
+                last_expect_time = due;
+                expect_word.push_back({7'(read_sched[entry] >> 8), flags, data});
+                expect_time.push_back(due);
             end
         end
     endfunction
@@ -330,6 +339,8 @@ module tb_front;
 
     // INPUT GENERATOR
     function automatic logic valid_now();
+        if (valid_plan.size() != 0)
+            return valid_plan.pop_front();
         if (gap_at >= 0 && cycle >= gap_at && cycle < gap_at + gap_length)
             return 1'b0;
         case (valid_mode)
@@ -641,22 +652,45 @@ module tb_front;
         set_map();
         valid_mode = 1;
         run(40 * 80, 1'b1);
-        expect_equal("channels dropped with random gaps", groups_dropped, 0);
-        // Stalls of 10 to 33 cycles at varied places: a channel whose slot
-        // words they spread over more than 17 cycles is dropped, and only that.
+
+        // Stalls of 10 to 33 cycles at varied places, and one of 300 cycles
+        // inside channel 0: every channel is passed on whole and in order.
         valid_mode = 0;
         for (int stall = 0; stall < 24; stall++) begin
             gap_at     = cycle + 50 + 13 * stall;
             gap_length = 10 + stall;
             run(150 + 7 * stall, 1'b1);
         end
+        while (words_sent % 80 != 3)
+            step(1'b1);
+        gap_at     = cycle + 1;
+        gap_length = 300;
+        run(2 * 88 + 300, 1'b1);
+        gap_at = -1;
+        if (groups_held < 2) begin
+            errors++;
+            $display("ERROR only %0d channels held by a stall", groups_held);
+        end
+        $display("stalls: %0d channels held for a long spread", groups_held);
+
+        // One 8-slot channel whose slot words span exactly 16 cycles, so that
+        // its first word leaves by the bypass. Two blocks later a slip drops
+        // the channel after three slot words, in the same ring entries.
+        map_clear();
+        for (int slot = 0; slot < 8; slot++)
+            map_slot(slot, 0);
+        change_map();
+        while (words_sent % 80 != 1)
+            step(1'b1);
+        for (int c = 0; c < 17; c++)
+            valid_plan.push_back(c >= 9 && c < 16);
+        force_sof_at = words_sent - 1 + 2 * 80 + 3;
+        run(4 * 88, 1'b1);
+        force_sof_at = -1;
+        run(2 * 88, 1'b1);
         drain();
         expect_equal("slot words", sw_seen, slot_words_expected);
-        if (groups_dropped == 0) begin
-            errors++;
-            $display("ERROR no stall fell inside a channel");
-        end
-        $display("stalls: %0d channels dropped for a long spread", groups_dropped);
+        expect_equal("flushes", flushes_seen, 1);
     endtask
 
     task automatic test_slip();
