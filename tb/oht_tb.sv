@@ -191,6 +191,9 @@ module oht_tb;
   bit traffic [8];
   int valid_phase [8];
   int gap_permille [8];
+  int stall_word [8];       // block word after which the deframer stalls once, or -1
+  int stall_length [8];
+  longint stall_end [8];
   longint words_sent [8];
 
   int ready_mode = READY_HIGH;
@@ -251,6 +254,9 @@ module oht_tb;
       traffic[p] = 0;
       valid_phase[p] = p;
       gap_permille[p] = 0;
+      stall_word[p] = -1;
+      stall_length[p] = 0;
+      stall_end[p] = 0;
       words_sent[p] = 0;
       slot_valid[p] = 1'b0;
       slot_sof[p] = 1'b0;
@@ -293,9 +299,13 @@ module oht_tb;
     cycle++;
     for (int p = 0; p < 8; p++) begin
       part[p].cycle = cycle;
-      if (traffic[p] && (cycle + valid_phase[p]) % 12 != 0 &&
+      if (traffic[p] && (cycle + valid_phase[p]) % 12 != 0 && cycle >= stall_end[p] &&
           (gap_permille[p] == 0 || $urandom_range(999) >= gap_permille[p])) begin
         part[p].build_word(data, flags, sof, mfas, omfi, psi);
+        if (stall_word[p] == (part[p].block_word + 79) % 80) begin
+          stall_end[p] = cycle + 1 + stall_length[p];
+          stall_word[p] = -1;
+        end
         slot_valid[p] = 1'b1;
         slot_sof[p] = sof;
         slot_data[p] = data;
@@ -937,6 +947,15 @@ module oht_tb;
     end
   endtask
 
+  // One stall of the deframer after the next block word 0, at which the read side takes the first
+  // slot word of the schedule.
+  task automatic stall_after_first(int p, int length);
+    stall_length[p] = length;
+    stall_word[p] = 0;
+    while (stall_word[p] >= 0)
+      @(negedge core_clk);
+  endtask
+
   // IDLE
   task automatic run_idle();
     int resp;
@@ -1243,6 +1262,7 @@ module oht_tb;
     int cluster_parts [3];
     int cluster [3][$];
     int clusters_done;
+    bit stalls_done;
     logic [31:0] data;
     odu_receiver rx;
     cluster_parts = '{2, 3, 5};
@@ -1305,9 +1325,30 @@ module oht_tb;
     foreach (cluster_parts[i])
       tim_cluster_setup(cluster_parts[i], cluster[i], 40);
 
+    // P7: an 8-slot channel on slots 0 to 7, whose timed dLOF fails at once on a lost or stale word
+    configure(7, 950, 256, 23);
+    provision_range(7, 0, 0, 8);
+    lof_timed[7][0] = 1;
+
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle_all();
+
+    // P7: the channel's second slot word follows its first after 0, 0, 1, 1, ... 10, 10 extra
+    // empty cycles, so that its slot words span from 7 to 18 cycles. Where they span 16 the first
+    // channel word leaves by the bypass. The channel is then held still for the final check.
+    stalls_done = 0;
+    fork
+      begin
+        while (part[7].receiver[0].align != IN_FRAME)
+          @(negedge core_clk);
+        for (int i = 0; i < 22; i++)
+          stall_after_first(7, i / 2);
+        part[7].source[0].hold = 1;
+        stalls_done = 1;
+      end
+    join_none
+
     foreach (cluster_parts[i])
       fork
         automatic int q = i;
@@ -1366,7 +1407,7 @@ module oht_tb;
         fail($sformatf("P%0d scrambled slots: %0d slot words per kcycle, below 916", p, figure));
     end
 
-    while (clusters_done < 3)
+    while (clusters_done < 3 || !stalls_done)
       @(negedge core_clk);
     foreach (cluster_parts[i])
       tim_cluster_reads(cluster_parts[i], cluster[i]);
@@ -1397,6 +1438,7 @@ module oht_tb;
     check_channel(4, 41);
     check_channel(6, 60);
     check_channel(6, 69);
+    check_channel(7, 0);
     check_partition(0);
     check_partition(2);
     check_partition(4);
@@ -1777,6 +1819,7 @@ module oht_tb;
     int chans [$];
     int first;
     int slots [$];
+    bit stalls_done;
     start_run(250.0);
 
     // P0 8-slot, P3 4-slot and P2 ODU0 under PM errors
@@ -1816,13 +1859,32 @@ module oht_tb;
     oduflex(1, 2, '{9, 40, 79}, 20);
     oduflex(1, 3, '{20, 21}, 20);
 
+    // P4: an 8-slot channel on slots 0 to 7 with timed dLOF
+    configure(4, 950, 256, 20);
+    provision_range(4, 0, 0, 8);
+    lof_timed[4][0] = 1;
+
     for (int p = 0; p < 8; p++)
-      if (p < 4 || p > 5)
+      if (p != 5)
         start_traffic(p);
     settle_all();
+
+    // P4: stalls of 10, 20, 30 and 40 cycles after the channel's first slot word in four blocks,
+    // all before the first checkpoint
+    stalls_done = 0;
+    fork
+      begin
+        while (part[4].receiver[0].align != IN_FRAME)
+          @(negedge core_clk);
+        for (int length = 10; length <= 40; length += 10)
+          stall_after_first(4, length);
+        stalls_done = 1;
+      end
+    join_none
+
     wait_frames(0, 0, 4);
-    parts = '{0, 3, 2, 1, 1, 1};
-    chans = '{0, 70, 5, 1, 2, 3};
+    parts = '{0, 3, 2, 1, 1, 1, 4};
+    chans = '{0, 70, 5, 1, 2, 3, 0};
 
     // frame plans
     first = frame_of(0, 0) + 2;
@@ -1880,6 +1942,8 @@ module oht_tb;
 
     // BIP and BEI
     wait_frames(0, 0, 14);
+    while (!stalls_done)
+      @(negedge core_clk);
     checkpoint(parts, chans);
 
     // dBDI set, then held through four zeros
