@@ -167,9 +167,6 @@ Known limits
 
 - ``jtag_tdo`` has no output enable. It is driven low outside Shift-IR and
   Shift-DR, so it can't share a TDO line with another TAP.
-- A partition drops a multi-slot channel for one block when a deframer
-  stall spreads its slot words over more than 16 cycles (Treherne-OHT
-  specification, section Known limits).
 - The synthesized reset synchronizer bypass leaves ``core_rst_n`` live
   past the synchronizer with ``test_mode`` low, so the raw reset reaches
   56 loads. The crossing check fails on it until the bypass is built from

@@ -258,17 +258,22 @@ consecutive channel bytes with their flags, in order. The last slot word
 of a channel is used straight from the input, so seven slot words are
 buffered at most.
 
-Every channel word, ``n = 1`` included, leaves the stage exactly 17
-cycles after the slot word whose place it takes, from an output ring of 16
-channel words. The output therefore has the input's valid pattern
-delayed, and register slots stay where they were. The first channel word
-of a channel is due 17 cycles after the first slot word, so the channel is
-complete in time when its first and last slot words are at most 16 cycles
-apart. An 8-slot channel thus survives up to nine empty input cycles
-among its slot words. A channel whose slot words spread further, which
-only a stall of the deframer can cause, is dropped for that block. Its
-places leave empty and it loses ``16 n`` bytes, and no counter records
-it.
+Each slot word takes one place in the output, and the places leave in
+order, at most one per cycle, from an output ring of 16 channel words. A
+channel word, ``n = 1`` included, is due 17 cycles after the slot word
+whose place it takes. A channel whose first and last slot words are at
+most 16 cycles apart is complete when its first word is due, so without
+a deframer stall every channel word leaves exactly when due. The output
+then has the input's valid pattern delayed, and register slots stay where
+they were.
+
+A stall can spread a channel's slot words further. Its first place then
+waits until the last slot word arrives and leaves in that cycle, and the
+places that fell due meanwhile follow one per cycle. These are the
+channel's own places, seven at most, and its last channel word leaves on
+time, so the places behind it are not delayed. The output keeps at most
+11 channel words in any 12 cycles, and no stall of any length loses data.
+A flush drops the channel being collected, and its places leave empty.
 
 Low-order ODU processing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,7 +777,8 @@ Latencies
 ~~~~~~~~~
 
 These are design values at ``FWD_DEPTH`` 3 to 5. At 6 the pipeline's
-figures are one cycle longer.
+figures are one cycle longer. The figures through the reorder stage hold
+for a channel whose slot words span at most 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1340,10 +1346,6 @@ tenth of the M7 tracks.
 Known limits
 ------------
 
-- The reorder stage drops a channel for a block when its slot words span
-  more than 16 cycles, which a deframer stall inside the channel's slot
-  words causes. The input contract (at most 11 valid words in any 12
-  cycles) does not exclude such a stall.
 - ``CH_STATUS`` reads ``dTIM`` as 0, and no register shows ``dTIM``. It
   is seen only in events.
 - The partition's cell count is more than twice the plan, and the top's is

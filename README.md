@@ -159,9 +159,6 @@ Open, each with its figure in `signoff/pending`:
 
 ## Known weaknesses
 
-- The channel reorder stage drops a channel's words for a block when its
-  slot words span more than 16 cycles, which the deframer contract rules
-  out; nothing counts such a drop.
 - `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
 - Reading the context of a channel that was never provisioned since power-up
   or BIST can raise an ECC event.
