@@ -170,8 +170,5 @@ Known limits
 
 - ``jtag_tdo`` has no output enable. It is driven low outside Shift-IR and
   Shift-DR, so it can't share a TDO line with another TAP.
-- A partition drops a multi-slot channel for one block when a deframer
-  stall spreads its slot words over more than 16 cycles (Treherne-OHT
-  specification, section Known limits).
 - The cell counts differ from the plan (Treherne-OHT specification,
   section Cells).
