@@ -1596,9 +1596,10 @@ module oht_tb;
   // Channels 0, 4, ... 72 of trace SRAM 0 on one slot each and channel 76 on eight slots behind them
   // in the read schedule, all frames in phase at ROW_LEN 16: in every fourth block each single-slot
   // channel queues a byte, and channel 76 gives two bytes four cycles apart while its first still
-  // waits behind the other 19. The phase ends once channel 76's trace is accepted, with P7 quiet
-  // again before it takes its own channels. No AHB access may start in the fork, which shares the
-  // bus with the run.
+  // waits behind the other 19. The traffic stops once channel 76's trace is accepted, before P7
+  // takes its own channels, which leave channel 76's trace as it is. No AHB access may start in the
+  // fork, which shares the bus with the run, so the accepted TTI is read near the end of the run
+  // while the bus waits for the last partitions.
   bit queue_burst_done = 0;
 
   task automatic queue_burst_start(int p);
@@ -1628,10 +1629,13 @@ module oht_tb;
     join_none
   endtask
 
-  task automatic queue_burst_check(int p);
-    logic [7:0] tti [64];
+  task automatic queue_burst_stopped();
     while (!queue_burst_done)
       @(negedge core_clk);
+  endtask
+
+  task automatic queue_burst_check(int p);
+    logic [7:0] tti [64];
     tti = part[p].source[76].tti;
     for (int w = 0; w < 16; w++)
       expect_reg(p, trace_word(76, TTI_ACC + w), {tti[4 * w + 3], tti[4 * w + 2], tti[4 * w + 1], tti[4 * w]},
@@ -1694,7 +1698,7 @@ module oht_tb;
     traces_done = 0;
     for (int p = 1; p < 8; p++) begin
       if (p == 7)
-        queue_burst_check(7);
+        queue_burst_stopped();
       configure(p, 950, 256, 16);
       foreach (other_channels[i]) begin
         int slots [$];
@@ -1771,6 +1775,7 @@ module oht_tb;
       reads++;
     end
 
+    queue_burst_check(7);
     while (traces_done < 7 || !part[0].receiver[2].accepted_known())
       @(negedge core_clk);
 
