@@ -1611,7 +1611,11 @@ module oht_tb;
     for (int s = 19; s < 27; s++)
       slots.push_back(s);
     oduflex(p, 76, slots, 0);
+    // Byte 1 comes in the frame that enters IN_FRAME, and may be missed there. As 0 it matches the
+    // swept memory, so the first whole multiframe counts as unchanged and the trace is accepted a
+    // multiframe sooner.
     make_tti(76, tti);
+    tti[1] = 8'h00;
     part[p].source[76].tti = tti;
     start_traffic(p);
     settle(p);
