@@ -643,17 +643,19 @@ error not yet reported) in bit 6. The partition state value has
 ``dLOOMFI`` in bit 0, ``dMSIM`` in bit 1 and SLIP (a slip not yet
 reported) in bit 2. Other bits are 0.
 
-The event queue registers every input first. It keeps each channel's
-state (``dLOF``, ``dBDI``, STAT, ``dTIM``) and the partition's state in
-flops, updated by every event, with sticky ECC bits per channel and a
-sticky SLIP bit. The FIFO holds 16 events and the output register one
-more. It takes one write per cycle, and a channel event goes before a
-TIM event, a TIM event before a partition event, and any event before
-STATE service. An event that finds no room, or loses the write to a
-higher priority, sets its channel's pending bit (or the partition's) and
-adds to the coalesce count. When there is room
-and no new event, the first pending channel after the last candidate,
-wrapping, sends a STATE event with its current state.
+The event queue registers every input first. It keeps each channel's state
+(``dLOF``, ``dBDI``, STAT, ``dTIM``) and the partition's state in flops,
+updated by every event, with sticky ECC bits per channel and a sticky SLIP
+bit. A core reset sets every channel's state to the cleared state
+(``dLOF = 1`` and all else 0) with no ECC bit, and the partition's to
+``dLOOMFI = 1`` and ``dMSIM = 0`` with no SLIP bit. The FIFO holds 16
+events and the output register one more. It takes one write per cycle, and
+a channel event goes before a TIM event, a TIM event before a partition
+event, and any event before STATE service. An event that finds no room, or
+loses the write to a higher priority, sets its channel's pending bit (or
+the partition's) and adds to the coalesce count. When there is room and no
+new event, the first pending channel after the last candidate, wrapping,
+sends a STATE event with its current state.
 
 - A channel event and a TIM event of the same channel in one cycle are
   merged into one value.

@@ -202,6 +202,7 @@ module oht_tb;
   longint events_taken = 0;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
+  logic [31:0] last_word [8][128];
   longint tim_cycle [8][80];
   longint quiet_until [8][80];
   bit wild [8][80];
@@ -334,6 +335,7 @@ module oht_tb;
     value = word[15:0];
     events_taken++;
     last_event_cycle = cycle;
+    last_word[p][c] = word;
 
     if (c == PART_CHANNEL) begin
       if (!(code inside {CODE_MSIM, CODE_SLIP, CODE_LOOMFI, CODE_STATE}))
@@ -2180,10 +2182,15 @@ module oht_tb;
 
   task automatic run_core_reset();
     logic [31:0] data;
+    logic [7:0] tti [64];
     logic [127:0] result;
     int resp;
     start_run(250.0);
     core_setup_channels();
+    make_tti(3, tti);
+    tti[0] = 8'hA5;
+    part[0].source[3].tti = tti;
+    part[0].source[3].trace_frames = 2;
     for (int p = 0; p < 8; p++)
       start_traffic(p);
     settle(0);
@@ -2269,6 +2276,37 @@ module oht_tb;
       end
     drain_events();
     check_final_states();
+    event_state_reset();
+  endtask
+
+  // P0 ch3 has reported dTIM 1 (its byte 0 differs from the zero expected TTI). After a short core
+  // reset with the traffic stopped, a double error in row 0 of its context, found by the second of
+  // two status reads, raises an ECC event that must carry the reset state, with dTIM 0.
+  task automatic event_state_reset();
+    logic [31:0] data;
+    if (!last_value[0][3][5])
+      fail("P0 ch3: dTIM 1 never reported before the short reset");
+    for (int p = 0; p < 8; p++)
+      traffic[p] = 0;
+    wait_cycles(20);
+    core_reset_assert();
+    wait_cycles(3);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait_cycles(4);
+    core_in_reset = 0;
+    for (int p = 0; p < 8; p++)
+      part[p].in_reset = 0;
+    wait_core_ready();
+    expect_reg(0, trace_word(3, TTI_EXP), 32'd0, 32'hFFFF_FFFF, "TTI_EXP[0] after the zero sweep");
+    quiet_until[0][3] = cycle + 1000;
+    arm_injection(0, flips(5, 40, 0), 1);
+    reg_read(0, channel_word(3, CH_STATUS), data);
+    reg_read(0, channel_word(3, CH_STATUS), data);
+    wait_cycles(40);
+    if (last_word[0][3][21:0] != {CODE_ECC, 16'h0041})
+      fail($sformatf("P0 ch3: event 0x%08x after the reset, expected an ECC event with value 0x0041",
+                     last_word[0][3]));
   endtask
 
   // AHB AND TAP RESETS

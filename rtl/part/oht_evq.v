@@ -131,14 +131,15 @@ module oht_evq (
 
     // CHANNEL DECODE
     // Table reads are AND-OR trees over one-hot selects, so that no read can index past
-    // the 80 entries.
+    // the 80 entries. The reset clears every channel as a clear does. It lasts at least
+    // two cycles (the top's synchronizer), so an event registered before it is overwritten.
     wire [79:0] cevt_hit;
     wire [79:0] tevt_hit;
     wire [79:0] clear_hit;
 
     assign cevt_hit  = in_cevt ? (80'd1 << in_cevt_chan) : 80'd0;
     assign tevt_hit  = in_tevt ? (80'd1 << in_tevt_chan) : 80'd0;
-    assign clear_hit = in_clear ? (80'd1 << in_clear_chan) : 80'd0;
+    assign clear_hit = rst ? {80{1'b1}} : (in_clear ? (80'd1 << in_clear_chan) : 80'd0);
 
     // TABLE READS
     reg [5:0] cevt_old;
