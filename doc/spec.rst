@@ -658,7 +658,8 @@ new event, the first pending channel after the last candidate, wrapping,
 sends a STATE event with its current state.
 
 - A channel event and a TIM event of the same channel in one cycle are
-  merged into one value.
+  merged into one word with the channel event's code. The TIM event adds
+  to the coalesce count and sets no pending bit.
 - Partition events of one cycle share one word with the lowest code
   (MSIM, then SLIP, then LOOMFI).
 - An event that enters the FIFO clears its channel's pending and ECC bits

@@ -320,12 +320,14 @@ module oht_evq (
 
     // STICKY BITS AND PENDING BITS
     // Any event that enters the FIFO carries the sticky bit of its channel, so entry clears it.
+    // A TIM event merged into its channel's word is counted as coalesced but sets no pending
+    // bit, and when the merged word can't enter, the channel event's loss sets the same bit.
     wire [80:0] entered;
     wire [80:0] lost;
     wire [79:0] ecc_new;
 
     assign entered = {write_part, {80{write_cevt}} & cevt_hit} | {1'b0, {80{write_tevt}} & tevt_hit} | serve_hit;
-    assign lost    = {lost_part, {80{lost_cevt}} & cevt_hit} | {1'b0, {80{lost_tevt}} & tevt_hit};
+    assign lost    = {lost_part, {80{lost_cevt}} & cevt_hit} | {1'b0, {80{lost_tevt & ~same_ct}} & tevt_hit};
     assign ecc_new = {80{in_cevt_ecc}} & cevt_hit;
 
     always @(posedge gclk) begin

@@ -257,16 +257,27 @@ module evq_tb;
         check_final("clear");
 
         // SAME-CYCLE CHANNEL AND TRACE EVENTS MERGE
-        put_tevt(7, 1'b1);
-        step();
-        put_cevt(7, 6'h02, 5'b00010, 1'b0);
-        put_tevt(8, 1'b1);
-        step();
-        put_cevt(9, 6'h02, 5'b00110, 1'b0);
-        put_tevt(9, 1'b1);
-        step();
-        drain(100);
-        check_final("merge");
+        // The merged TIM event is coalesced and leaves no STATE word.
+        begin
+            int state_before;
+            state_before = state_words;
+            put_tevt(7, 1'b1);
+            step();
+            put_cevt(7, 6'h02, 5'b00010, 1'b0);
+            put_tevt(8, 1'b1);
+            step();
+            drain(100);
+            if (state_words != state_before + 1)
+                fail($sformatf("%0d STATE words after a TIM event lost to a channel event", state_words - state_before));
+            state_before = state_words;
+            put_cevt(9, 6'h02, 5'b00110, 1'b0);
+            put_tevt(9, 1'b1);
+            step();
+            drain(100);
+            if (state_words != state_before)
+                fail("STATE word after a merged word");
+            check_final("merge");
+        end
 
         // CHANNEL AND TIM EVENTS ARE DROPPED DURING BIST
         begin
