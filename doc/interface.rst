@@ -354,11 +354,14 @@ A SLOT_MAP write changes the entry only with byte 0 enabled. A write with
 the valid bit set and a channel above 79 is refused, and so is every
 SLOT_MAP write while ``bist_en`` is high. An accepted write with byte 0
 and the valid bit set also clears the channel's context, its trace state
-and its event state, even if the channel was already provisioned on
-other slots, and its ring answer leaves only after the clear. A write that
-clears the valid bit clears nothing. The new map reaches the write side
-of the demultiplexer at a block end after the schedule build, and the
-read side one block later (``STATUS.SCHED_PEND`` is high until then).
+and its event state, even if the channel was already provisioned on other
+slots, and its ring answer leaves only after the clear. If the clear
+changes the channel's event state, a STATE event with the cleared state
+follows the channel's earlier events, and it can leave before the write's
+response. A write that clears the valid bit clears nothing. The new map
+reaches the write side of the demultiplexer at a block end after the
+schedule build, and the read side one block later (``STATUS.SCHED_PEND``
+is high until then).
 
 Region 1
 ~~~~~~~~
@@ -459,8 +462,10 @@ Requests that meet
      - The clear rides the pipeline as an operation. Words ahead of it are
        processed and then overwritten, and words behind it start from the
        cleared context. Trace bytes and TIM events of the channel that
-       are queued at the clear are dropped. An event of the channel in
-       the cycle of the clear is applied after it.
+       are queued at the clear are dropped. Events already in the event
+       queues still leave, and a STATE event with the cleared state
+       follows them. An event of the channel in the cycle of the clear is
+       applied after it.
    * - two SLOT_MAP writes during one schedule build
      - The build restarts, and the schedule that takes effect holds both.
    * - trace queue and a ring access to the same trace SRAM

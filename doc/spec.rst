@@ -529,8 +529,8 @@ operation enters only in a cycle with no channel word at the pipeline
 input. Results are formed in the decode stage from the forwarded values,
 so a read-clear right behind a channel word returns the count that
 includes that word and loses nothing after it. A read-clear clears only
-the BIP and BEI counts, and a clear returns 0. Operations raise no event
-except the ECC event of an uncorrectable read.
+the BIP and BEI counts, and a clear returns 0. Operations raise no
+channel event except the ECC event of an uncorrectable read.
 
 Events of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -665,9 +665,15 @@ sends a STATE event with its current state.
 - An event that enters the FIFO clears its channel's pending and ECC bits
   (or the partition's pending and SLIP bits), because it carries the whole
   current state.
-- A clear sets the channel's state to ``dLOF = 1`` and all else 0, clears
-  its pending and ECC bits and raises no event. An event of the same
-  channel in the same cycle is applied after the clear.
+- A clear sets the channel's state to ``dLOF = 1`` and all else 0 and
+  clears its ECC bit. A channel whose pending bit is clear has the state
+  of its last word in the table, so a clear that changes that state sets
+  the pending bit (a set one stays set), and a STATE word with the cleared
+  state follows every word of the channel still queued in the partition or
+  the top. A clear that finds the cleared state and no pending bit raises
+  no event. An event of the same channel in the same cycle is applied
+  after the clear, and a word of the channel that enters the FIFO in that
+  cycle, STATE words included, carries the state after both.
 
 A burst is therefore delayed and coalesced, never lost, and the last
 event of every channel carries its final state. STATE service can starve

@@ -582,7 +582,11 @@ module oht_tb;
     part[p].tx_mfas = 8'(int'(part[p].tx_mfas) % mf_len);
   endtask
 
+  // The STATE word of a clear that changes the channel's state can leave before the write's
+  // response, while the model still holds the channel unprovisioned.
   task automatic provision(int p, int channel, int slots [$]);
+    if (quiet_until[p][channel] < cycle + 200)
+      quiet_until[p][channel] = cycle + 200;
     foreach (slots[i]) begin
       reg_write(p, REG_SLOT_MAP + slots[i], {24'd0, 1'b1, 7'(channel)});
       part[p].write_map(slots[i], {1'b1, 7'(channel)});

@@ -239,6 +239,11 @@ module oht_evq (
     assign serve_hot  = serve_mask & ~{serve_mask[79:0], 1'b0};
     assign serve_live = serve_valid & (|(pending & serve_hot));
 
+    // A STATE word of a channel that is cleared in the same cycle carries the cleared state.
+    wire serve_cleared;
+
+    assign serve_cleared = in_clear & (in_clear_chan == serve_index);
+
     always @(*) begin
         serve_value = {4'd0, {3{serve_hot[80]}} & part_value};
         for (chan = 0; chan < 80; chan = chan + 1)
@@ -287,7 +292,7 @@ module oht_evq (
         end else begin
             push_chan  = serve_hot[80] ? PART_CHAN : serve_index;
             push_code  = CODE_STATE;
-            push_value = serve_value;
+            push_value = serve_cleared ? 7'd1 : serve_value;
         end
     end
 
@@ -348,11 +353,21 @@ module oht_evq (
             slip_sticky <= 1'b1;
     end
 
+    // A clear that changes a channel's state sets its pending bit, so that a STATE word
+    // follows every word of the channel still queued here or in the top's merger. With the
+    // pending bit clear, the channel's last word carries the state in the table.
+    reg [79:0] clear_change;
+
+    always @(*) begin
+        for (chan = 0; chan < 80; chan = chan + 1)
+            clear_change[chan] = clear_hit[chan] & (chan_state[chan] != 6'b000001);
+    end
+
     always @(posedge gclk) begin
         if (rst)
             pending <= 81'd0;
         else
-            pending <= lost | (pending & ~entered & ~{1'b0, clear_hit});
+            pending <= lost | ((pending | {1'b0, clear_change}) & ~entered);
     end
 
     // FIFO

@@ -238,7 +238,10 @@ module evq_tb;
         drain(40);
         check_final("burst");
 
-        // PENDING CHANNEL CLEARED BEFORE ITS TURN
+        // CLEARS BEHIND QUEUED AND PENDING EVENTS
+        // Channel 2 has a word in the FIFO and channel 30 a pending bit when they are cleared, so
+        // each sends one STATE word with the cleared state after any word still queued. Two
+        // clears of channel 45 send one, and a third, in its cleared state, sends nothing.
         for (int chan = 0; chan < 17; chan++) begin
             put_cevt(chan, 6'h01, 5'b00000, 1'b0);
             step();
@@ -250,10 +253,21 @@ module evq_tb;
         put_clear(30);
         watch_cleared[30] = 1'b1;
         step();
+        put_clear(2);
+        watch_cleared[2] = 1'b1;
+        step();
+        put_clear(45);
+        step();
+        put_clear(45);
+        watch_cleared[45] = 1'b1;
+        step();
         drain(100);
-        if (after_clear[30] != 0)
-            fail("cleared pending channel still reported");
-        seen[30] = 1'b0;
+        put_clear(45);
+        step();
+        drain(100);
+        if (after_clear[30] != 1 || after_clear[2] != 2 || after_clear[45] != 1)
+            fail($sformatf("words after the clears: %0d, %0d and %0d, expected 1, 2 and 1",
+                           after_clear[30], after_clear[2], after_clear[45]));
         check_final("clear");
 
         // SAME-CYCLE CHANNEL AND TRACE EVENTS MERGE
