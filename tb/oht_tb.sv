@@ -203,6 +203,10 @@ module oht_tb;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
   logic [31:0] last_word [8][128];
+  int merge_part = -1;                      // channel whose merged words are counted
+  int merge_chan = 0;
+  int merged_words = 0;
+  int merge_state_words = 0;
   longint tim_cycle [8][80];
   longint quiet_until [8][80];
   bit wild [8][80];
@@ -393,6 +397,13 @@ module oht_tb;
                        cycle - rx.lof_cycle));
       if (cycle - rx.lof_cycle > lof_latency)
         lof_latency = cycle - rx.lof_cycle;
+    end
+    // A word of another code that changes dTIM carries a merged TIM event.
+    if (p == merge_part && c == merge_chan) begin
+      if (code == CODE_STATE)
+        merge_state_words++;
+      else if (code != CODE_TIM && value[5] != last_value[p][c][5])
+        merged_words++;
     end
     if (value[5] != last_value[p][c][5])
       tim_cycle[p][c] = cycle;
@@ -2158,6 +2169,84 @@ module oht_tb;
       check_channel(1, c);
     drain_events();
     check_final_states();
+    events_clear_and_merge();
+  endtask
+
+  // P2: eight ODU0 channels find frame and raise LOF with evt_ready low, lose their signal and are
+  // cleared, so their LOF words still wait in the queues. The stream must end on the cleared state.
+  // P4: an ODUflex whose dTIM flips at every two-frame trace multiframe while STAT and BDI change
+  // on the frames after the closes, so channel and TIM events meet in the event queue. A merged
+  // word must not be followed by a STATE word, and its TIM event counts as coalesced. At ROW_LEN 24
+  // a frame is six words, so in every fourth frame the PM word follows the closing trace byte by
+  // the trace unit's six cycles when no idle deframer cycle falls between them.
+  task automatic events_clear_and_merge();
+    int slots [$];
+    int first;
+    logic [7:0] tti [64];
+    logic [7:0] expected;
+    logic [31:0] data;
+    configure(2, 950, 256, 16);
+    for (int c = 0; c < 8; c++)
+      odu0(2, c, c, 0);
+    configure(4, 950, 256, 24);
+    for (int s = 0; s < 8; s++)
+      slots.push_back(40 + s);
+    oduflex(4, 12, slots, 0);
+    make_tti(12, tti);
+    tti[0] = 8'hA5;
+    part[4].source[12].tti = tti;
+    part[4].source[12].trace_frames = 2;
+    ready_mode = READY_LOW;
+    start_traffic(2);
+    start_traffic(4);
+    settle(2);
+    settle(4);
+
+    for (int c = 0; c < 8; c++)
+      while (part[2].receiver[c].align != IN_FRAME)
+        @(negedge core_clk);
+    wait_cycles(LOF_CYCLES);
+    traffic[2] = 0;
+    for (int c = 0; c < 8; c++)
+      odu0(2, c, c, 0);
+    for (int c = 0; c < 8; c++)
+      expect_reg(2, channel_word(c, CH_STATUS), 32'h001, 32'h31F, "CH_STATUS after the clear");
+    drain_events();
+    for (int c = 0; c < 8; c++)
+      if (last_value[2][c] != 16'h0001)
+        fail($sformatf("P2 ch%0d: last event 0x%08x after the clear, expected the cleared state", c,
+                       last_word[2][c]));
+
+    // expected byte 0 written once per multiframe, STAT changes every 4 frames and BDI every 8
+    if (!last_value[4][12][5])
+      fail("P4 ch12: dTIM not raised on acceptance");
+    wild[4][12] = 1;
+    merge_part = 4;
+    merge_chan = 12;
+    reg_read(4, REG_EVT_COAL_CNT, data);
+    first = frame_of(4, 12) + 4;
+    first = first - first % 4;
+    for (int f = first; f < first + 24; f++) begin
+      part[4].source[12].plan_stat[f] = ((f - first) / 4) % 2 + 1;
+      part[4].source[12].plan_bdi[f] = ((f - first) / 8) % 2;
+    end
+    expected = 8'h00;
+    while (frame_of(4, 12) < first + 24) begin
+      wait_frames(4, 12, 2);
+      expected = expected ^ 8'hA5;
+      reg_write(4, trace_word(12, TTI_EXP), {24'd0, expected});
+      part[4].receiver[12].set_expected(0, expected);
+    end
+    drain_events();
+    reg_read(4, REG_EVT_COAL_CNT, data);
+    note($sformatf("P4 ch12: %0d merged words, EVT_COAL_CNT %0d", merged_words, data));
+    if (merged_words == 0)
+      fail("P4 ch12: no channel event met a TIM event");
+    if (merge_state_words != 0)
+      fail($sformatf("P4 ch12: %0d STATE words after %0d merged words", merge_state_words, merged_words));
+    if (data != 32'(merged_words))
+      fail($sformatf("P4 EVT_COAL_CNT %0d after %0d merged words", data, merged_words));
+    merge_part = -1;
   endtask
 
   // CORE RESET
