@@ -365,12 +365,15 @@ without byte 0 is answered OKAY and changes nothing. A write with byte 0
 enabled, the valid bit set and a channel above 79 is refused, and so is
 every SLOT_MAP write while ``bist_en`` is high. An accepted write with byte 0
 and the valid bit set also clears the channel's context, its trace state
-and its event state, even if the channel was already provisioned on
-other slots, and its ring answer leaves only after the clear. A write that
-clears the valid bit clears nothing. The new map reaches the write side
-of the demultiplexer at a block end after the schedule build, and the
-read side one block later. ``STATUS.SCHED_PEND`` is high until then, and
-from reset until the first schedule build has finished.
+and its event state, even if the channel was already provisioned on other
+slots, and its ring answer leaves only after the clear. If the clear
+changes the channel's event state, a STATE event with the cleared state
+follows the channel's earlier events, and it can leave before the write's
+response. A write that clears the valid bit clears nothing. The new map
+reaches the write side of the demultiplexer at a block end after the
+schedule build, and the read side one block later. ``STATUS.SCHED_PEND``
+is high until then, and from reset until the first schedule build has
+finished.
 
 Region 1
 ~~~~~~~~
@@ -471,8 +474,10 @@ Requests that meet
      - The clear rides the pipeline as an operation. Words ahead of it are
        processed and then overwritten, and words behind it start from the
        cleared context. Trace bytes and TIM events of the channel that
-       are queued at the clear are dropped. An event of the channel in
-       the cycle of the clear is applied after it.
+       are queued at the clear are dropped. Events already in the event
+       queues still leave, and a STATE event with the cleared state
+       follows them. An event of the channel in the cycle of the clear is
+       applied after it.
    * - ROW_LEN write and traffic
      - Each channel word is placed with the length in force when it
        reaches the update stage of the context pipeline. A channel keeps

@@ -535,8 +535,8 @@ operation enters only in a cycle with no channel word at the pipeline
 input. Results are formed in the decode stage from the forwarded values,
 so a read-clear right behind a channel word returns the count that
 includes that word and loses nothing after it. A read-clear clears only
-the BIP and BEI counts, and a clear returns 0. Operations raise no event
-except the ECC event of an uncorrectable read.
+the BIP and BEI counts, and a clear returns 0. Operations raise no
+channel event except the ECC event of an uncorrectable read.
 
 Events of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -663,29 +663,38 @@ error not yet reported) in bit 6. The partition state value has
 reported) in bit 2. An ECC event's own word has bit 6 set, and a SLIP
 event's own word bit 2. Other bits are 0.
 
-The event queue registers every input first. It keeps each channel's
-state (``dLOF``, ``dBDI``, STAT, ``dTIM``) and the partition's state in
-flops, updated by every event, with sticky ECC bits per channel and a
-sticky SLIP bit. The FIFO holds 16 events and the output register one
-more. It takes one write per cycle, and a channel event goes before a
-TIM event, a TIM event before a partition event, and any event before
-STATE service. An event that finds no room, or loses the write to a
-higher priority, sets its channel's pending bit (or the partition's) and
-adds to the coalesce count. When there is room
-and no new event, the first pending channel after the last candidate,
-wrapping, sends a STATE event with its current state. The partition comes
-after channel 79 in this order.
+The event queue registers every input first. It keeps each channel's state
+(``dLOF``, ``dBDI``, STAT, ``dTIM``) and the partition's state in flops,
+updated by every event, with sticky ECC bits per channel and a sticky SLIP
+bit. A core reset sets every channel's state to the cleared state
+(``dLOF = 1`` and all else 0) with no ECC bit, and the partition's to
+``dLOOMFI = 1`` and ``dMSIM = 0`` with no SLIP bit. The FIFO holds 16
+events and the output register one more. It takes one write per cycle, and
+a channel event goes before a TIM event, a TIM event before a partition
+event, and any event before STATE service. An event that finds no room, or
+loses the write to a higher priority, sets its channel's pending bit (or
+the partition's) and adds to the coalesce count. When there is room and no
+new event, the first pending channel after the last candidate, wrapping,
+sends a STATE event with its current state. The partition comes after
+channel 79 in this order.
 
 - A channel event and a TIM event of the same channel in one cycle are
-  merged into one value.
+  merged into one word with the channel event's code. The TIM event adds
+  to the coalesce count and sets no pending bit.
 - Partition events of one cycle share one word with the lowest code
   (MSIM, then SLIP, then LOOMFI).
 - An event that enters the FIFO clears its channel's pending and ECC bits
   (or the partition's pending and SLIP bits), because it carries the whole
   current state.
-- A clear sets the channel's state to ``dLOF = 1`` and all else 0, clears
-  its pending and ECC bits and raises no event. An event of the same
-  channel in the same cycle is applied after the clear.
+- A clear sets the channel's state to ``dLOF = 1`` and all else 0 and
+  clears its ECC bit. A channel whose pending bit is clear has the state
+  of its last word in the table, so a clear that changes that state sets
+  the pending bit (a set one stays set), and a STATE word with the cleared
+  state follows every word of the channel still queued in the partition or
+  the top. A clear that finds the cleared state and no pending bit raises
+  no event. An event of the same channel in the same cycle is applied
+  after the clear, and a word of the channel that enters the FIFO in that
+  cycle, STATE words included, carries the state after both.
 
 A burst is therefore delayed and coalesced, never lost, and the last
 event of every channel carries its final state. STATE service can starve

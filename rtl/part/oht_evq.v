@@ -131,14 +131,15 @@ module oht_evq (
 
     // CHANNEL DECODE
     // Table reads are AND-OR trees over one-hot selects, so that no read can index past
-    // the 80 entries.
+    // the 80 entries. The reset clears every channel as a clear does. It lasts at least
+    // two cycles (the top's synchronizer), so an event registered before it is overwritten.
     wire [79:0] cevt_hit;
     wire [79:0] tevt_hit;
     wire [79:0] clear_hit;
 
     assign cevt_hit  = in_cevt ? (80'd1 << in_cevt_chan) : 80'd0;
     assign tevt_hit  = in_tevt ? (80'd1 << in_tevt_chan) : 80'd0;
-    assign clear_hit = in_clear ? (80'd1 << in_clear_chan) : 80'd0;
+    assign clear_hit = rst ? {80{1'b1}} : (in_clear ? (80'd1 << in_clear_chan) : 80'd0);
 
     // TABLE READS
     reg [5:0] cevt_old;
@@ -238,6 +239,11 @@ module oht_evq (
     assign serve_hot  = serve_mask & ~{serve_mask[79:0], 1'b0};
     assign serve_live = serve_valid & (|(pending & serve_hot));
 
+    // A STATE word of a channel that is cleared in the same cycle carries the cleared state.
+    wire serve_cleared;
+
+    assign serve_cleared = in_clear & (in_clear_chan == serve_index);
+
     always @(*) begin
         serve_value = {4'd0, {3{serve_hot[80]}} & part_value};
         for (chan = 0; chan < 80; chan = chan + 1)
@@ -286,7 +292,7 @@ module oht_evq (
         end else begin
             push_chan  = serve_hot[80] ? PART_CHAN : serve_index;
             push_code  = CODE_STATE;
-            push_value = serve_value;
+            push_value = serve_cleared ? 7'd1 : serve_value;
         end
     end
 
@@ -319,12 +325,14 @@ module oht_evq (
 
     // STICKY BITS AND PENDING BITS
     // Any event that enters the FIFO carries the sticky bit of its channel, so entry clears it.
+    // A TIM event merged into its channel's word is counted as coalesced but sets no pending
+    // bit, and when the merged word can't enter, the channel event's loss sets the same bit.
     wire [80:0] entered;
     wire [80:0] lost;
     wire [79:0] ecc_new;
 
     assign entered = {write_part, {80{write_cevt}} & cevt_hit} | {1'b0, {80{write_tevt}} & tevt_hit} | serve_hit;
-    assign lost    = {lost_part, {80{lost_cevt}} & cevt_hit} | {1'b0, {80{lost_tevt}} & tevt_hit};
+    assign lost    = {lost_part, {80{lost_cevt}} & cevt_hit} | {1'b0, {80{lost_tevt & ~same_ct}} & tevt_hit};
     assign ecc_new = {80{in_cevt_ecc}} & cevt_hit;
 
     always @(posedge gclk) begin
@@ -345,11 +353,21 @@ module oht_evq (
             slip_sticky <= 1'b1;
     end
 
+    // A clear that changes a channel's state sets its pending bit, so that a STATE word
+    // follows every word of the channel still queued here or in the top's merger. With the
+    // pending bit clear, the channel's last word carries the state in the table.
+    reg [79:0] clear_change;
+
+    always @(*) begin
+        for (chan = 0; chan < 80; chan = chan + 1)
+            clear_change[chan] = clear_hit[chan] & (chan_state[chan] != 6'b000001);
+    end
+
     always @(posedge gclk) begin
         if (rst)
             pending <= 81'd0;
         else
-            pending <= lost | (pending & ~entered & ~{1'b0, clear_hit});
+            pending <= lost | ((pending | {1'b0, clear_change}) & ~entered);
     end
 
     // FIFO
