@@ -680,6 +680,46 @@ the design area and its utilization at the stage reached.
      -
      - no marker beyond the stock rules (757 windows)
      - 375,517 (die), 93.5%
+   * - 61
+     - a25a927
+     - both
+     - GDS with the reorder and trace mends, not judged: partition met in the flow, top -77.9 in the flow
+     - -77.9 (top, flow)
+     -
+     - met
+     -
+     -
+     -
+   * - 62
+     - dd544f9
+     - both
+     - GDS with every RTL mend; top's legalization displaced 353,530 um; sign-off slack and electrical of the top
+     - -211.4 (top, sign-off)
+     - -19,250 (top, sign-off)
+     - -62.5 at SS in shift (top)
+     -
+     -
+     - 375,517 (die), 93.5%
+   * - 63
+     - 44d6771
+     - oht_top
+     - GDS on run 62's partition, slot input buffers on channel rows; sign-off slack and electrical
+     - -46.5 (sign-off)
+     - -806 (sign-off)
+     - met
+     -
+     -
+     - 375,517 (die), 93.5%
+   * - 64
+     - dd544f9
+     - oht_part
+     - whole sign-off of run 62's partition
+     - see the record
+     -
+     -
+     -
+     -
+     - 42,926 (die)
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -727,7 +767,10 @@ partition abstract's M6 in runs 46 to 48), ``50-partition-whole-signoff.rst``
 repair cells, the partition clock pins on global routes, the event input
 register tried again, the routed repair's rounds, V5 closed over the
 partitions, the partition's whole run 55 and the top's whole runs 56, 58
-and 60), and
+and 60), ``61-rtl-mends-and-new-layouts.rst`` (runs 61 to 64: the RTL
+mends of the reorder stage, trace queue and event queue, the full load at
+3824-byte rows, both levels laid out again, the slot input buffers on
+channel rows, and the partition's whole run 64), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 35 (partition) and 59 (top), written

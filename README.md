@@ -11,59 +11,51 @@ places the partition eight times and holds the AHB-Lite register port, the
 provisioning ring, the defect event output and the IEEE 1149.1 TAP with
 memory BIST.
 
-![oht_part routed, run 35](runs/images/oht_part_route.png)
+![oht_part routed, run 62](runs/images/oht_part_route.png)
 
-![oht_top routed, its own wires with the partitions as frames, run 59](runs/images/oht_top_route.png)
+![oht_top routed, its own wires with the partitions as frames, run 63](runs/images/oht_top_route.png)
 
-![oht_part VDD drop, run 50 (run 35's layout)](runs/images/oht_part_ir_vdd.png)
+![oht_part VDD drop, run 50 (run 35's layout, before the RTL mends and at the earlier load)](runs/images/oht_part_ir_vdd.png)
 
-![oht_top VDD drop with the partitions' power, run 60 (run 59's layout)](runs/images/oht_top_ir_vdd.png)
+![oht_top VDD drop with the partitions' power, run 60 (run 59's layout, before the RTL mends and at the earlier load)](runs/images/oht_top_ir_vdd.png)
 
-The design is **not signed off**: the partition is, the top is not. Both
-levels are routed to GDS, the top with the eight partitions merged, and
-each level has had whole sign-off runs in every mode (func, shift and
-mbist at SS, TT and FF); see `runs/50-partition-whole-signoff.rst` and
-`runs/51-top-clock-pins-and-routed-repair.rst`:
+The design is **not signed off**. Six RTL defects found in simulation
+(the reorder stage, the trace queue and the event queue) were mended after
+the earlier sign-off runs, and both levels were laid out again from the
+mended RTL; see `runs/61-rtl-mends-and-new-layouts.rst`. The figures of
+the head (commit 44d6771 and the records after it) are:
 
-- `oht_part`, layout of run 35 (commit 2bd7a29), rebuilt from the
-  committed files to the same DEF (sha256 31d5da21...): whole runs 50
-  (at 7e59295) and 55 (at 30c89af, in the build of the top's runs 56 and
-  58) end **SIGNOFF PASS** with the same figures: 27 checks pass, among
-  them DRC (88 windows), LVS, slack (setup +7.4 ps at SS, hold +14.1 ps),
-  electrical, gatesim, mutants (29 of 30, control 20 of 20), power
-  (67.58 mW at TT on the workload) and the IR drop (0.614% of VDD, 0.661%
-  of VSS against 0.8%); levels, goals, faults, frozen, antenna, rebuilt
-  and record do not apply.
-- `oht_top`, layout of run 57 (commit 6a3834b): whole run 58 (at 8eb141f,
-  53 minutes) ends **SIGNOFF OPEN**: 27 checks pass, among them levels
-  (it reads run 55's passing report), LVS, routing, electrical, gatesim,
-  mutants, power (543.1 mW at TT) and the IR drop (1.021% against 1.6%);
-  two are open: slack (setup -66.7 ps at SS in func and mbist on 41 of
-  5,116 endpoints, a partition's event outputs into the top's event
-  buffers; met at TT and FF, hold +10.0 ps) and DRC (3 V5.S.1-2-3 markers
-  at two partitions' pins, 757 of 3,783 windows judged). Run 56 on run
-  53's layout ended the same way with setup -94.7 ps.
-- `oht_top`, layout of run 59 (commit 7d5c5f6, V5 closed over the
-  partitions so that the top no longer puts its V5 on their pins): whole
-  run 60 (at 7d5c5f6, 67 minutes) ends **SIGNOFF OPEN** with 28 checks
-  passing, DRC now among them (no marker beyond the stock rules in 757 of
-  3,783 windows), and slack alone open: setup -62.2 ps at SS in func and
-  mbist on 79 of 5,116 endpoints (TNS -2.08 ns, `u_part0/evt_valid` into
-  its event buffer), met at TT (+136.2 ps) and FF; hold +10.1 ps. This is
-  the top's layout at the head.
+- `oht_part`, layout of run 62 (commit dd544f9, DEF sha256 66a108a1...):
+  setup and hold met in the flow in every mode. Its whole sign-off run 64
+  is recorded in `runs/61-rtl-mends-and-new-layouts.rst` with the checks
+  it had passed when this file was written.
+- `oht_top`, layout of run 63 (commit 44d6771, DEF sha256 ae64b347...),
+  with the slot input buffers placed on channel rows: sign-off's slack and
+  electrical checks (`--only slack,electrical`) read setup -46.5 ps at SS
+  in func and mbist on 65 of 5,116 endpoints (TNS -0.81 ns, `slot6_sof`
+  into `u_part6`), met at TT and FF, hold met, and electrical passes. Its
+  whole sign-off run has not been made, so DRC, LVS, levels, IR, power,
+  gatesim and mutants are not judged on this layout.
+
+The earlier whole runs judged the RTL of a2bce5d at the load of 16-byte
+rows: the partition's runs 50 and 55 (layout of run 35) ended **SIGNOFF
+PASS**, and the top's run 60 (layout of run 59) ended **SIGNOFF OPEN**
+with slack alone open (setup -62.2 ps at SS). Those figures stand in the
+table below where a row names those runs, and describe that RTL and load,
+not the head.
 
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
-clone with an empty HOME) passed at 7d5c5f6 in 33 minutes; the commits
-after it change only records, notes, pictures, the pending list's text and this
-file.
+clone with an empty HOME) last passed at 7d5c5f6, before the RTL mends; it
+has not been run on the head.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit a2bce5d. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Three such
-changes were tried and none kept, so the RTL at the head is that of
-a2bce5d:
+The RTL of both levels was frozen at commit a2bce5d. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. The
+six defect mends merged in a25a927 and dd544f9 are the only RTL changes
+kept; each has a bench test that fails on the RTL before it. These were
+tried and not kept:
 
 - An event relay in front of each partition's event pins (3188260, called
   for by the top's slack in runs 19 to 21) made the top's timing and
@@ -91,13 +83,15 @@ outputs now share through the partition's clock pin delay.
 
 ## Targets and results
 
-Each figure names the run (`runs/runs.rst`) it was measured on. Power
+Each figure names the run (`runs/runs.rst`) it was measured on. Runs 35
+to 60 judged the RTL before the mends, and their power and IR figures the
+load of 16-byte rows; runs 61 to 64 judge the head. Power
 figures are estimates: the SRAM views are abstracts with typical-only
 timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12 at both levels | sign-off `bench`, runs 55 and 58 | closed |
+| bench, RTL | 12 runs pass | 12 of 12, one bench for both levels (242,420 cycles) | sign-off `bench`, run 64; `tests/bench/run.sh` at dd544f9 | closed |
 | throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, runs 55 and 58 | closed |
 | coverage | 90% of lines and branches | partition 99.25% and 98.46%, top 99.38% and 98.79% | sign-off `coverage`, runs 55 and 58 | closed |
 | mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (2 others proved equivalent) | sign-off `mutants`, runs 50 and 55 | closed |
@@ -106,7 +100,7 @@ timing, and SRAM power is the specified budget per access.
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
 | routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +7.4 ps at SS, +191.2 ps at FF; hold +14.1 ps at FF | sign-off `slack`, runs 50 and 55 | closed |
-| routed timing, `oht_top` | the same | run 59: setup -62.2 ps at SS in func and mbist (79 endpoints, TNS -2.08 ns), met at TT and FF; hold +10.1 ps. Run 57: -66.7 ps (41 endpoints, TNS -0.63 ns), +135.2 ps at TT, hold +10.0 ps. Run 53: -94.7 ps (120). Run 48: -215.3 ps (1,302) | sign-off `slack`, runs 60, 58, 56 and 48 | open |
+| routed timing, `oht_top` | the same | run 63: setup -46.5 ps at SS in func and mbist (65 endpoints, TNS -0.81 ns), met at TT and FF; hold met. Run 62: -211.4 ps (620). Before the mends, run 59: -62.2 ps (79) | sign-off `slack`, runs 63, 62 and 60 | open |
 | slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met at both levels: partition (runs 50 and 55), top on runs 53, 57 and 59 (278 slew pins on run 48 came from repeaters that the repair after legalization had sized down) | sign-off `electrical`, runs 55, 56, 58 and 59 | closed |
 | flat timing | met across the hierarchy | run 59: setup -72.8 ps at SS in func and mbist (TNS -43.2 ns, `slot0_sof` into `u_part0`'s slot input stage, and the event paths), met at FF; hold -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs, whose budget flat timing counts from a mean over both levels' registers. Run 53: setup -87.9 ps, hold -6.7 ps. Run 48: setup -216.9 ps, hold -84.0 ps | `make check-flat CHECKS_FLAT_SIGNOFF=build/signoff` on sign-off's extraction of both levels | open |
 | partition utilization | 52% routed | 51.7% | `make check-ratios`, run 35 | closed |
@@ -127,47 +121,63 @@ timing, and SRAM power is the specified budget per access.
 ## What is closed and what is open
 
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
-(frozen), the bench with its reference model and 99% coverage, the
-constraints of three modes at both levels, the partition's layout to GDS at
-52% with SIGNOFF PASS in its whole runs 50 and 55 (every check, mode and
-corner), the top's layout to a merged GDS with no router marker, and at the
-top every sign-off check but slack: levels (on run 55's passing
-partition), DRC, LVS, routing, electrical, gatesim, mutants, power and the
-IR drop (1.021% against 1.6%) pass in its whole run 60 on the layout at
-the head (run 59); hold is met
-in every mode and corner at both levels. Also closed: the floorplan check
-and the project's own checks but flat timing, on the layouts at the head
-(runs 35 and 59, `make checks` with `CHECKS_STAGE=final`): power at idle
-and partial load, clock gating, SLVT share, utilization, reset from X,
-scan and MBIST on the final netlists.
+with the six mends, the bench with its reference model (twelve runs pass
+at both levels, 242,420 cycles, the full-load and partial windows at
+3824-byte rows of random payload), the constraints of three modes at both
+levels, the partition's layout to GDS with timing met in the flow (run 62),
+and the top's layout to a merged GDS (run 63) with electrical passing and
+hold met in sign-off. The top's static crossing names only the tied event
+bits 7 to 15, and passes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the top, at SS only: -62.2 ps in func and mbist on run 59 (79
-  of 5,116 endpoints, TNS -2.08 ns), -66.7 ps on run 57 (41 endpoints),
-  met at TT and FF. The worst paths are a partition's event outputs into
-  the top's event buffers (about 720 um of repeated route from `u_part0`,
-  then the buffer's write enable and data multiplexer) and the slot
-  inputs, whose 0.50 ns budget counts from the top's mean clock arrival.
-  The flow delays each partition's clock pin on the global routes until
-  the two miss alike (runs 52 and 53), and the routed repair moves late
-  registers' clocks (run 57). An input register in front of each event
-  buffer did not route (run 54).
-- Flat timing across the hierarchy on run 59: setup -72.8 ps at SS, hold
-  -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs,
-  whose budget flat timing counts from a mean over both levels' registers.
+- Setup at the top, at SS only: -46.5 ps in func and mbist on run 63 (65
+  of 5,116 endpoints, TNS -0.81 ns), met at TT and FF. The worst paths
+  are a partition's slot inputs (`slot6_sof` into `u_part6`), whose 0.50
+  ns budget counts from the top's mean clock arrival, and a partition's
+  event outputs into the top's event buffers. The flow delays each
+  partition's clock pin on the global routes until the two miss alike.
+- The top's whole sign-off on run 63 (DRC, LVS, levels, IR, power,
+  gatesim, mutants and the rest) has not been run.
+- The partition's whole run 64 on run 62: its verdict and the checks it
+  had not reached are in `runs/61-rtl-mends-and-new-layouts.rst`.
+- Power and IR at the full load of 3824-byte rows: the partition's power
+  check passes in run 64; the project's idle and partial ratios (`make
+  check-power`), the top's power and both levels' IR drop and maps have
+  not been measured on the new layouts and load. The IR maps above are of
+  the earlier load.
+- The project's own checks (`make checks`) and flat timing have not been
+  run on the layouts of runs 62 and 63; their last figures (runs 35 and
+  59) are of the RTL before the mends.
 
 ## Known weaknesses
 
+- The project bench would not see the reorder stage's bypass defect come
+  back in the held design: a stale entry then shows only when a slip
+  follows a bypass by 16 places, which only the front-end unit bench
+  (`tests/front`) drives.
+- The trace queue's depth of 20 rests on a bound derived from the arrival
+  rate; the check that the queue never overflows is in the trace unit's
+  unit bench (peak 15 of 20), not in the RTL or the top bench, and the
+  claim that no TTI byte arrives during the zero sweep after a core reset
+  is reasoning, not simulation. The interface's wait of 40 cycles for a
+  ring access behind a full queue does not count index-63 updates in a
+  row.
+- The full-load and partial windows are measured after a ROW_LEN write
+  under traffic, so the frame in progress mixes 16-byte and 3824-byte
+  rows, and no FAS, overhead or trace byte falls inside the windows.
 - `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
 - Reading the context of a channel that was never provisioned since power-up
   or BIST can raise an ECC event.
-- The bench's twelve runs took 35 s on a quiet machine and 41 s on a loaded
-  one before 46e9ac8, which adds 3.8% of cycles (232,967 against 224,537);
+- The bench's twelve runs took 36.3 s beside a layout run at dd544f9, and
+  over 40 s on a more loaded machine. Before the mends they took 35 s on a
+  quiet machine and 41 s on a loaded one before 46e9ac8, which adds 3.8% of cycles (232,967 against 224,537);
   on a loaded machine the partition's sign-off bench then took 43.1 s and
   the top's 36.4 s, against an aim of 40 s. Several bench checks rest on cycle counts
   (the ring latency allowance, the test-mode windows after BIST start, the
   2,793-cycle multiframe constant) that an RTL change could move.
+- The mutant survivors below are of the draws on the RTL before the
+  mends; the trace queue's `close_entry` no longer exists.
 - Mutant survivors of the draws of runs 32 to 34, and the bench runs added
   for them in 46e9ac8 (each test was seen to fail on a mutated copy of the
   RTL and to pass on the RTL). On the new bench sign-off's `mutants`
