@@ -137,6 +137,43 @@ Run 64, the partition's whole sign-off
 --------------------------------------
 
 ``signoff run --record -j 7 signoff/oht_part.toml`` at dd544f9 on run 62's
-partition, beside the top's layout runs. See the figures below; the run
-was still going when this record was written, and the checks it had not
-reached are listed as not reached.
+partition, beside the top's layout runs 62 and 63, ends **SIGNOFF PASS**
+in 2 h 16 min with 27 checks passing::
+
+   PASS  slack        51 of 51 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 12 (all): rtl/part/oht_ttu_bank.v:277: bit 2 of a
+         constant inverted in '4*k + chan_pointer'
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS oht_part: 27 passed; not applicable: frozen, antenna,
+         rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 55 (RTL of a2bce5d, 16-byte rows)
+     - run 64
+   * - setup at SS, hold (ps)
+     - +7.4, +14.1
+     - +7.3, +11.9
+   * - synthesized cells
+     - 62,299
+     - 63,840
+   * - mutants, control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - power at TT on the workload (mW)
+     - 67.58
+     - 67.90 (macros 53.17)
+   * - IR drop (limit 0.8%)
+     - 0.614% VDD, 0.661% VSS
+     - 0.661%
+   * - DRC
+     - no marker beyond the stock rules, 88 windows
+     - no marker beyond the stock rules, 88 of 437 windows
+
+The survivor is a constant bit of the trace bank's row address (``4 k +
+chan_pointer``); no test was written for it in this session. The top's
+whole run on run 63 was started after this record; its ``levels`` and
+``ir`` checks read run 64's report in the same build.

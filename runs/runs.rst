@@ -713,10 +713,10 @@ the design area and its utilization at the stage reached.
    * - 64
      - dd544f9
      - oht_part
-     - whole sign-off of run 62's partition
-     - see the record
-     -
-     -
+     - whole sign-off of run 62's partition: SIGNOFF PASS, 27 checks
+     - +7.3 (sign-off)
+     - 0
+     - +11.9 (sign-off)
      -
      -
      - 42,926 (die)

@@ -1,24 +1,24 @@
 name,figure,value
-oht_part,bench_cycles,35169
+oht_part,bench_cycles,36105
 oht_part,bench_idle_end_ns,6016
 oht_part,bench_idle_start_ns,461
-oht_part,bench_partial_end_ns,13870
-oht_part,bench_partial_start_ns,12131
+oht_part,bench_partial_end_ns,17448
+oht_part,bench_partial_start_ns,15665
 oht_part,bench_slot_words_per_kcycle,916
-oht_part,bench_workload_end_ns,36206
-oht_part,bench_workload_start_ns,32101
-oht_part,cell_area_um2,13224.5
+oht_part,bench_workload_end_ns,37248
+oht_part,bench_workload_start_ns,33297
+oht_part,cell_area_um2,13623.1
 oht_part,core_area_um2,42030.9
 oht_part,die_area_um2,42925.8
 oht_part,excepted_endpoints,0
 oht_part,exceptions,7
-oht_part,hold_slack_ns,0.014088
+oht_part,hold_slack_ns,0.011886
 oht_part,period_ns,1.111
-oht_part,power_mw,67.5769
-oht_part,setup_slack_ns,0.007357
-oht_part,synth_cells,62299
-oht_part,timed_endpoints,119146
-oht_part,wire_length_um,679054
+oht_part,power_mw,67.898
+oht_part,setup_slack_ns,0.007343
+oht_part,synth_cells,63840
+oht_part,timed_endpoints,121849
+oht_part,wire_length_um,692960
 oht_top,bench_cycles,35169
 oht_top,bench_idle_end_ns,6016
 oht_top,bench_idle_start_ns,461

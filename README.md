@@ -26,9 +26,11 @@ mended RTL; see `runs/61-rtl-mends-and-new-layouts.rst`. The figures of
 the head (commit 44d6771 and the records after it) are:
 
 - `oht_part`, layout of run 62 (commit dd544f9, DEF sha256 66a108a1...):
-  setup and hold met in the flow in every mode. Its whole sign-off run 64
-  is recorded in `runs/61-rtl-mends-and-new-layouts.rst` with the checks
-  it had passed when this file was written.
+  whole sign-off run 64 (at dd544f9) ends **SIGNOFF PASS** with 27
+  checks: setup +7.3 ps at SS, hold +11.9 ps, mutants 29 of 30 (control
+  20 of 20), power 67.90 mW at TT on the full load of 3824-byte rows, IR
+  drop 0.661% against 0.8%, DRC with no marker beyond the stock rules in
+  88 of 437 windows, LVS, gatesim and coverage.
 - `oht_top`, layout of run 63 (commit 44d6771, DEF sha256 ae64b347...),
   with the slot input buffers placed on channel rows: sign-off's slack and
   electrical checks (`--only slack,electrical`) read setup -46.5 ps at SS
@@ -124,7 +126,8 @@ Closed: the specification and interfaces (`doc/`), the RTL of both levels
 with the six mends, the bench with its reference model (twelve runs pass
 at both levels, 242,420 cycles, the full-load and partial windows at
 3824-byte rows of random payload), the constraints of three modes at both
-levels, the partition's layout to GDS with timing met in the flow (run 62),
+levels, the partition's layout to GDS with SIGNOFF PASS in its whole run
+64 (run 62's layout, every check, mode and corner),
 and the top's layout to a merged GDS (run 63) with electrical passing and
 hold met in sign-off. The top's static crossing names only the tied event
 bits 7 to 15, and passes.
@@ -139,13 +142,11 @@ Open, each with its figure in `signoff/pending`:
   partition's clock pin on the global routes until the two miss alike.
 - The top's whole sign-off on run 63 (DRC, LVS, levels, IR, power,
   gatesim, mutants and the rest) has not been run.
-- The partition's whole run 64 on run 62: its verdict and the checks it
-  had not reached are in `runs/61-rtl-mends-and-new-layouts.rst`.
 - Power and IR at the full load of 3824-byte rows: the partition's power
-  check passes in run 64; the project's idle and partial ratios (`make
-  check-power`), the top's power and both levels' IR drop and maps have
-  not been measured on the new layouts and load. The IR maps above are of
-  the earlier load.
+  (67.90 mW) and IR drop (0.661%) pass in run 64; the project's idle and
+  partial ratios (`make check-power`), the top's power and IR and the
+  maps have not been measured on the new layouts and load. The IR maps
+  above are of the earlier load.
 - The project's own checks (`make checks`) and flat timing have not been
   run on the layouts of runs 62 and 63; their last figures (runs 35 and
   59) are of the RTL before the mends.
