@@ -129,7 +129,7 @@ pulses ``pevt_loomfi``, ``pevt_msim`` and ``slip`` with the levels
 ``dloomfi`` and ``dmsim``, ``clear_req`` with ``clear_chan`` and
 ``part_id``. It gives ``evt_valid`` and ``evt_data``, takes ``evt_ready``,
 and gives ``coal_inc[2:0]`` and ``busy``. Its submodules are
-``oht_evq_rr`` and ``oht_evq_ffs``.
+``oht_evq_rr`` and ``oht_evq_prefix``.
 
 ``oht_ring_node`` runs on the ungated clock. It takes and gives the ring
 word, and drives the units: the register port of ``oht_prov``, the
