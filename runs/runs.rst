@@ -737,7 +737,7 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (the partition's of runs 50 and 55, the top's of run
+from a whole run (the partition's of runs 50, 55 and 64, the top's of run
 60); it is generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
@@ -773,7 +773,7 @@ mends of the reorder stage, trace queue and event queue, the full load at
 channel rows, and the partition's whole run 64), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
-images``; the routed ones are of runs 35 (partition) and 59 (top), written
+images``; the routed ones are of runs 62 (partition) and 63 (top), written
 by ``make images-route`` and the top's rule in ``flow/oht_top/layout.mk``,
 and the IR maps of runs 50 (partition) and 60 (top) by ``make ir-maps``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
