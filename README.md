@@ -177,7 +177,10 @@ Open, each with its figure in `signoff/pending`:
   the top's 36.4 s, against an aim of 40 s. Several bench checks rest on cycle counts
   (the ring latency allowance, the test-mode windows after BIST start, the
   2,793-cycle multiframe constant) that an RTL change could move.
-- The mutant survivors below are of the draws on the RTL before the
+- Run 64's partition draw on the mended RTL left one survivor, bit 2 of
+  the constant in `4*k + chan_pointer` inverted in the trace bank's read
+  row (`rtl/part/oht_ttu_bank.v`, `u_ttu.g_bank[1]`); no test for it was
+  written yet. The survivors below are of the draws on the RTL before the
   mends; the trace queue's `close_entry` no longer exists.
 - Mutant survivors of the draws of runs 32 to 34, and the bench runs added
   for them in 46e9ac8 (each test was seen to fail on a mutated copy of the
