@@ -130,8 +130,7 @@ the same partition (run 62) the top reads, in the flow and in sign-off:
 
 The top's layout of run 63 (DEF sha256 ae64b347...) is that at the head.
 A rebuild in the main build from the committed files gave the same DEF.
-Its whole sign-off run was not started in this session's landing window,
-so DRC, LVS, IR, power, mutants and the rest are not judged on it yet.
+Its whole sign-off run 65 follows.
 
 Run 64, the partition's whole sign-off
 --------------------------------------
@@ -177,3 +176,24 @@ The survivor is a constant bit of the trace bank's row address (``4 k +
 chan_pointer``); no test was written for it in this session. The top's
 whole run on run 63 was started after this record; its ``levels`` and
 ``ir`` checks read run 64's report in the same build.
+
+Run 65, the top's whole sign-off
+--------------------------------
+
+``signoff run --record -j 12 signoff/oht_top.toml`` at 5f50374 on run
+63's layout, after run 64 in the same build. When this record was written,
+after 85 minutes, it had reported 25 passing checks (lock, placement,
+size, structure, design, equiv, rtl, crossings, grid, parasitics,
+electrical, corners, macros, bench, gatesim, power, clocks, constrained,
+exceptions, sdc, coverage, ir, lvs, routing and mutants) and slack open
+with run 63's figure::
+
+   fail setup/func/SS: -0.046477 ns, slot6_sof to u_part6/slot_sof;
+        65 of 5116 endpoints miss, by 0.8062 ns in all
+
+DRC and levels had not reported, so the run has no verdict here. The
+mutant draw passed the bars with survivors in the partition's RTL, among
+them the ring node's input valid (``u_part5``), the slot input's valid
+(``u_part1``), the trace state's update hit (``u_part5``), the trace
+queue's head lap (``u_part2``) and the schedule builder's empty test
+(``u_part2``); no test was written for them in this session.

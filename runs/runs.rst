@@ -720,6 +720,16 @@ the design area and its utilization at the stage reached.
      -
      -
      - 42,926 (die)
+   * - 65
+     - 5f50374
+     - oht_top
+     - whole sign-off of run 63: 25 checks passed and slack open when recorded; DRC and levels not reported
+     - -46.5 (sign-off)
+     - -806 (sign-off)
+     - met
+     -
+     - not reported
+     - 375,517 (die), 93.5%
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -767,10 +777,10 @@ partition abstract's M6 in runs 46 to 48), ``50-partition-whole-signoff.rst``
 repair cells, the partition clock pins on global routes, the event input
 register tried again, the routed repair's rounds, V5 closed over the
 partitions, the partition's whole run 55 and the top's whole runs 56, 58
-and 60), ``61-rtl-mends-and-new-layouts.rst`` (runs 61 to 64: the RTL
+and 60), ``61-rtl-mends-and-new-layouts.rst`` (runs 61 to 65: the RTL
 mends of the reorder stage, trace queue and event queue, the full load at
 3824-byte rows, both levels laid out again, the slot input buffers on
-channel rows, and the partition's whole run 64), and
+channel rows, and the whole runs 64 and 65), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 62 (partition) and 63 (top), written

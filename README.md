@@ -36,8 +36,10 @@ the head (commit 44d6771 and the records after it) are:
   electrical checks (`--only slack,electrical`) read setup -46.5 ps at SS
   in func and mbist on 65 of 5,116 endpoints (TNS -0.81 ns, `slot6_sof`
   into `u_part6`), met at TT and FF, hold met, and electrical passes. Its
-  whole sign-off run has not been made, so DRC, LVS, levels, IR, power,
-  gatesim and mutants are not judged on this layout.
+  whole sign-off run 65 had passed 25 checks (among them LVS, routing,
+  gatesim, power, IR, coverage and mutants) with slack open when this file
+  was written; DRC and levels had not reported, so the run has no verdict
+  here.
 
 The earlier whole runs judged the RTL of a2bce5d at the load of 16-byte
 rows: the partition's runs 50 and 55 (layout of run 35) ended **SIGNOFF
@@ -140,12 +142,13 @@ Open, each with its figure in `signoff/pending`:
   ns budget counts from the top's mean clock arrival, and a partition's
   event outputs into the top's event buffers. The flow delays each
   partition's clock pin on the global routes until the two miss alike.
-- The top's whole sign-off on run 63 (DRC, LVS, levels, IR, power,
-  gatesim, mutants and the rest) has not been run.
+- The top's whole sign-off run 65 on run 63: DRC and levels had not
+  reported when this file was written. The top's power and IR checks pass
+  there; their figures and the maps were not yet read.
 - Power and IR at the full load of 3824-byte rows: the partition's power
-  (67.90 mW) and IR drop (0.661%) pass in run 64; the project's idle and
-  partial ratios (`make check-power`), the top's power and IR and the
-  maps have not been measured on the new layouts and load. The IR maps
+  (67.90 mW) and IR drop (0.661%) pass in run 64, and the top's pass in
+  run 65; the project's idle and partial ratios (`make check-power`) and
+  the maps have not been measured on the new layouts and load. The IR maps
   above are of the earlier load.
 - The project's own checks (`make checks`) and flat timing have not been
   run on the layouts of runs 62 and 63; their last figures (runs 35 and
