@@ -125,9 +125,10 @@ Partition ports
      - in
      - 1
      - clock, and synchronous reset (active low) from the top's
-       synchronizer. The reset is registered at the edge, so words are
-       taken from the second edge that samples it high, and outputs follow
-       its fall one cycle later.
+       synchronizer. It is low for at least two cycles, as the top's
+       synchronizer gives it. The reset is registered at the edge, so words
+       are taken from the second edge that samples it high, and outputs
+       follow its fall one cycle later.
    * - ``part_id``
      - in
      - 3
