@@ -149,6 +149,7 @@ oht_part-cts: oht_part-place
 	@$(call orfs,oht_part) $(PART_RESULTS)/4_cts.odb
 
 oht_part-route: oht_part-cts
+	$(call stage_key,oht_part,5_2_route,$(PART_FLOW)/eco.tcl $(ROUTED_REPAIR_TCL),ROUTE)
 	@$(call orfs,oht_part) $(PART_RESULTS)/5_route.odb
 
 oht_part-final: oht_part-route

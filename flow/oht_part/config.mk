@@ -63,3 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
 export BUDGET_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN   = 20
+
+# ROUTE
+# The input registers' hold is repaired again on extracted wires after
+# detailed routing (eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
