@@ -1190,6 +1190,21 @@ module oht_tb;
         fail($sformatf("P%0d EVT_COAL_CNT 0 after a burst with evt_ready low", p));
     end
 
+    // The read side stops at the last of the 20 schedule entries, so a quarter of the 11 input
+    // words of a period leave as slot words. Entries past the schedule hold stale slots.
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] words;
+      logic [31:0] periods;
+      longint expected;
+      reg_write(p, REG_PERF_SNAP, 32'h1);
+      reg_read(p, REG_PERF_WORDS, words);
+      reg_read(p, REG_PERF_PERIODS, periods);
+      expected = (longint'(periods) * 11 * 20) / 80;
+      if (periods < 100 || longint'(words) < expected - 40 || longint'(words) > expected + 40)
+        fail($sformatf("P%0d PERF_WORDS %0d in %0d periods, expected %0d for 20 slots", p, words, periods,
+                       expected));
+    end
+
     service_rows();
     $display("FIGURE partial_start_ns %0d", longint'($realtime));
     window_start = cycle;
