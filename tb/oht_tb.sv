@@ -1548,7 +1548,10 @@ module oht_tb;
     int first_accepted [4];
     bit early_read [8];
     int early_left;
+    int break_parts [2];
+    int break_wraps [2];
     first_accepted = '{0, 1, 2, 6};
+    break_parts = '{0, 5};
     early_read = '{default: 0};
     start_run(120.0);
 
@@ -1653,6 +1656,33 @@ module oht_tb;
     wait_cycles(20);
     check_status(1);
 
+    // P0 and P5: MSI B in multiframes that each lose MFAS 40 and 41 to the end of the run. No
+    // multiframe completes, so MSI A stays accepted.
+    foreach (break_parts[i]) begin
+      int p;
+      p = break_parts[i];
+      break_wraps[i] = 0;
+      part[p].msi_auto = 0;
+      for (int s = 0; s < 80; s++)
+        part[p].msi_tx[s] = part[p].map_byte(s);
+      part[p].msi_tx[12] = 8'h80 | 8'd70;
+      fork
+        automatic int q = i;
+        begin
+          forever begin
+            while (part[break_parts[q]].tx_mfas != 8'd40 && part[break_parts[q]].tx_mfas != 8'd0)
+              @(negedge core_clk);
+            if (part[break_parts[q]].tx_mfas == 8'd40)
+              part[break_parts[q]].bad_mfas = 1;
+            else
+              break_wraps[q]++;
+            while (part[break_parts[q]].tx_mfas == 8'd40 || part[break_parts[q]].tx_mfas == 8'd0)
+              @(negedge core_clk);
+          end
+        end
+      join_none
+    end
+
     // second check after three more multiframes
     for (int i = 0; i < 4; i++) begin
       while (part[3].tx_mfas == 0)
@@ -1670,6 +1700,16 @@ module oht_tb;
     // the word with slot 40 + p, which every partition provisions
     for (int p = 0; p < 8; p++)
       check_msi(p, 10 + p / 4, 1);
+
+    // Counted as whole multiframes, the broken ones would have accepted MSI B by the end of the
+    // fourth.
+    while (break_wraps[0] < 4 || break_wraps[1] < 4)
+      @(negedge core_clk);
+    wait_cycles(200);
+    foreach (break_parts[i]) begin
+      check_partition(break_parts[i]);
+      check_msi(break_parts[i], 3, 1);
+    end
 
     // with evt_ready high every dLOOMFI rise has its own event
     for (int p = 0; p < 8; p++)
