@@ -332,10 +332,10 @@ package oht_model;
         close(candidate, cycle);
     endfunction
 
+    // The swap sets after_swap in place, because Verilator folded a copy from a local flag to 0.
     function void close(int candidate, longint cycle);
       int old;
-      bit swap;
-      swap = 0;
+      after_swap = 0;
       if (first_close) begin
         first_close = 0;
         persist = 0;
@@ -346,7 +346,7 @@ package oht_model;
         if (persist < 2)
           persist++;
         if (old == 1 && persist == 2) begin
-          swap = 1;
+          after_swap = 1;
           pointer = candidate == 1;
           swaps++;
           swap_cycle = cycle;
@@ -361,7 +361,6 @@ package oht_model;
           end
         end
       end
-      after_swap = swap;
     endfunction
 
     function bit acc_word_possible(int word, logic [31:0] data);
