@@ -261,11 +261,13 @@ package oht_model;
     bit dtim;
     int swaps;
     longint swap_cycle;
+    longint dtim_cycle;   // input cycle of the index 63 byte that last changed dTIM
     bit seen_tim [2];
     logic [511:0] accepted_seen [$];
 
     function new();
       swap_cycle = 0;
+      dtim_cycle = 0;
       zero();
       clear();
     endfunction
@@ -353,6 +355,8 @@ package oht_model;
           accepted_seen.push_back(contents(candidate));
         end
         if (persist == 2) begin
+          if (dtim != tim)
+            dtim_cycle = cycle;
           dtim = tim;
           seen_tim[tim] = 1;
           if (tim_unsure) begin

@@ -21,6 +21,8 @@ module oht_tb;
   localparam int MULTIFRAME_CYCLES = 2793;  // 8-slot channel, 64-byte frames, 11 words in 12 cycles
   localparam int RING_CYCLES = 24;          // ring latency ahead of a snapshot and behind a read
   localparam int LOF_CYCLES = 300;          // slot input to event output, two blocks and the pipeline
+  localparam int TIM_CHANGES = 12;          // dTIM changes timed on one channel in run trace
+  localparam int TIM_SPREAD = 3;            // cycles between their shortest and longest latency
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -1333,6 +1335,26 @@ module oht_tb;
     end
   endtask
 
+  // Byte 0 of the channel's trace changes in every trace multiframe, so the trace is never accepted.
+  bit churn_stop = 0;
+
+  task automatic trace_churn(int p, int c);
+    odu_source source;
+    logic [7:0] tti [64];
+    int count;
+    source = part[p].source[c];
+    count = 0;
+    while (!churn_stop) begin
+      if (!source.tti_change) begin
+        tti = source.tti;
+        tti[0] = 8'(8'h51 + count % 128);
+        source.set_tti(tti);
+        count++;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
   // MULTISLOT
   task automatic run_multislot();
     int slots [$];
@@ -1344,6 +1366,7 @@ module oht_tb;
     int clusters_done;
     bit stalls_done;
     logic [31:0] data;
+    logic [7:0] tti [64];
     odu_receiver rx;
     cluster_parts = '{2, 3, 5};
     cluster[0] = '{40, 44, 48, 49, 53, 57, 58, 62, 66, 67, 71, 75};
@@ -1405,6 +1428,14 @@ module oht_tb;
     foreach (cluster_parts[i])
       tim_cluster_setup(cluster_parts[i], cluster[i], 40);
 
+    // P5 channel 63 in the trace SRAM of channels 3, 7 and 11, behind them in the read schedule,
+    // with a trace that never repeats. Its changed bit must survive their stable updates between
+    // its own index 0 and index 63 bytes.
+    odu0(5, 63, 48, 0);
+    make_tti(63, tti);
+    part[5].source[63].tti = tti;
+    part[5].source[63].trace_frames = 2;
+
     // P7: an 8-slot channel on slots 0 to 7, whose timed dLOF fails at once on a lost or stale word
     configure(7, 950, 256, 23);
     provision_range(7, 0, 0, 8);
@@ -1437,6 +1468,9 @@ module oht_tb;
           clusters_done++;
         end
       join_none
+    fork
+      trace_churn(5, 63);
+    join_none
 
     // BIP, BEI, BDI and STAT on every frame of channel 10
     rx = part[0].receiver[10];
@@ -1491,6 +1525,11 @@ module oht_tb;
       @(negedge core_clk);
     foreach (cluster_parts[i])
       tim_cluster_reads(cluster_parts[i], cluster[i]);
+    churn_stop = 1;
+    if (part[5].receiver[63].accepted_known())
+      fail("model: P5 ch63 accepted a trace that changed in every multiframe");
+    if (last_value[5][63][5])
+      fail("P5 ch63: dTIM raised, but its trace changed in every multiframe");
     quiesce();
     reg_read(0, channel_word(10, CH_BIP_CNT), data);
     bip_read += int'(data);
@@ -1768,6 +1807,68 @@ module oht_tb;
                  32'hFFFF_FFFF, $sformatf("ch76 TTI_ACC[%0d] after the queue bursts", w));
   endtask
 
+  // An 8-slot channel alone in its trace SRAM, on two-frame trace multiframes whose byte 0 swaps
+  // between the expected zero and another value every third multiframe, so that each new trace is
+  // accepted and changes dTIM. With the SRAM otherwise idle every TIM event must follow its index 63
+  // byte by the same number of cycles, give or take the free cycle and the event merger.
+  task automatic tim_latency_setup(int p, int c, int first_slot);
+    logic [7:0] tti [64];
+    int slots [$];
+    for (int s = first_slot; s < first_slot + 8; s++)
+      slots.push_back(s);
+    oduflex(p, c, slots, 0);
+    make_tti(c, tti);
+    tti[0] = 8'h3C;
+    part[p].source[c].tti = tti;
+    part[p].source[c].trace_frames = 2;
+  endtask
+
+  task automatic tim_latency_run(int p, int c);
+    odu_receiver rx;
+    odu_source source;
+    logic [7:0] tti [64];
+    longint close_cycle;
+    longint latency;
+    longint lowest;
+    longint highest;
+    longint limit;
+    rx = part[p].receiver[c];
+    source = part[p].source[c];
+    lowest = 0;
+    highest = 0;
+    for (int k = 0; k < TIM_CHANGES; k++) begin
+      bit value;
+      value = k % 2 == 0;
+      limit = cycle + 2000;
+      while ((rx.trace[0].dtim != value || rx.trace[1].dtim != value) && cycle < limit)
+        @(negedge core_clk);
+      close_cycle = rx.trace[0].dtim_cycle;
+
+      // next trace
+      if (k < TIM_CHANGES - 1) begin
+        tti = source.tti;
+        tti[0] = value ? 8'h00 : 8'(8'h3C + k);
+        source.set_tti(tti);
+      end
+
+      while (last_value[p][c][5] != value && cycle < limit)
+        @(negedge core_clk);
+      if (cycle >= limit) begin
+        fail($sformatf("P%0d ch%0d: dTIM change %0d to %0d not reported", p, c, k, value));
+        break;
+      end
+      latency = tim_cycle[p][c] - close_cycle;
+      if (k == 0 || latency < lowest)
+        lowest = latency;
+      if (k == 0 || latency > highest)
+        highest = latency;
+    end
+    note($sformatf("P%0d ch%0d: TIM events %0d to %0d cycles after their index 63 bytes", p, c, lowest, highest));
+    if (highest - lowest > TIM_SPREAD)
+      fail($sformatf("P%0d ch%0d: TIM event latency spread %0d to %0d cycles with its trace SRAM idle", p, c,
+                     lowest, highest));
+  endtask
+
   task automatic run_trace();
     int channels [7];
     int other_channels [5];
@@ -1819,8 +1920,9 @@ module oht_tb;
       expect_reg(0, trace_word(8, TTI_EXP + w), {tti[4 * w + 3], tti[4 * w + 2], tti[4 * w + 1], tti[4 * w]},
                  32'hFFFF_FFFF, $sformatf("ch8 TTI_EXP[%0d] after byte writes", w));
 
-    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM. P0
-    // starts in the middle, so that the set-up is over when channel 4 is accepted.
+    // P1 to P7: one channel in bank 0, two in bank 2 and two in bank 3 of every trace SRAM, and on
+    // P2 channel 77 alone in bank 1 for the TIM latency. P0 starts in the middle, so that the set-up
+    // is over when channel 4 is accepted.
     traces_done = 0;
     for (int p = 1; p < 8; p++) begin
       if (p == 7)
@@ -1833,11 +1935,17 @@ module oht_tb;
         oduflex(p, other_channels[i], slots, i == 4 ? 30 : 0);
         part[p].source[other_channels[i]].tti = other_tti(i, p);
       end
+      if (p == 2)
+        tim_latency_setup(p, 77, 40);
       start_traffic(p);
       settle(p);
       fork
         automatic int q = p;
-        finish_trace(q, other_channels);
+        begin
+          if (q == 2)
+            tim_latency_run(q, 77);
+          finish_trace(q, other_channels);
+        end
       join_none
       if (p == 4) begin
         start_traffic(0);
@@ -1908,7 +2016,8 @@ module oht_tb;
     quiesce();
     foreach (channels[i])
       check_channel(0, channels[i]);
-    for (int i = 0; i < 3; i++) begin
+    // channels 0, 4, 8, 1 and 2, which cover trace SRAMs 0 to 2
+    for (int i = 0; i < 5; i++) begin
       for (int w = 0; w < 16; w++) begin
         odu_receiver rx;
         rx = part[0].receiver[channels[i]];

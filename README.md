@@ -182,9 +182,31 @@ Open, each with its figure in `signoff/pending`:
   2,793-cycle multiframe constant) that an RTL change could move.
 - Run 64's partition draw on the mended RTL left one survivor, bit 2 of
   the constant in `4*k + chan_pointer` inverted in the trace bank's read
-  row (`rtl/part/oht_ttu_bank.v`, `u_ttu.g_bank[1]`); no test for it was
-  written yet. The survivors below are of the draws on the RTL before the
-  mends; the trace queue's `close_entry` no longer exists.
+  row (`rtl/part/oht_ttu_bank.v`, `u_ttu.g_bank[1]`). Run trace now reads
+  every accepted TTI word of P0's channels 1 and 2 (trace SRAMs 1 and 2)
+  besides channels 0, 4 and 8, and fails on it.
+- The top's draw also left three survivors in the trace unit. The tests
+  for the first two were seen to fail on a mutated copy of the RTL and to
+  pass on the RTL:
+  - the changed bit of channel 63 (`u_part5`, bank 3, `update_hit[15]`
+    stuck at 1 in its enable): run multislot adds channel 63 on P5 behind
+    channels 3, 7 and 11 of its trace SRAM, with a trace whose byte 0
+    changes in every multiframe. The mutant takes the neighbours' stable
+    changed bit, accepts the trace and reports dTIM;
+  - the trace queue's head lap (`u_part2`, bank 1, stuck at 1 on every
+    pop): the head then runs round the empty entries and starts a lone
+    update up to 19 cycles late. Run trace adds channel 77 alone in P2's
+    trace SRAM 1, on two-frame trace multiframes, and fails when its twelve
+    TIM events follow their index 63 bytes by latencies more than 3 cycles
+    apart (103 to 104 cycles on the RTL, 103 to 123 on the mutant);
+  - the data-stage enable of `d_expected` (`u_part3`, bank 0, `issue`
+    stuck at 1): not killed, and we believe no test can kill it.
+    `d_expected` is read only into `ring_rdata`, which is zero unless
+    `d_valid` and `d_ring` are set, and `d_valid` is set only after an
+    issue in the cycle before, where both forms load the same value. This
+    is reasoning, not a proof by a tool.
+- The survivors below are of the draws on the RTL before the mends; the
+  trace queue's `close_entry` no longer exists.
 - Mutant survivors of the draws of runs 32 to 34, and the bench runs added
   for them in 46e9ac8 (each test was seen to fail on a mutated copy of the
   RTL and to pass on the RTL). On the new bench sign-off's `mutants`
@@ -213,7 +235,8 @@ Open, each with its figure in `signoff/pending`:
     `in_valid`. This is reasoning, not a proof;
   - top draw, the trace state update hit (`u_part5`, bank 3, bit 15): every
     form we could make is killed by the bench as it stood, so the draw's
-    survivor was not reproduced.
+    survivor was not reproduced (the later draw's form in the changed bit
+    is killed, as above).
   - partition draw of run 40 (on the bench before 46e9ac8), in control
     logic: bit 1 of `good_run + 2'd1` inverted in the multiframe unit
     (`rtl/part/oht_mfu.v`). No test was written, since we believe none can
