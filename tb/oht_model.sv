@@ -261,11 +261,13 @@ package oht_model;
     bit dtim;
     int swaps;
     longint swap_cycle;
+    longint dtim_cycle;   // input cycle of the index 63 byte that last changed dTIM
     bit seen_tim [2];
     logic [511:0] accepted_seen [$];
 
     function new();
       swap_cycle = 0;
+      dtim_cycle = 0;
       zero();
       clear();
     endfunction
@@ -332,10 +334,10 @@ package oht_model;
         close(candidate, cycle);
     endfunction
 
+    // The swap sets after_swap in place, because Verilator folded a copy from a local flag to 0.
     function void close(int candidate, longint cycle);
       int old;
-      bit swap;
-      swap = 0;
+      after_swap = 0;
       if (first_close) begin
         first_close = 0;
         persist = 0;
@@ -346,13 +348,15 @@ package oht_model;
         if (persist < 2)
           persist++;
         if (old == 1 && persist == 2) begin
-          swap = 1;
+          after_swap = 1;
           pointer = candidate == 1;
           swaps++;
           swap_cycle = cycle;
           accepted_seen.push_back(contents(candidate));
         end
         if (persist == 2) begin
+          if (dtim != tim)
+            dtim_cycle = cycle;
           dtim = tim;
           seen_tim[tim] = 1;
           if (tim_unsure) begin
@@ -361,7 +365,6 @@ package oht_model;
           end
         end
       end
-      after_swap = swap;
     endfunction
 
     function bit acc_word_possible(int word, logic [31:0] data);
