@@ -730,6 +730,46 @@ the design area and its utilization at the stage reached.
      -
      - not reported
      - 375,517 (die), 93.5%
+   * - 66
+     - 93055f4
+     - oht_part, oht_top
+     - GDS of both levels; the partition's input hold repaired on extracted wires; sign-off slack and electrical of both
+     - +18.6 (partition), -2.0 (top, sign-off)
+     - 0, -2 (sign-off)
+     - +18.7, +12.4 (sign-off)
+     -
+     -
+     - 42,926 and 375,517 (die)
+   * - 67
+     - 80b5140
+     - oht_top
+     - GDS; partition clock pins set on extracted wires; sign-off slack and electrical
+     - +7.6 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     -
+     -
+     - 375,517 (die)
+   * - 68
+     - 93055f4
+     - oht_part
+     - whole sign-off of run 66's partition: SIGNOFF PASS, 27 checks
+     - +18.6 (sign-off)
+     - 0
+     - +18.7 (sign-off)
+     -
+     - clean beyond stock, 88 of 437 windows
+     - 42,926 (die)
+   * - 69
+     - d70253a
+     - oht_top
+     - whole sign-off of run 67: SIGNOFF PASS, 29 checks
+     - +7.6 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     -
+     - clean beyond stock, 757 of 3,783 windows
+     - 375,517 (die)
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -747,8 +787,8 @@ not in this history, and their build folders were lost with the
 machine: what stands of them are the records and excerpts here.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes
-from a whole run (the partition's of runs 50, 55 and 64, the top's of run
-60); it is generated, not edited.
+from a whole run (the partition's of runs 50, 55, 64 and 68, the top's of
+runs 60 and 69); it is generated, not edited.
 
 Records: ``01-partition-grid.rst``, ``02-first-placement.rst``,
 ``03-top-wire-estimates.rst``, ``04-event-buffers-and-outline.rst``,
@@ -780,12 +820,15 @@ partitions, the partition's whole run 55 and the top's whole runs 56, 58
 and 60), ``61-rtl-mends-and-new-layouts.rst`` (runs 61 to 65: the RTL
 mends of the reorder stage, trace queue and event queue, the full load at
 3824-byte rows, both levels laid out again, the slot input buffers on
-channel rows, and the whole runs 64 and 65), and
+channel rows, and the whole runs 64 and 65),
+``66-input-hold-and-clock-pins.rst`` (runs 66 to 69: the partition's input
+hold repaired on extracted wires, the top's partition clock pins set on
+extracted wires, and the whole runs 68 and 69, both SIGNOFF PASS), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
-images``; the routed ones are of runs 62 (partition) and 63 (top), written
+images``; the routed ones are of runs 66 (partition) and 67 (top), written
 by ``make images-route`` and the top's rule in ``flow/oht_top/layout.mk``,
-and the IR maps of runs 50 (partition) and 60 (top) by ``make ir-maps``. Runs 12 and
+and the IR maps of runs 68 (partition) and 69 (top) by ``make ir-maps``. Runs 12 and
 13 of the partition tried flow settings that were not committed (groups of
 16 in the ``scan_en`` tree, delay cells free in every repair); the record of
 run 14 gives them.

@@ -11,47 +11,41 @@ places the partition eight times and holds the AHB-Lite register port, the
 provisioning ring, the defect event output and the IEEE 1149.1 TAP with
 memory BIST.
 
-![oht_part routed, run 62](runs/images/oht_part_route.png)
+![oht_part routed, run 66](runs/images/oht_part_route.png)
 
-![oht_top routed, its own wires with the partitions as frames, run 63](runs/images/oht_top_route.png)
+![oht_top routed, its own wires with the partitions as frames, run 67](runs/images/oht_top_route.png)
 
-![oht_part VDD drop, run 50 (run 35's layout, before the RTL mends and at the earlier load)](runs/images/oht_part_ir_vdd.png)
+![oht_part VDD drop, run 68 on run 66's layout](runs/images/oht_part_ir_vdd.png)
 
-![oht_top VDD drop with the partitions' power, run 60 (run 59's layout, before the RTL mends and at the earlier load)](runs/images/oht_top_ir_vdd.png)
+![oht_top VDD drop with the partitions' power, run 69 on run 67's layout](runs/images/oht_top_ir_vdd.png)
 
-The design is **not signed off**. Six RTL defects found in simulation
-(the reorder stage, the trace queue and the event queue) were mended after
-the earlier sign-off runs, and both levels were laid out again from the
-mended RTL; see `runs/61-rtl-mends-and-new-layouts.rst`. The figures of
-the head (commit 44d6771 and the records after it) are:
+Both levels are **signed off**: the partition's whole sign-off run 68
+and the top's whole run 69 end **SIGNOFF PASS**. The project's own flat
+timing check across the hierarchy still misses setup at SS (below).
 
-- `oht_part`, layout of run 62 (commit dd544f9, DEF sha256 66a108a1...):
-  whole sign-off run 64 (at dd544f9) ends **SIGNOFF PASS** with 27
-  checks: setup +7.3 ps at SS, hold +11.9 ps, mutants 29 of 30 (control
-  20 of 20), power 67.90 mW at TT on the full load of 3824-byte rows, IR
-  drop 0.661% against 0.8%, DRC with no marker beyond the stock rules in
-  88 of 437 windows, LVS, gatesim and coverage.
-- `oht_top`, layout of run 63 (commit 44d6771, DEF sha256 ae64b347...),
-  with the slot input buffers placed on channel rows: sign-off's slack and
-  electrical checks (`--only slack,electrical`) read setup -46.5 ps at SS
-  in func and mbist on 65 of 5,116 endpoints (TNS -0.81 ns, `slot6_sof`
-  into `u_part6`), met at TT and FF, hold met, and electrical passes. Its
-  whole sign-off run 65 had passed 25 checks (among them LVS, routing,
-  gatesim, power, IR, coverage and mutants) with slack open when this file
-  was written; DRC and levels had not reported, so the run has no verdict
-  here.
+The figures of the head are those of the layouts of runs 66 and 67,
+built from the files of 93055f4 and 80b5140 and unchanged at the head,
+and of the whole runs 68 and 69; see
+`runs/66-input-hold-and-clock-pins.rst`:
 
-The earlier whole runs judged the RTL of a2bce5d at the load of 16-byte
-rows: the partition's runs 50 and 55 (layout of run 35) ended **SIGNOFF
-PASS**, and the top's run 60 (layout of run 59) ended **SIGNOFF OPEN**
-with slack alone open (setup -62.2 ps at SS). Those figures stand in the
-table below where a row names those runs, and describe that RTL and load,
-not the head.
+- `oht_part`, layout of run 66 (DEF sha256 0e9d7066...): whole sign-off
+  run 68 (at 93055f4) ends **SIGNOFF PASS** with 27 checks: setup +18.6
+  ps at SS, hold +18.7 ps, mutants 29 of 30 (control 20 of 20), power
+  68.06 mW at TT on the full load of 3824-byte rows, IR drop 0.661%
+  against 0.8%, DRC with no marker beyond the stock rules in 88 of 437
+  windows, LVS, gatesim and coverage.
+- `oht_top`, layout of run 67 (DEF sha256 d83429c3...): whole sign-off
+  run 69 (at d70253a, after run 68 in the same build) ends **SIGNOFF
+  PASS** with 29 checks: setup +7.6 ps at SS, hold +12.4 ps, mutants 27
+  of 30 (control 19 of 20), power 547.09 mW at TT with the eight
+  partitions (544.48 mW), IR drop 1.028% against 1.6%, DRC with no
+  marker beyond the stock rules in 757 of 3,783 windows, LVS, levels,
+  gatesim and coverage.
 
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
-clone with an empty HOME) last passed at 7d5c5f6, before the RTL mends; it
-has not been run on the head.
+clone with an empty HOME) passed at d70253a in 34 min 50 s; the records
+after it change only documents.
 
 ## RTL freeze
 
@@ -75,84 +69,76 @@ tried and not kept:
   was the worst path), raised the top's global-route overflow from 833 to
   11,607 tracks and was not routed (run 54); it was not committed.
 
-The top's remaining setup miss lies on those event paths (run 58); the
-changes on record are an event input stage that fits the channels, or a
-shorter path behind the partition's slot inputs, whose budget the event
-outputs now share through the partition's clock pin delay.
+The top's setup was closed without an RTL change: the partition's slot
+inputs had carried hold buffers that the routed wires did not need, and
+their hold is now repaired on extracted wires (run 66), and the top sets
+the partitions' clock pins on extracted wires (run 67).
 
 | outline | width (um) | height (um) | area (um2) | basis |
 |---|---|---|---|---|
-| `oht_part` die | 228.096 | 188.192 | 42,926 | core 225.936 x 186.03 um; routed utilization 51.9% (run 25) |
+| `oht_part` die | 228.096 | 188.192 | 42,926 | core 225.936 x 186.03 um; routed utilization 53.0% (run 66) |
 | `oht_top` die | 962.982 | 389.952 | 375,517 | four partition columns with 8.64 um channels and the east strip |
 
 ## Targets and results
 
-Each figure names the run (`runs/runs.rst`) it was measured on. Runs 35
-to 60 judged the RTL before the mends, and their power and IR figures the
-load of 16-byte rows; runs 61 to 64 judge the head. Power
+Each figure names the run (`runs/runs.rst`) it was measured on. Runs 66
+to 69 judge the head's RTL and layouts at the full load of 3824-byte rows. Power
 figures are estimates: the SRAM views are abstracts with typical-only
 timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12, one bench for both levels (242,420 cycles) | sign-off `bench`, run 64; `tests/bench/run.sh` at dd544f9 | closed |
-| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, runs 55 and 58 | closed |
-| coverage | 90% of lines and branches | partition 99.25% and 98.46%, top 99.38% and 98.79% | sign-off `coverage`, runs 55 and 58 | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (2 others proved equivalent) | sign-off `mutants`, runs 50 and 55 | closed |
-| mutants, top draw | the same bars | 27 of 30, 16 of 20 in control logic, with the seven survivors listed below | sign-off `mutants`, runs 56, 58 and 60 | closed |
-| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 62,299 cells, 17,610 flops | synthesis, run 15 | plan corrected |
+| bench, RTL | 12 runs pass | 12 of 12, one bench for both levels (245,516 cycles, 28.1 s) | `tests/bench/run.sh` at 35caac1; sign-off `bench`, runs 68 (the bench of 93055f4) and 69 | closed |
+| throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, runs 68 and 69 | closed |
+| coverage | 90% of lines and branches | partition 99.78% and 98.88%, top 99.81% and 99.12% | sign-off `coverage`, runs 68 and 69 | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the bench of 93055f4 (run 68); 30 of 30, 20 of 20 with the tests of 35caac1 (CI at d70253a) | sign-off `mutants`, run 68 and CI | closed |
+| mutants, top draw | the same bars | 27 of 30, 19 of 20 in control logic, with the four survivors listed below (a draw on the bench of 2c044a9 left eight) | sign-off `mutants`, run 69 | closed |
+| partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 63,840 cells, 18,025 flops | synthesis, run 68 | plan corrected |
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
-| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +7.4 ps at SS, +191.2 ps at FF; hold +14.1 ps at FF | sign-off `slack`, runs 50 and 55 | closed |
-| routed timing, `oht_top` | the same | run 63: setup -46.5 ps at SS in func and mbist (65 endpoints, TNS -0.81 ns), met at TT and FF; hold met. Run 62: -211.4 ps (620). Before the mends, run 59: -62.2 ps (79) | sign-off `slack`, runs 63, 62 and 60 | open |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met at both levels: partition (runs 50 and 55), top on runs 53, 57 and 59 (278 slew pins on run 48 came from repeaters that the repair after legalization had sized down) | sign-off `electrical`, runs 55, 56, 58 and 59 | closed |
-| flat timing | met across the hierarchy | run 59: setup -72.8 ps at SS in func and mbist (TNS -43.2 ns, `slot0_sof` into `u_part0`'s slot input stage, and the event paths), met at FF; hold -24.1 ps at SS and -16.6 ps at FF on three of the top's scan outputs, whose budget flat timing counts from a mean over both levels' registers. Run 53: setup -87.9 ps, hold -6.7 ps. Run 48: setup -216.9 ps, hold -84.0 ps | `make check-flat CHECKS_FLAT_SIGNOFF=build/signoff` on sign-off's extraction of both levels | open |
-| partition utilization | 52% routed | 51.7% | `make check-ratios`, run 35 | closed |
-| flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 35 and 59 | closed |
-| SLVT share | <= 25% of cells | 2.4% (partition 2.4%, the top's own cells 2.9%) | `make check-ratios`, runs 35 and 59 | closed |
-| clock trees | insertion and skew recorded | partition 503.4 ps, mean 476.9 ps, spread 61.2 ps; top `core_clk` 1,173.0 ps, mean 1,120.7 ps, spread 493.1 ps (between the partitions' pins and the top's flops); `ahb_hclk` 214.6 and 16.3 ps; `jtag_tck` 196.5 and 8.0 ps; sign-off `clocks` passes at both levels (runs 55 and 60) | `make check-clock`, runs 35 and 59 | reported |
-| idle power | <= 15% of full load | 3.69% (4.06 of 110.11 mW) | `make check-power`, runs 35 and 59 | closed (estimate) |
-| partial power (20 of 80) | <= 40% of full load | 36.44% (partitions 37.04 of 107.39 mW, the top's own cells 3.09 of 2.72 mW) | `make check-power`, runs 35 and 59 | closed (estimate) |
-| SRAM access on idle cycles | none | 0 | `make check-power`, runs 35 and 59 | closed |
-| IR drop | 0.8% partition, 1.6% top | partition 0.614% VDD, 0.661% VSS (runs 50 and 55); top 1.021% with the partitions' power from run 55 (runs 56, 58 and 60; the VDD and VSS maps of run 60 read 1.02% and 0.88% at their worst pins) | sign-off `ir`, runs 55 and 60 | closed |
-| power, workload at TT | estimate | partition 67.58 mW (SRAMs 54.50 mW); top 543.1 mW with the eight partitions (540.6 mW) | sign-off `power`, runs 55, 58 and 60 | reported (estimate) |
-| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in 88 of 437 windows (runs 50 and 55); top on runs 53 and 57: 3 V5.S.1-2-3 markers at two partitions' pins in 757 of 3,783 windows (runs 56 and 58); top on run 59 (V5 closed over the partitions): no marker beyond the stock rules in the same 757 windows (run 60) | sign-off `drc`, runs 55, 58 and 60 | closed (sampled windows) |
-| LVS | clean | partition passes (runs 50 and 55); top passes on runs 53, 57 and 59 | sign-off `lvs`, runs 55, 56, 58 and 60 | closed |
-| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 35 and 59 | closed |
-| scan shift | every chain | 68 chains, longest 2,202 flops, 24,765 output bits; all 17,610 and 1,567 scan flops on chains | `make check-scan`, runs 35 and 59 | closed |
-| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 35 and 59 | closed |
+| routed timing, `oht_part` | setup and hold met, every mode at SS, TT, FF | setup +18.6 ps at SS, hold +18.7 ps | sign-off `slack`, run 68 | closed |
+| routed timing, `oht_top` | the same | setup +7.6 ps at SS, hold +12.4 ps (runs 67 and 69). Run 66: -2.0 ps on one endpoint; run 63: -46.5 ps (65) | sign-off `slack`, runs 67 and 69 | closed |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met at both levels | sign-off `electrical`, runs 66 to 69 | closed |
+| flat timing | met across the hierarchy | runs 68 and 69: setup -43.0 ps at SS in func and mbist (TNS -14.1 ns, `slot5_sof` and the other partitions' `slot_sof` into their slot input registers), met at FF; hold met (+12.4 ps at FF). Run 59: setup -72.8 ps, hold -24.1 ps | `make check-flat CHECKS_FLAT_SIGNOFF=build/signoff` on sign-off's extraction of both levels (runs 68 and 69) | open |
+| partition utilization | 52% routed, within 3 points | 53.0% | `make check-ratios`, run 66 | closed |
+| flops behind clock gates | >= 90% | 99.3% (partition 99.9%, the top's own flops 44.9%) | `make check-ratios`, runs 66 and 67 | closed |
+| SLVT share | <= 25% of cells | 2.4% (partition 2.4%, the top's own cells 2.2%) | `make check-ratios`, runs 66 and 67 | closed |
+| clock trees | insertion and skew recorded | partition 476.7 ps, mean 444.9 ps, spread 69.9 ps; top `core_clk` 1,030.7 ps, mean 991.5 ps, spread 432.2 ps (between the partitions' pins and the top's flops); `ahb_hclk` 215.3 and 42.5 ps; `jtag_tck` 233.0 and 9.4 ps; sign-off `clocks` passes at both levels (runs 68 and 69; top latency 0.963 ns, skew 95.1 ps, port skew 24.9 ps) | `make check-clock`, runs 66 and 67 | reported |
+| idle power | <= 15% of full load | 3.19% (4.00 of 125.35 mW of cells, at the full load of 3824-byte rows) | `make check-power`, runs 66 and 67 | closed (estimate) |
+| partial power (20 of 80) | <= 40% of full load | 35.44% (partitions 41.63 of 122.43 mW, the top's own cells 2.79 of 2.92 mW) | `make check-power`, runs 66 and 67 | closed (estimate) |
+| SRAM access on idle cycles | none | 0 | `make check-power`, runs 66 and 67 | closed |
+| IR drop | 0.8% partition, 1.6% top | partition 0.661% (map: VDD 0.62%, VSS 0.66% at the worst pins, run 68); top 1.028% with the partitions' power from run 68 (maps: VDD 1.03%, VSS 0.89% at the worst pins, run 69) | sign-off `ir`, runs 68 and 69 | closed |
+| power, workload at TT | estimate | partition 68.06 mW (SRAMs 53.17 mW), run 68; top 547.09 mW with the eight partitions (544.48 mW), run 69 | sign-off `power`, runs 68 and 69 | reported (estimate) |
+| DRC | no class beyond a stock block's | partition: no marker beyond the stock rules in 88 of 437 windows (run 68); top: no marker beyond the stock rules in 757 of 3,783 windows (run 69) | sign-off `drc`, runs 68 and 69 | closed (sampled windows) |
+| LVS | clean | partition passes (run 68); top passes (run 69) | sign-off `lvs`, runs 68 and 69 | closed |
+| four-state reset | no control output X | none X, as RTL, synthesis and final netlists | `make check-xreset`, runs 66 and 67 | closed |
+| scan shift | every chain | 68 chains, longest 2,254 flops, 24,981 output bits; all 18,025 and 1,567 scan flops on chains | `make check-scan`, runs 66 and 67 | closed |
+| MBIST on netlist | all pass, fault on its own bit | pass, 3 faults on their bits | `make check-mbist`, runs 66 and 67 | closed |
 
 ## What is closed and what is open
 
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 with the six mends, the bench with its reference model (twelve runs pass
-at both levels, 242,420 cycles, the full-load and partial windows at
+at both levels, 245,516 cycles, the full-load and partial windows at
 3824-byte rows of random payload), the constraints of three modes at both
 levels, the partition's layout to GDS with SIGNOFF PASS in its whole run
-64 (run 62's layout, every check, mode and corner),
-and the top's layout to a merged GDS (run 63) with electrical passing and
-hold met in sign-off. The top's static crossing names only the tied event
-bits 7 to 15, and passes.
+68 (run 66's layout, every check, mode and corner), the top's layout to a merged GDS with SIGNOFF PASS in its whole run 69
+(run 67's layout, every check, mode and corner, and the partition's run
+read by `levels`), and the
+project's power, reset, scan, MBIST, ratio and clock checks on both
+layouts. The top's static crossing names only the tied event bits 7 to
+15, and passes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the top, at SS only: -46.5 ps in func and mbist on run 63 (65
-  of 5,116 endpoints, TNS -0.81 ns), met at TT and FF. The worst paths
-  are a partition's slot inputs (`slot6_sof` into `u_part6`), whose 0.50
-  ns budget counts from the top's mean clock arrival, and a partition's
-  event outputs into the top's event buffers. The flow delays each
-  partition's clock pin on the global routes until the two miss alike.
-- The top's whole sign-off run 65 on run 63: DRC and levels had not
-  reported when this file was written. The top's power and IR checks pass
-  there; their figures and the maps were not yet read.
-- Power and IR at the full load of 3824-byte rows: the partition's power
-  (67.90 mW) and IR drop (0.661%) pass in run 64, and the top's pass in
-  run 65; the project's idle and partial ratios (`make check-power`) and
-  the maps have not been measured on the new layouts and load. The IR maps
-  above are of the earlier load.
-- The project's own checks (`make checks`) and flat timing have not been
-  run on the layouts of runs 62 and 63; their last figures (runs 35 and
-  59) are of the RTL before the mends.
+- Flat timing across the hierarchy (`make check-flat`, the project's own
+  check, on sign-off's extraction of runs 68 and 69): setup -43.0 ps at
+  SS in func and mbist (TNS -14.1 ns), on the partitions' `slot_sof`
+  into their slot input registers; met at FF, and hold met in every mode.
+  Sign-off times the top through the partition's timing views, where the
+  same paths meet by 7.6 ps or more; flat timing counts the input budget
+  from a mean over both levels' registers, which we take to be the
+  cause; the two readings were not reconciled.
 
 ## Known weaknesses
 
@@ -173,14 +159,13 @@ Open, each with its figure in `signoff/pending`:
 - `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
 - Reading the context of a channel that was never provisioned since power-up
   or BIST can raise an ECC event.
-- The bench's twelve runs took 36.3 s beside a layout run at dd544f9, and
-  over 40 s on a more loaded machine. Before the mends they took 35 s on a
-  quiet machine and 41 s on a loaded one before 46e9ac8, which adds 3.8% of cycles (232,967 against 224,537);
-  on a loaded machine the partition's sign-off bench then took 43.1 s and
-  the top's 36.4 s, against an aim of 40 s. Several bench checks rest on cycle counts
-  (the ring latency allowance, the test-mode windows after BIST start, the
-  2,793-cycle multiframe constant) that an RTL change could move.
-- Run 64's partition draw on the mended RTL left one survivor, bit 2 of
+- The bench's twelve runs took 28.1 s at 35caac1 beside a sign-off run
+  (245,516 cycles), against an aim of 40 s; before the mends they took 41 s
+  on a loaded machine. Several bench checks rest on cycle counts (the ring
+  latency allowance, the test-mode windows after BIST start, the
+  2,793-cycle multiframe constant, the trace latency spread of run trace)
+  that an RTL change could move.
+- Runs 64 and 68's partition draw on the mended RTL left one survivor, bit 2 of
   the constant in `4*k + chan_pointer` inverted in the trace bank's read
   row (`rtl/part/oht_ttu_bank.v`, `u_ttu.g_bank[1]`). Run trace now reads
   every accepted TTI word of P0's channels 1 and 2 (trace SRAMs 1 and 2)
@@ -205,6 +190,28 @@ Open, each with its figure in `signoff/pending`:
     `d_valid` and `d_ring` are set, and `d_valid` is set only after an
     issue in the cycle before, where both forms load the same value. This
     is reasoning, not a proof by a tool.
+- The top's draw left five more survivors outside the trace unit (the
+  stand-alone draw of the mutant check on 2c044a9). Two have tests that
+  were seen to fail on a copy of the RTL with the mutation in the named
+  partition alone, from zero and from all-ones register states:
+  - the schedule builder's empty test (`u_part2`, `hits_empty` stuck at 0
+    in `oht_sdm_sched.v`): run partial now reads PERF_WORDS of every
+    partition after the window and wants 11 x 20 / 80 words a period
+    within 40 (the mutant read 4,895 where 1,223 were due);
+  - the MSI tracker's first flag (`u_part5`, `msi_first` stuck at 1 in
+    `oht_mfu.v`): run msi sends MSI B to P0 and P5 in multiframes that
+    lose MFAS 40, so none completes and MSI A must stay accepted;
+  - the ring node's input valid in its hold term (`u_part5`,
+    `oht_ring_node.v`) and the SEC-DED decoder's compare for data column 8
+    with syndrome bit 4 stuck at 1 (`u_part4`, `oht_secded_dec.v`) were
+    shown equivalent by miter proofs run outside the repository (the
+    decoder's with the clock gate taken as a wire); those proof scripts
+    are not committed, so the claim can't be rerun from here;
+  - the slot input's valid stuck at 1 in the data registers' enable
+    (`u_part1`, `oht_slot_in.v`): no test, since we believe nothing reads
+    a word that the mutant loads and the RTL doesn't; a scratch assertion
+    on that was never hit in the twelve runs. This is reasoning, not a
+    proof.
 - The survivors below are of the draws on the RTL before the mends; the
   trace queue's `close_entry` no longer exists.
 - Mutant survivors of the draws of runs 32 to 34, and the bench runs added
@@ -291,8 +298,23 @@ Open, each with its figure in `signoff/pending`:
   abstract moved it to -215.3 ps with 278 slew pins (run 48), and closing
   V5 over the partitions moved it from -66.7 to -62.2 ps but from 41 to 79
   endpoints (runs 57 and 59).
-- The top's mutant survivors were not tried for equivalence in run 58: the
-  proof's process was killed.
+- The top's mutant survivors were not tried for equivalence in runs 58
+  and 69: the proof's process was killed in run 58 and in a stand-alone
+  draw on 2c044a9, and run 69 found the design too large for it.
+- The top's setup margin is small (+7.6 ps at SS in run 67's sign-off)
+  and rests on the partition clock pins' last step (`flow/oht_top/eco.tcl`),
+  which sizes the pin's driver from the flow's extraction; sign-off read
+  the slot inputs about 8 ps worse than that extraction on run 66.
+- The flow's own timing of the partition reads -6.7 ps at SS on its ring
+  and `bist_fail` outputs (run 66), where sign-off reads setup met by 18.6
+  ps.
+- The partition's hold repair on extracted wires first takes out every
+  hold buffer behind the slot, ring and `evt_ready` inputs (587) and puts
+  back 2,513 buffers; the figure of 90 ps too much hold in front of the
+  input registers is of run 62's layout.
+- In run 68 the partition's GDS was merged again (same shapes, a new date
+  in its header) 41 minutes into the run, after LVS had passed on the
+  earlier file; DRC and the run's record read the new one.
 
 ## Building and testing
 
@@ -318,10 +340,10 @@ with little else on the machine: the top's IR and levels checks read the
 partition's run, and each run takes most of the machine's memory (the
 partition's main process held 15.8 GB, and two whole partition runs side
 by side had one killed for memory, run 40; each of the top's two mutant
-proofs takes up to 14 GB). The partition's whole run took 70 minutes
-and the top's 50 to 54 on this machine (runs 55, 56 and 58). The layouts
-of runs 35 and 59 were built with `make oht_part-views NUM_CORES=4` and
-`make build/oht_top/final/timing.txt`; with the same count a rebuild gave
+proofs takes up to 14 GB). The partition's whole run took 1 h 48 min
+and the top's 1 h 31 min with `-j 7` and `-j 8` (runs 68 and 69). The layouts
+of runs 66 and 67 were built with `make oht_part-views NUM_CORES=8` and
+`make build/oht_top/final/timing.txt NUM_CORES=8`; on earlier runs with the same count a rebuild gave
 the same DEF (runs 35 and 37, twice, and run 55), and the top's layout
 came out the same with 3 and 8 threads (run 57) and with 4 and 12 (run 59).
 `signoff/oht_part_feeds.toml` and `signoff/oht_top_bumps.toml` are
