@@ -23,6 +23,10 @@ module oht_tb;
   localparam int LOF_CYCLES = 300;          // slot input to event output, two blocks and the pipeline
   localparam int TIM_CHANGES = 12;          // dTIM changes timed on one channel in run trace
   localparam int TIM_SPREAD = 3;            // cycles between their shortest and longest latency
+  localparam int SERVE_FILL = 35;           // words of one partition that the event path holds with evt_ready low
+  localparam int SERVE_TRIES = 5;           // release delays swept around the cycle of the clear
+  localparam int SERVE_REQ_EDGES = 1;       // AHB edges from a write's address phase to its request level
+  localparam int SERVE_FIRST_DELAY = 13;    // core cycles from the request's first sample to the first release
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -208,6 +212,8 @@ module oht_tb;
   longint last_event_cycle = 0;
   logic [15:0] last_value [8][128];
   logic [31:0] last_word [8][128];
+  int words_of [8][128];                    // words taken per channel, and STATE words among them
+  int state_words_of [8][128];
   int merge_part = -1;                      // channel whose merged words are counted
   int merge_chan = 0;
   int merged_words = 0;
@@ -352,6 +358,9 @@ module oht_tb;
     events_taken++;
     last_event_cycle = cycle;
     last_word[p][c] = word;
+    words_of[p][c]++;
+    if (code == CODE_STATE)
+      state_words_of[p][c]++;
 
     if (c == PART_CHANNEL) begin
       if (!(code inside {CODE_MSIM, CODE_SLIP, CODE_LOOMFI, CODE_STATE}))
@@ -2518,6 +2527,7 @@ module oht_tb;
     drain_events();
     check_final_states();
     events_clear_and_merge();
+    events_clear_serve();
   endtask
 
   // P2: eight ODU0 channels find frame and raise LOF with evt_ready low, lose their signal and are
@@ -2595,6 +2605,112 @@ module oht_tb;
     if (data != 32'(merged_words))
       fail($sformatf("P4 EVT_COAL_CNT %0d after %0d merged words", data, merged_words));
     merge_part = -1;
+  endtask
+
+  // P0: a channel is provisioned again, which clears it, while its STATE word waits in the event
+  // queue (P0, so that the partition's own bench instance sees it too). The channels of the test
+  // are provisioned again without stuffing, so that their frames start together. With evt_ready
+  // low the STAT events of SERVE_FILL channels fill P0's path to evt_data (its 16-entry queue and
+  // output register, the top's two-entry buffer and 16-entry FIFO), so the STAT event of one more
+  // channel is lost and only that channel is pending. With every source stopped, the clear
+  // follows the map write's AHB request by a fixed number of core cycles, and evt_ready rises a
+  // swept number of cycles after the request is first sampled. Released early, the queue serves
+  // the old state and the clear queues a second STATE word; released late, it serves the cleared
+  // state from the table. In the one attempt between, the queue serves the channel in the cycle
+  // of the clear, and that word must carry the cleared state too: in every attempt the channel's
+  // last word is the cleared state.
+  task automatic events_clear_serve();
+    int p;
+    int x;
+    int stat;
+    int outcome [SERVE_TRIES];
+    int first_late;
+    bit ordered;
+    p = 0;
+    for (int q = 0; q < 8; q++)
+      traffic[q] = 0;
+    for (int c = 0; c < SERVE_FILL + SERVE_TRIES; c++)
+      odu0(p, c, c, 0);
+    start_traffic(p);
+    settle(p);
+    // Every channel frames and accepts STAT 1 with BDI clear, and the partition holds the
+    // multiframe.
+    for (int c = 0; c < SERVE_FILL + SERVE_TRIES; c++) begin
+      part[p].source[c].stat = 1;
+      part[p].source[c].bdi = 0;
+    end
+    for (int c = 0; c < SERVE_FILL + SERVE_TRIES; c++)
+      while (part[p].receiver[c].align != IN_FRAME || part[p].receiver[c].stat != 3'd1)
+        @(negedge core_clk);
+    while (part[p].dloomfi)
+      @(negedge core_clk);
+    wait_cycles(LOF_CYCLES);
+    drain_events();
+
+    for (int a = 0; a < SERVE_TRIES; a++) begin
+      x = SERVE_FILL + a;
+      stat = (a % 2 == 0) ? 3 : 1;
+      for (int c = 0; c < SERVE_FILL + SERVE_TRIES; c++) begin
+        words_of[p][c] = 0;
+        state_words_of[p][c] = 0;
+      end
+      // The channels' STAT events reach the queue in slot order, and the channel's comes last.
+      ready_mode = READY_LOW;
+      for (int c = 0; c < SERVE_FILL; c++)
+        part[p].source[c].stat = stat;
+      part[p].source[x].stat = 3;
+      for (int c = 0; c < SERVE_FILL; c++)
+        while (part[p].receiver[c].stat != 3'(stat))
+          @(negedge core_clk);
+      while (part[p].receiver[x].stat != 3'd3)
+        @(negedge core_clk);
+      wait_cycles(LOF_CYCLES);
+      traffic[p] = 0;
+      wait_cycles(LOF_CYCLES);
+
+      fork
+        odu0(p, x, x, 0);
+        begin
+          @(posedge ahb_hclk iff (ahb_hsel && ahb_htrans == 2'b10));
+          repeat (SERVE_REQ_EDGES) @(posedge ahb_hclk);
+          @(posedge core_clk);
+          repeat (SERVE_FIRST_DELAY + a) @(posedge core_clk);
+          #0.1;
+          ready_mode = READY_HIGH;
+        end
+      join
+      drain_events();
+
+      for (int c = 0; c < SERVE_FILL; c++)
+        if (words_of[p][c] != 1 || state_words_of[p][c] != 0)
+          fail($sformatf("P%0d clear and serve, attempt %0d: ch%0d left %0d words, %0d STATE, expected its STAT word",
+                         p, a, c, words_of[p][c], state_words_of[p][c]));
+      if (words_of[p][x] != state_words_of[p][x] || !(words_of[p][x] inside {1, 2}))
+        fail($sformatf("P%0d clear and serve, attempt %0d: ch%0d left %0d words, %0d STATE, expected one or two STATE words",
+                       p, a, x, words_of[p][x], state_words_of[p][x]));
+      if (last_value[p][x] != 16'h0001)
+        fail($sformatf("P%0d clear and serve, attempt %0d: ch%0d last event 0x%08x after the clear, expected the cleared state",
+                       p, a, x, last_word[p][x]));
+      outcome[a] = words_of[p][x];
+      note($sformatf("P%0d clear and serve, attempt %0d: release %0d cycles after the request, ch%0d left %0d STATE words",
+                     p, a, SERVE_FIRST_DELAY + a, x, words_of[p][x]));
+
+      // The channel's source stays idle from its new provisioning on, so the channel keeps the
+      // cleared state and sends no word in the next attempts.
+      traffic[p] = 1;
+    end
+
+    // The sweep must start with two words and end with one, so that one attempt met the clear.
+    first_late = -1;
+    ordered = 1;
+    for (int a = 0; a < SERVE_TRIES; a++) begin
+      if (outcome[a] == 1 && first_late < 0)
+        first_late = a;
+      if (first_late >= 0 && outcome[a] != 1)
+        ordered = 0;
+    end
+    if (first_late <= 0 || !ordered)
+      fail($sformatf("P%0d clear and serve: the release sweep did not pass from two STATE words to one", p));
   endtask
 
   // CORE RESET
