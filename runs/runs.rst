@@ -770,6 +770,16 @@ the design area and its utilization at the stage reached.
      -
      - clean beyond stock, 757 of 3,783 windows
      - 375,517 (die)
+   * - 70
+     - 74a0795
+     - oht_part, oht_top
+     - bench, coverage and mutants of both levels with run events' clear-and-serve sweep (no layout)
+     - not timed
+     -
+     -
+     -
+     -
+     -
 
 Runs 27 and 28 give two figures each, with the slot input buffers and
 without; their trees held the event relay of 3188260, taken out since, and
@@ -823,7 +833,10 @@ mends of the reorder stage, trace queue and event queue, the full load at
 channel rows, and the whole runs 64 and 65),
 ``66-input-hold-and-clock-pins.rst`` (runs 66 to 69: the partition's input
 hold repaired on extracted wires, the top's partition clock pins set on
-extracted wires, and the whole runs 68 and 69, both SIGNOFF PASS), and
+extracted wires, and the whole runs 68 and 69, both SIGNOFF PASS),
+``70-event-clear-and-serve.rst`` (run 70: the bench run that serves a
+channel's STATE word in the cycle of its clear, and the bench, coverage
+and mutant checks of both levels on it), and
 ``06-flow-checks-on-bad-inputs.rst`` for the flow's own checks. The
 placement pictures in ``images/`` are those of run 10, written by ``make
 images``; the routed ones are of runs 66 (partition) and 67 (top), written

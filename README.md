@@ -44,8 +44,12 @@ and of the whole runs 68 and 69; see
 
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
-clone with an empty HOME) passed at d70253a in 34 min 50 s; the records
-after it change only documents.
+clone with an empty HOME) passed at d70253a in 34 min 50 s. Since then
+only the bench has changed (74a0795: run events also serves a channel's
+STATE word in the cycle of its clear, `runs/70-event-clear-and-serve.rst`);
+sign-off's bench, coverage and mutant checks of both levels pass on it
+(run 70), while the whole runs 68 and 69, and their `gatesim`, are of the
+bench before it.
 
 ## RTL freeze
 
@@ -88,11 +92,11 @@ timing, and SRAM power is the specified budget per access.
 
 | target | goal | measured | source | status |
 |---|---|---|---|---|
-| bench, RTL | 12 runs pass | 12 of 12, one bench for both levels (245,516 cycles, 28.1 s) | `tests/bench/run.sh` at 35caac1; sign-off `bench`, runs 68 (the bench of 93055f4) and 69 | closed |
+| bench, RTL | 12 runs pass | 12 of 12, one bench for both levels (259,668 cycles, 30.9 s) | `tests/bench/run.sh` at 74a0795; sign-off `bench`, run 70 (runs 68 and 69 on the bench before it) | closed |
 | throughput | `slot_words_per_kcycle` >= 916 | 916 | workload run, runs 68 and 69 | closed |
-| coverage | 90% of lines and branches | partition 99.78% and 98.88%, top 99.81% and 99.12% | sign-off `coverage`, runs 68 and 69 | closed |
-| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 on the bench of 93055f4 (run 68); 30 of 30, 20 of 20 with the tests of 35caac1 (CI at d70253a) | sign-off `mutants`, run 68 and CI | closed |
-| mutants, top draw | the same bars | 27 of 30, 19 of 20 in control logic, with the four survivors listed below (a draw on the bench of 2c044a9 left eight) | sign-off `mutants`, run 69 | closed |
+| coverage | 90% of lines and branches | partition 99.78% and 99.02%, top 99.81% and 99.23% (run 70); runs 68 and 69: 99.78% and 98.88%, 99.81% and 99.12% | sign-off `coverage`, runs 70, 68 and 69 | closed |
+| mutants, partition draw | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 on the bench of 74a0795 (run 70); 29 of 30, 20 of 20 on the bench of 93055f4 (run 68) | sign-off `mutants`, runs 70 and 68 | closed |
+| mutants, top draw | the same bars | 27 of 30, 19 of 20 in control logic, with the four survivors listed below (runs 69 and 70; a draw on the bench of 2c044a9 left eight) | sign-off `mutants`, runs 69 and 70 | closed |
 | partition cells | plan 25,000 (limit 50,000, synthesis up to 75,000) | 63,840 cells, 18,025 flops | synthesis, run 68 | plan corrected |
 | top's own cells | plan 12,000 | 4,640 cells, 1,579 flops | synthesis, run 19 | plan corrected |
 | FWD_DEPTH | 3 to 6 | 4 | | chosen |
@@ -119,7 +123,7 @@ timing, and SRAM power is the specified budget per access.
 
 Closed: the specification and interfaces (`doc/`), the RTL of both levels
 with the six mends, the bench with its reference model (twelve runs pass
-at both levels, 245,516 cycles, the full-load and partial windows at
+at both levels, 259,668 cycles, the full-load and partial windows at
 3824-byte rows of random payload), the constraints of three modes at both
 levels, the partition's layout to GDS with SIGNOFF PASS in its whole run
 68 (run 66's layout, every check, mode and corner), the top's layout to a merged GDS with SIGNOFF PASS in its whole run 69
@@ -159,12 +163,23 @@ Open, each with its figure in `signoff/pending`:
 - `CH_STATUS` reads dTIM as 0; dTIM is reported in event values only.
 - Reading the context of a channel that was never provisioned since power-up
   or BIST can raise an ECC event.
-- The bench's twelve runs took 28.1 s at 35caac1 beside a sign-off run
-  (245,516 cycles), against an aim of 40 s; before the mends they took 41 s
-  on a loaded machine. Several bench checks rest on cycle counts (the ring
+- The bench's twelve runs took 30.9 s at 74a0795 on an idle machine
+  (259,668 cycles; 28.1 s and 245,516 cycles at 35caac1 beside a sign-off
+  run), against an aim of 40 s; before the mends they took 41 s on a
+  loaded machine. Several bench checks rest on cycle counts (the ring
   latency allowance, the test-mode windows after BIST start, the
-  2,793-cycle multiframe constant, the trace latency spread of run trace)
-  that an RTL change could move.
+  2,793-cycle multiframe constant, the trace latency spread of run trace,
+  and the clear-and-serve sweep's 35-word fill and release delays in run
+  events) that an RTL change could move; the sweep fails, rather than
+  passes, when its delays no longer straddle the clear.
+- Deleting the event queue's `serve_cleared` line (`rtl/part/oht_evq.v`),
+  so that a STATE word served in the cycle of its channel's clear carries
+  the old state, passed every test at 75913b6. Run events now ends with a
+  sweep on P0 that serves a lost channel's STATE word from 2 cycles before
+  to 2 after the map write's clear, and wants the cleared state last; it
+  was seen to fail on a copy of the RTL without the line and to pass on
+  the RTL (`runs/70-event-clear-and-serve.rst`). The sweep has run on the
+  RTL only: sign-off's `gatesim` was not run on this bench.
 - Runs 64 and 68's partition draw on the mended RTL left one survivor, bit 2 of
   the constant in `4*k + chan_pointer` inverted in the trace bank's read
   row (`rtl/part/oht_ttu_bank.v`, `u_ttu.g_bank[1]`). Run trace now reads
