@@ -44,12 +44,13 @@ and of the whole runs 68 and 69; see
 
 Figures name their runs in `runs/runs.rst`; what is open is listed below
 and, with its figure, in `signoff/pending`. CI (`.ci/run` from a fresh
-clone with an empty HOME) passed at d70253a in 34 min 50 s. Since then
+clone with an empty HOME) passed at 2ec0ae4 in 34 min 28 s, with the
+same bench, coverage and mutant figures as run 70. Since the whole runs
 only the bench has changed (74a0795: run events also serves a channel's
 STATE word in the cycle of its clear, `runs/70-event-clear-and-serve.rst`);
 sign-off's bench, coverage and mutant checks of both levels pass on it
-(run 70), while the whole runs 68 and 69, and their `gatesim`, are of the
-bench before it.
+(run 70 and CI), while the whole runs 68 and 69, and their `gatesim`, are
+of the bench before it.
 
 ## RTL freeze
 
